@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working
+concrete cases through it. A second pass on the plan added three more cases (R1 to
+R3). Each row gives the failing case, its severity, the fix (or the reason for none)
+and the test or run that covers it. Bench runs are the ``+test=`` runs of the
+self-checking testbench; own tests are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Anchors loaded at start of frame, but the angle weight is computed at the
+       chain sync, which comes first. Anchor 0 reloaded from 30 to 120 degrees and a
+       sync with angle 100 and select (2, 0) give a weight of -0.17 in place of 0.33
+       for the whole next frame, in every copy.
+     - high
+     - The committed anchors are captured at the chain sync with the angle and
+       select, and a frame uses the values captured last before its start.
+     - bench run ``anchors``
+   * - O2
+     - The kit's SRAM models OR a write into the old word and return X after an
+       idle cycle. A line-buffer word holding R = 0x0F0 overwritten with 0x10F reads
+       0x1FF.
+     - high
+     - Own whole-word models for the three macro types, named in the sign-off
+       configuration, and every wrapper registers read data in the cycle after a
+       read.
+     - every bench run, and gate-level simulation of both netlists
+   * - O3
+     - The last row cannot meet the window latency: output (1, H-1) follows
+       (1022, H-2), which needs input (1023, H-1).
+     - high
+     - The last row is drained from the line buffers starting 4 cycles after the
+       frame's last input pixel, and its latency is counted from that pixel
+       (specification, The last row).
+     - bench run ``workload`` checks every pixel's latency, the last row by its own
+       rule
+   * - O4
+     - Where three or four zones meet at a tile corner, one zone pair and one weight
+       cannot ramp in both directions.
+     - medium
+     - None in hardware, since the requirements describe a two-kernel blend. The
+       horizontal seam wins inside the corner square, and the specification lists
+       the step that remains.
+     - bench run ``seams`` (four zones at one corner, against the model)
+   * - O5
+     - A drain with ``pix_in_ready`` low and a first-row gain build at start of
+       frame give 0.980 pixels per cycle on a 64 x 256 frame.
+     - medium
+     - The drain overlaps the next frame's row 0, and the first row's gains are
+       built during input row 0.
+     - bench run ``workload`` (``pixels_per_cycle`` over a frame boundary)
+   * - L1
+     - Ports accept transfers at reset edges: a registered ready accepts pixels
+       after ``rst_n`` falls, a synchronized fabric reset lets the master's first
+       transfer pass, and a table command during a core reset gets OKAY.
+     - high
+     - ``pix_in_ready`` and ``pix_out_valid`` are gated by the core's registered
+       reset, ``hresetn`` is used directly as AHB-Lite intends, and commands during a
+       core reset get ERROR.
+     - bench runs ``core_reset``, ``fabric_reset``, ``both_resets``
+   * - L2
+     - A register bank behind a clock gate that closes during reset never sees its
+       reset, so the frame height keeps its power-up value.
+     - medium
+     - Every gate's enable includes the reset where its group has registers with a
+       reset.
+     - four-state simulation, gate-level simulation from random starts
+   * - L3
+     - Credits counted on input: during a drain with ``pix_out_ready`` low for 200
+       cycles about 184 pixels are lost, and a frame of the wrong height corrupts the
+       next.
+     - high
+     - One credit per output token where it enters the datapath, the drain waits for
+       credit, and short and long frames have defined outcomes and status bits.
+     - bench runs ``backpressure`` and ``frame_errors``
+   * - L4
+     - A sync presented in the last blanking cycle reaches copy 0 in S+1 and copy 2
+       in S+3, while all three accept the start of frame in S+1.
+     - high
+     - A start-of-frame pixel is accepted only on the fourth edge at which it is
+       presented.
+     - own three-copy chain test, sync 0 to 4 cycles ahead
+   * - L5
+     - A fabric reset clears the staging data after the core has sampled the request
+       but before the kernel store is free, so a zero kernel is written.
+     - medium
+     - Staging and holding registers have no reset, the core completes every command
+       it has taken, and configuration crosses only by a commit.
+     - bench run ``fabric_reset`` (a fabric reset in each cycle of a command)
+   * - B1
+     - ``clk`` and ``rst_n`` on the west edge, which the west neighbour covers, so
+       copies 1 and 2 get no clock.
+     - high
+     - Both on the south edge at the southwest corner. West and east carry only the
+       chain bits.
+     - floorplan check in CI, abutment check
+   * - B2
+     - A stock tree measured 300 ps in LVT, and the 148 um trunk adds about 95 ps,
+       395 ps against the 350 ps limit.
+     - high
+     - Trunk on M7 with a double-width rule, SLVT clock cells counted in the SLVT
+       share, and an insertion target of 330 ps.
+     - clock-tree run and the insertion and skew script (not yet run)
+   * - B3
+     - With an own trunk and ``-clk_nets`` the gated branches are not balanced: 72
+       gates gave 84 ps of skew.
+     - high
+     - About 20 coarse gates, one level deep, port registers ungated, and the tree
+       script balancing gated and ungated branches.
+     - clock-tree run and the skew script (not yet run)
+   * - B4
+     - M6 and M8 are both horizontal and never cross, so the M8 and M9 pins are open
+       from the rails.
+     - high
+     - Sparse M7 straps, cut pitches that the kit's rules allow, and layer
+       resistance on M8 and M9.
+     - unconnected-supply check in the CI flow, sign-off grid and ir checks
+   * - B5
+     - Taps, endcaps and hold buffers move a synthesized 52,000 to about 56,000
+       placed and 63,000 routed.
+     - medium
+     - The count is standard cells after placement and repair, without
+       physical-only cells, and TAPS is chosen on it.
+     - cell counts in the run records at synthesis and placement
+   * - R1
+     - ``rst_n`` asserted asynchronously into synchronously reset flops: near an
+       edge the write-enable flop still samples 1 while the upper address flops
+       already take 0, so a kernel-store write lands on an active bank's word. Clock
+       gate enables can give runt pulses and ``pix_in_ready`` changes mid-cycle.
+     - high
+     - Both edges of ``rst_n`` are synchronized by plain flops, and only the
+       registered result resets the core, gates the clock-gate enables and gates the
+       ports. The minimum reset length covers the synchronizer.
+     - sign-off crossings (the raw reset reaches only the synchronizer), bench run
+       ``core_reset``
+   * - R2
+     - A bank committed during frame f takes effect at the start of frame f+1, which
+       comes about five cycles after f's last input pixel, while f's last row is
+       still being drained; the drained row is filtered with f+1's kernels.
+     - high
+     - Each frame keeps its bank for all its tokens, the drained row included, and
+       a bank stays in use (table writes refused) until its frame's last pixel has
+       left.
+     - bench run ``seams`` (switch committed during a frame, frames back to back)
+   * - R3
+     - A fabric reset during a commit clears the configuration registers while the
+       core samples them, so the core commits zero or a mix of bits. A gated staging
+       bank whose enable includes the reset loads HWDATA during reset.
+     - medium
+     - Every value the core reads through the handshake is copied into holding
+       registers without reset when the command starts. They load only on a command,
+       never during ``hresetn``, and their gate's enable does not include the reset.
+     - bench run ``fabric_reset``

@@ -1,0 +1,318 @@
+CZC interface
+=============
+
+This is what is seen at the CZC's ports and registers, in enough detail to verify
+the block from. Behaviour behind it (filtering, zones, gains, the drain) is in the
+specification, and numbers given there are not repeated here.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, southwest corner
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low, at least 16 ``clk`` cycles
+   * - ``chain_in_angle``, ``chain_in_slot``, ``chain_in_sync``
+     - in
+     - 12, 2, 1
+     - ``clk``
+     - west
+     - frame chain from the west neighbour
+   * - ``chain_out_angle``, ``chain_out_slot``, ``chain_out_sync``
+     - out
+     - 12, 2, 1
+     - ``clk``
+     - east, same offsets as the inputs
+     - frame chain to the east neighbour, registered
+   * - ``pix_in_valid``, ``pix_in_data``, ``pix_in_sor``, ``pix_in_sof``
+     - in
+     - 1, 30, 1, 1
+     - ``clk``
+     - north
+     - pixel stream in
+   * - ``pix_in_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - registered
+   * - ``pix_out_valid``, ``pix_out_data``, ``pix_out_sor``, ``pix_out_sof``
+     - out
+     - 1, 30, 1, 1
+     - ``clk``
+     - south
+     - pixel stream out, registered
+   * - ``pix_out_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     -
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - fabric clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - north
+     - fabric reset, active low, released on an ``hclk`` edge, at least 2 edges
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``, ``ahb_hwdata``
+     - in
+     - 1, 16, 2, 1, 3, 1, 32
+     - ``hclk``
+     - north
+     - AHB-Lite slave
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 32, 1, 1
+     - ``hclk``
+     - north
+     -
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - in
+     - 1, 1, 8
+     -
+     - south
+     - scan shift enable, test mode, chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - south
+     - chain outputs, low in the RTL
+
+Pixel data is R in bits 29:20, G in 19:10 and B in 9:0, on both streams. In
+functional operation ``scan_en`` and ``scan_mode`` are low.
+
+Bus behaviour
+-------------
+
+The slave follows AHB-Lite. An address phase is taken when ``ahb_hsel`` and
+``ahb_hready`` are high. ``ahb_hreadyout`` is high and ``ahb_hresp`` low when idle
+and in reset. An ERROR response takes the usual two cycles (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response
+   * - IDLE or BUSY
+     - OKAY, no wait state, nothing done
+   * - word read or write of a register, word-aligned
+     - OKAY, no wait state (except writes of ``COMMAND``)
+   * - byte or halfword read of a register
+     - OKAY, ``ahb_hrdata`` carries the whole register word, all byte lanes
+   * - byte or halfword write
+     - ERROR, nothing written
+   * - ``ahb_hsize`` above word
+     - ERROR
+   * - word access with ``ahb_haddr[1:0]`` not zero
+     - ERROR
+   * - any access outside the register map
+     - ERROR
+   * - write of ``ID`` or ``STATUS``
+     - ERROR, nothing written
+   * - write of ``COMMAND``
+     - wait states until the core has finished the command, then OKAY or ERROR
+
+Registers
+---------
+
+Offsets are byte addresses on ``ahb_haddr``. Unused bits read 0 and are ignored on
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Use
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x435A4301
+     - block identifier
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 4:0
+     - 0
+     - see Status
+   * - 0x08
+     - ``FRAME_WIDTH``
+     - RW
+     - 10:0
+     - 1024
+     - ``W``, input pixels per row, 128 to 1024
+   * - 0x0C
+     - ``FRAME_HEIGHT``
+     - RW
+     - 11:0
+     - 2400
+     - ``H``, rows per frame, 2 to 4095
+   * - 0x10
+     - ``KERNEL_BANK``
+     - RW
+     - 1:0
+     - 0
+     - bank for the following frames
+   * - 0x14, 0x18, 0x1C
+     - ``ANCHOR0`` to ``ANCHOR2``
+     - RW
+     - 11:0
+     - 0
+     - anchor angle of each slot
+   * - 0x20
+     - ``TABLE_ADDR``
+     - RW
+     - 9:0
+     - 0
+     - bits 7:0 word address, bits 9:8 table (0 zone map, 1 kernel store, 2 luminance map)
+   * - 0x24
+     - ``COMMAND``
+     - WO
+     - 1:0
+     -
+     - writing starts a command, reads 0
+   * - 0x40 to 0x5C
+     - ``STAGING0`` to ``STAGING7``
+     - RW
+     - 31:0
+     - none
+     - staging word, ``STAGINGi`` is bits ``32*i+31 : 32*i``
+
+The configuration registers (``FRAME_WIDTH`` to ``ANCHOR2``) and ``TABLE_ADDR`` are
+reset by ``hresetn``. The staging register is not reset, so it reads unknown until
+written.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COMMAND[1:0]``
+     - Command
+     - OKAY
+     - ERROR
+   * - 0
+     - commit
+     - the core holds the six configuration values
+     - ``W`` or ``H`` out of range, nothing taken
+   * - 1
+     - table write
+     - the staging word is written at ``TABLE_ADDR``
+     - table 3, kernel-store address above 63, or the part is in use; nothing written
+   * - 2
+     - table read
+     - the word at ``TABLE_ADDR`` is in the staging register
+     - table 3, or kernel-store address above 63
+   * - 3
+     - clear status
+     - ``EARLY_SOF``, ``LONG_FRAME`` and ``FRAMING`` are cleared
+     -
+
+Every command is answered with ERROR, and not started, while the core is in reset.
+The command's values (command, table, address, staging word and the six
+configuration values) are copied into holding registers when the command starts,
+so the host can rewrite the registers as soon as the answer has come. A commit
+takes the configuration registers as they are when ``COMMAND`` is written.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``CORE_READY``
+     - the core is out of reset
+   * - 1
+     - ``FRAME_ACTIVE``
+     - some frame is active (Table commands in the specification)
+   * - 2
+     - ``EARLY_SOF``
+     - sticky: a start of frame came during a frame's rows
+   * - 3
+     - ``LONG_FRAME``
+     - sticky: pixels came after the frame's last row and were discarded
+   * - 4
+     - ``FRAMING``
+     - sticky: a start-of-row flag disagreed with the counted position
+
+The bits are kept in the core and reach ``STATUS`` through synchronizers, so a
+change shows a few ``hclk`` cycles late. A core reset clears them all.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - table write to the kernel bank in use, or to a luminance slot in use
+     - ERROR, not written; the frame keeps its kernels and gains
+   * - table write to the zone map during a frame
+     - ERROR, not written
+   * - table write to a bank or slot that a later frame will use
+     - OKAY; the frame that takes the bank at its start of frame sees the new word
+   * - commit of a new bank while a frame runs, followed by frames back to back
+     - the running frame, its drained last row included, keeps its bank; the next frame uses the new one
+   * - host read of a table during frames
+     - OKAY, performed in an idle cycle; the datapath is never delayed
+   * - host read of ``STAGING`` during a command
+     - cannot happen, because the bus waits for the command
+   * - table read while the datapath reads the same memory
+     - the datapath goes first; the command waits for an idle cycle
+   * - any command while the core is in reset
+     - ERROR, not started
+   * - core reset while a command is pending
+     - ERROR; a table write or commit may or may not have been performed
+   * - fabric reset while a command is pending
+     - the core completes it; the answer is lost; a new command waits for it
+   * - ``pix_out_ready`` low during the drain
+     - the drain waits for credits; row-0 pixels of the next frame wait for the drain
+   * - frame with fewer rows than ``H`` (early start of frame)
+     - new frame starts; the cut frame's last row is not produced; ``EARLY_SOF``
+   * - frame with more rows than ``H``
+     - extra pixels accepted and discarded; ``LONG_FRAME``
+   * - start-of-row flag in the wrong place
+     - pixel used at its counted position; ``FRAMING``
+   * - chain sync 0 to 3 cycles before the start of frame reaches copy 0
+     - every copy uses the new angle from that frame
+   * - chain sync during a frame
+     - takes effect from the next frame
+   * - commit of new anchors, then a chain sync
+     - the sync captures the committed anchors with the angle and select

@@ -1,0 +1,546 @@
+CZC specification
+=================
+
+The CZC is the fold-crease and zone compensator of a foldable display driver's
+image engine. It is hardened as one ASAP7 macro that runs at 1.0 GHz, and the
+engine places three copies in a row (one per panel section of a tri-fold panel)
+or two (book fold). Each copy takes a stream of 10:10:10 RGB pixels, filters every
+pixel with a 3x3 kernel per color that depends on the pixel's zone, blends the
+kernels of two zones across a zone seam, and multiplies the result by a per-color
+gain taken from a luminance grid that follows the fold angle. It delivers one
+pixel per clock cycle with a fixed latency.
+
+This document is the behaviour that the RTL, the reference model (``model/``) and
+the testbench are written from. Ports, registers and the outcomes of colliding
+requests are tabulated in the interface description. The plan's figures are
+reused where they still hold.
+
+Pixel stream and frames
+-----------------------
+
+Pixels enter at ``pix_in_*`` and leave at ``pix_out_*``. Both are valid/ready
+streams: a pixel is transferred on a rising edge of ``clk`` at which valid and
+ready are both high, and a source that has raised valid must hold it and its data
+until the transfer. Data is R in bits 29:20, G in 19:10 and B in 9:0.
+
+A frame is ``H`` rows of ``W`` input pixels each, in raster order. ``W`` and
+``H`` are committed configuration (see Configuration and tables). Row 0 starts
+with the start-of-frame pixel, which has both ``pix_in_sof`` and ``pix_in_sor``
+set. Every other row starts with a pixel that has ``pix_in_sor`` set. Each row
+includes one overlap column from each neighbouring section, at ``x = 0`` and
+``x = W-1``.
+
+The block does not take pixel positions from the flags. It counts them. The
+column ``x`` and row ``y`` of the next pixel come from counters that the accepted
+start-of-frame pixel sets to ``(0, 0)``, that step ``x`` on every accepted pixel,
+and that step to the next row after ``x = W-1``. The flags are checked against the
+counters:
+
+- A pixel with ``pix_in_sor`` at ``x != 0``, or without it at ``x = 0``, sets the
+  sticky status bit ``FRAMING``. The pixel is used at its counted position.
+- A pixel with ``pix_in_sof`` during a frame's rows is an early start of frame.
+  It starts a new frame at ``(0, 0)`` and sets ``EARLY_SOF``. The cut frame's
+  remaining output rows, its last row included, are never produced. Output pixels
+  that had already entered the datapath still leave.
+- After the frame's last pixel (``x = W-1``, ``y = H-1``) the block waits for a
+  start of frame. A pixel without ``pix_in_sof`` in that state is accepted and
+  discarded, and sets ``LONG_FRAME``. Discarded pixels are not written anywhere.
+
+A start-of-frame pixel that arrives while the block waits for one is accepted on
+the fourth rising edge at which it is presented (valid and ``pix_in_sof`` high),
+or later if the drain holds it. ``pix_in_ready`` stays low for the first three. This is what lets the fold-angle
+sync reach every copy of a row of three before the frame starts (see Frame chain).
+An early start of frame is accepted as soon as ``pix_in_ready`` is high, so it
+gets no such guarantee.
+
+``pix_in_ready`` is registered. Apart from the start-of-frame rule it is low only
+while the core is in reset, while no output credit is free for a pixel that needs
+one (see Throughput), and while a row-0 pixel would overtake the drain (see The
+last row). With ``pix_out_ready`` held high, every row of a frame is accepted at
+one pixel per cycle.
+
+Output frames have the same format. Output row ``r`` has ``W-2`` pixels, which
+are output columns ``k = 0 .. W-3``. Output pixel ``(k, r)`` is centred on input
+column ``x = k+1`` of input row ``r``. ``pix_out_sor`` is set on ``k = 0`` of every
+output row, and ``pix_out_sof`` on ``(0, 0)``.
+
+Filtering
+---------
+
+Window
+~~~~~~
+
+Output pixel ``(k, r)`` is filtered from the 3x3 window of input pixels in
+columns ``x-1, x, x+1`` and rows ``r-1, r, r+1``, separately for each color.
+Above the frame the first row is repeated, and below it the last row, so the
+window rows are ``max(r-1, 0)``, ``r`` and ``min(r+1, H-1)``. No column is
+repeated, because the overlap columns supply the outer neighbours.
+
+Tap ``t = 3*i + j`` is window row ``i`` (0 at the top) and window column ``j``
+(0 at the left).
+
+Output order and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input pixel ``(x, y)`` completes the window of output pixel ``(x-2, y-1)`` when
+``y >= 1`` and ``x >= 2``. Output row ``r`` therefore leaves while input row
+``r+1`` streams in. Input row 0 and input columns 0 and 1 complete no window.
+
+The latency ``L`` is 12 cycles, the same in every copy and every mode of
+operation. If the pixel that completes a window is transferred on rising edge
+``n``, its output pixel is presented (``pix_out_valid`` high with its data) from
+edge ``n + 12`` on, provided the output FIFO holds nothing older. Back-pressure at
+the output delays the pixel in the FIFO but never changes what it contains.
+
+The last row
+~~~~~~~~~~~~
+
+Output row ``H-1`` cannot leave with an input row, because in raster order it
+follows the whole of row ``H-2``, whose windows complete on the same input pixels.
+The block drains it from its line buffers after the frame. This is the one
+exception to the window latency.
+
+Let ``n_last`` be the edge on which the frame's last input pixel is transferred.
+The drain issues one slot per output column ``k = 0 .. W-3``. Slot ``k`` enters the
+datapath on edge ``n_last + 4 + k``, or later if it has to wait for an output
+credit, and never before slot ``k-1``. Its output pixel is presented ``L`` cycles
+after it enters. With ``pix_out_ready`` held high, output ``(k, H-1)`` is
+presented from edge ``n_last + 16 + k``.
+
+The drain overlaps the next frame's row 0, which makes no output and only writes
+the line buffers. A row-0 pixel at column ``x`` is accepted no earlier than the
+edge on which drain slot ``min(x, W'-3)`` of the previous frame enters the
+datapath, where ``W'`` is that frame's width, so the row never overwrites a
+line-buffer word that the drain still has to read. When both streams
+run freely the drain stays ahead by itself, and frame boundaries cost no
+throughput.
+
+Number formats and arithmetic
+-----------------------------
+
+All arithmetic is exact integer arithmetic. ``>>`` is an arithmetic shift, so it
+rounds toward minus infinity, and ``(v + 2^(s-1)) >> s`` is rounding half up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Pixel component ``p``
+     - unsigned 10 bits
+   * - Coefficient ``c``
+     - signed 9 bits, 7 fraction bits (-2.0 to +1.9921875)
+   * - Gain ``g``
+     - unsigned 8 bits, 7 fraction bits (0 to 1.9921875)
+   * - Blend weight ``w``
+     - unsigned 6 bits (0 to 28 in use), in 64ths
+   * - Angle weight ``a``
+     - 0 to 256, in 256ths
+   * - Window sum ``S``
+     - signed 23 bits, 7 fraction bits
+
+The steps for output pixel ``(k, r)`` with centre column ``x = k+1``, per color:
+
+1. Blended coefficient for each tap: ``c = (c_own*(64-w) + c_other*w + 32) >> 6``,
+   where ``c_own`` and ``c_other`` are the two zones' coefficients and ``w`` the
+   blend weight (Zones and seams). The result always fits 9 bits. With ``w = 0``
+   it equals ``c_own``.
+2. Window sum: ``S = sum over taps of p_t * c_t``, full width.
+3. Pixel gain: ``g = (G(j)*(64-f) + G(j+1)*f + 32) >> 6`` with ``j = x >> 6`` and
+   ``f = x & 63``, where ``G`` is the output row's gain row (Luminance map and
+   gains).
+4. Output: ``clamp((S*g + 8192) >> 14, 0, 1023)``. The product stays full width
+   and is rounded once.
+
+Zones and seams
+---------------
+
+The zone map divides the section into tiles of 16x16 input pixels. Tile
+``(tx, ty)`` covers input columns ``16*tx .. 16*tx+15`` and rows
+``16*ty .. 16*ty+15``, with ``tx = 0 .. 63`` and ``ty = 0 .. 255``. Each tile has a
+4-bit zone ID ``Z(tx, ty)``. Zones mark the differing subpixel layouts and
+densities of the hinge and flat regions.
+
+Where a neighbouring tile's zone differs, the kernel ramps from one zone's to the
+other's across 8 pixels, 4 on each side of the seam. For the centre pixel ``(x,
+y)``, with ``u = x & 15`` and ``v = y & 15``, its own zone is ``Z(tx, ty)`` and the
+other zone and weight are chosen as follows:
+
+1. Horizontal seam. If ``u < 4`` and ``tx > 0``, the candidate is
+   ``Z(tx-1, ty)`` at distance ``d = u``. If ``u >= 12`` and ``tx < 63``, it is
+   ``Z(tx+1, ty)`` at distance ``d = 15-u``. If the candidate differs from the own
+   zone, the other zone is the candidate and ``w = 28 - 8*d``.
+2. Otherwise, vertical seam. If ``v < 4`` and ``ty > 0``, the candidate is
+   ``Z(tx, ty-1)`` at ``d = v``. If ``v >= 12`` and ``ty < 255``, it is
+   ``Z(tx, ty+1)`` at ``d = 15-v``. If it differs from the own zone, the other zone
+   is the candidate and ``w = 28 - 8*d``.
+3. Otherwise the other zone is the own zone and ``w = 0``.
+
+Across a seam the weight of the zone on the far side therefore runs 4, 12, 20, 28
+and then, seen from that side, 36, 44, 52, 60 in 64ths, a linear ramp. Tiles
+outside the map (``tx = -1``, ``tx = 64``, ``ty = -1``, ``ty = 256``) never take
+part. Tiles beyond the frame's width or height but inside the map do, with
+whatever the map holds.
+
+Tile corners
+~~~~~~~~~~~~
+
+Each pixel blends exactly two kernels. Where three or four zones meet, one zone
+pair cannot ramp in both directions, so inside the 8x8 square around a tile corner
+the horizontal seam wins (rule 1 before rule 2). Take four tiles around a corner
+with zones A (top left), B (top right), C (bottom left) and D (bottom right), all
+different. In the corner square, the pixels of A blend A with B, the pixels of C
+blend C with D, and nothing ramps between A and C. Along the vertical seam between
+A and C the kernel therefore steps from the A/B blend to the C/D blend between
+rows ``16*ty - 1`` and ``16*ty`` in those four columns on each side. That step is
+the remaining artefact. Where the horizontal neighbours agree (A = B and C = D),
+rule 2 applies and the vertical ramp is complete.
+
+Kernel store
+------------
+
+The kernel store holds a kernel for each of 16 zones in each of 4 banks. A kernel
+is 27 coefficients, one per color and tap, in one 256-bit word at address
+``16*bank + zone``. Coefficient ``(color, t)`` is in bits
+``[(9*color + t)*9 + 8 : (9*color + t)*9]``, with color 0 = R, 1 = G, 2 = B. Bits
+255:243 are stored but unused.
+
+Every frame uses the bank that is committed when its start-of-frame pixel is
+accepted, for all its rows, its drained last row included. The host can
+therefore load one bank while another is in use and switch at a frame boundary.
+
+Luminance map and gains
+-----------------------
+
+The luminance map holds three anchor slots. Each slot is a grid of 17 columns by
+40 rows of per-color gains at 64-pixel pitch: grid point ``(j, k)`` is at input
+column ``64*j`` and row ``64*k``. Each anchor slot has an anchor angle
+(``ANCHOR0`` to ``ANCHOR2``), the fold angle for which its grid is right.
+
+Angle weight
+~~~~~~~~~~~~
+
+The frame chain delivers a fold angle ``A`` (12 bits, unsigned) and a slot select
+``s`` (2 bits). The select names the two slots that bracket the angle: ``(s0,
+s1) = (0, 1)``, ``(1, 2)``, ``(2, 0)`` for ``s = 0, 1, 2``, and ``(0, 0)`` for
+``s = 3``. With anchor angles ``A0 = ANCHOR(s0)`` and ``A1 = ANCHOR(s1)``, let
+``num = A - A0`` and ``den = A1 - A0`` (signed). The angle weight ``a`` is:
+
+- 0 if ``den = 0``;
+- otherwise, with ``num`` and ``den`` both negated when ``den < 0``: 0 if
+  ``num <= 0``, 256 if ``num >= den``, and ``floor(256*num/den)`` in between.
+
+Gain row
+~~~~~~~~
+
+For output row ``r``, let ``k = r >> 6`` and ``f = r & 63``. If ``k >= 39``, then
+``k = 39`` and ``f = 0``. Let ``k1 = min(k+1, 39)``. For grid column ``j`` and
+color ``c``, with ``P(slot, j, k)`` the stored gain:
+
+::
+
+    t0   = P(s0, j, k)*(64-f) + P(s0, j, k1)*f
+    t1   = P(s1, j, k)*(64-f) + P(s1, j, k1)*f
+    G(j) = (t0*(256-a) + t1*a + 8192) >> 14
+
+The 17 x 3 gains of a row are built once per output row, before the row's first
+pixel needs them, and the pixel gains of Number formats and arithmetic step 3 are
+interpolated from them.
+
+Storage
+~~~~~~~
+
+Grid row ``k`` of slot ``s`` takes two words: address ``80*s + 2*k`` holds grid
+columns 0 to 9 and address ``80*s + 2*k + 1`` columns 10 to 16. Within a word,
+grid column ``j`` (counted from the word's first column ``j0``) holds 24 bits at
+``[(j-j0)*24 + 23 : (j-j0)*24]``, with R in the top byte, G in the middle and B in
+the bottom, as in the pixel format. Bits above those used are stored and unused.
+Addresses 240 to 255 are stored and unused.
+
+Frame chain and fold angle
+--------------------------
+
+Each copy registers ``chain_in_angle``, ``chain_in_slot`` and ``chain_in_sync``
+once and drives ``chain_out_*`` from that register, so copy ``m`` of a row sees a
+sync ``m`` cycles after copy 0. On every edge at which ``chain_in_sync`` is high,
+the copy captures ``chain_in_angle``, ``chain_in_slot`` and the committed anchor
+angles. A frame uses the values captured last before its start-of-frame pixel is
+accepted, so a sync during a frame takes effect from the next frame. After a core
+reset the captured values are angle 0, select 0 and anchors 0, which give an angle
+weight of 0.
+
+A fold-angle change is sent during vertical blanking. Because a start-of-frame
+pixel is accepted only on the fourth edge at which it is presented, a sync
+presented at copy 0 no later than the first of those edges is captured by copies
+0, 1 and 2 on or before the third. All copies of a row therefore switch on the
+same frame.
+
+Configuration and tables
+------------------------
+
+The host reaches the block through a 32-bit AHB-Lite slave on ``hclk``. Register
+accesses are answered at once. Table accesses and configuration go through the
+command register, whose write crosses to ``clk`` and is answered only when the
+core has finished it (the interface description has the register map).
+
+Configuration
+~~~~~~~~~~~~~
+
+``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``KERNEL_BANK`` and ``ANCHOR0`` to ``ANCHOR2``
+are written on the fabric side and reach the core only by a commit command. A
+commit with ``W`` outside 128 to 1024 or ``H`` outside 2 to 4095 is refused with an
+ERROR response and changes nothing. The committed width, height and bank take
+effect at the next accepted start of frame. The committed anchor angles take effect
+at the next chain sync. The core's committed values after reset are ``W = 1024``,
+``H = 2400``, bank 0 and anchors 0, the same as the fabric registers' reset values.
+
+Table commands
+~~~~~~~~~~~~~~
+
+A table write copies the 256-bit staging register into one word of the zone map,
+the kernel store or the luminance map. A table read copies the word into the
+staging register. The core performs a command in the first cycle in which the
+datapath leaves that memory idle, and the datapath never waits for the host.
+
+A table is in use while a frame needs it, and a write to a part in use is refused
+with an ERROR response and not performed, so a frame never sees a half-changed
+table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Part
+     - In use
+   * - Zone map
+     - whole map
+     - while any frame is active
+   * - Kernel store
+     - bank ``b``
+     - while a frame that uses bank ``b`` is active
+   * - Luminance map
+     - slot ``s``
+     - while a frame whose slot pair contains ``s`` is active
+
+A frame is active from the edge on which its start-of-frame pixel is accepted to
+the edge on which the last pixel of its last output row is transferred at
+``pix_out``. A frame cut by an early start of frame stays active until 32 cycles
+after the new frame's start-of-frame pixel is accepted. Between frames, after the
+last pixel of the drained row has left, every table is free. The frame's bank and
+slot pair are the ones it took at its start of frame. Reads are never refused.
+
+Throughput and back-pressure
+----------------------------
+
+The datapath never stalls, so its latency is fixed. Every token that will make an
+output pixel (a pixel that completes a window, or a drain slot) takes one credit of
+the 16-entry output FIFO when it enters the datapath, and the credit returns when
+its pixel is transferred at ``pix_out``. ``pix_in_ready`` for such a pixel, and the
+next drain slot, wait for a free credit, so back-pressure never reaches the
+datapath. Pixels that complete no window take no credit.
+
+With ``pix_out_ready`` held high, the 12-cycle latency keeps at most 14 credits
+taken, and the block sustains one pixel per cycle, rows and frames back to back.
+At 1.0 GHz that is about three times what a 120 Hz section needs, so the engine
+can burst rows.
+
+Resets
+------
+
+The two clock domains reset separately.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` (active low) may be asserted and released at any time. It is sampled by
+a two-stage synchronizer on ``clk`` for both edges, and only the synchronizer's
+registered output resets the core, so every register sees the reset on the same
+edge and no register sees a fall of ``rst_n`` in the middle of a cycle. The
+synchronizer's output rises on the second rising edge after ``rst_n`` falls (one
+edge later if the fall lands close to an edge) and falls on the second rising edge
+after ``rst_n`` rises. ``rst_n`` must be held low for at least 16 cycles of
+``clk``. That covers the synchronizer and gives the fabric side at least two
+``hclk`` edges to see the core's reset.
+
+From the edge on which the synchronizer's output rises, ``pix_in_ready`` and
+``pix_out_valid`` are low, and on the next edge every core register with a reset
+takes its reset value (``chain_out_*`` low among them). The core clears its
+pipeline, output FIFO, credits, counters, committed configuration, captured chain
+values, status bits and pending table command. Pixels transferred on the one or two
+edges between the fall of ``rst_n`` and the synchronizer's output are lost. Table
+contents are not reset. After the reset the block waits for a start of frame, and
+the first pixel can be presented in the first cycle after the reset ends.
+
+While the core is in reset, the fabric side answers every command with ERROR
+without starting it. A command that is pending when the core enters reset is
+answered with ERROR. A table write or commit answered so may or may not have been
+performed. A commit lost in this way leaves the reset values in force.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` (active low) is asserted at any time and released on an ``hclk`` edge,
+as AHB-Lite specifies, so it is used directly as the fabric's synchronous reset and
+the slave leaves reset on the same edge as the bus master. It must be low for at
+least 2 ``hclk`` edges. It clears the bus state, the fabric's configuration
+registers and its side of the command handshake. It does not touch the staging
+register, the command holding registers or anything in the core. A command that
+the core has already taken is completed there and its answer is lost. The core
+never sees a command that it had not taken. After the release, a new command waits
+(with wait states) until the core has finished the old one.
+
+Pipeline
+--------
+
+Cycle 0 is the edge on which the pixel that completes a window is transferred into
+the input register. The stages, by the edge that ends them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pixel path
+     - Coefficient and gain path
+   * - 0
+     - input register, position counters, credit
+     -
+   * - 1
+     - window column from the line-buffer word registers, 3x multiples
+     - zone pair and blend weight
+   * - 2
+     - window shift
+     - kernels selected, blend products
+   * - 3
+     - window register
+     - blended coefficients, rounded to 9 bits
+   * - 4 to 7
+     - recoding, partial products, compression, carry-propagate sum per color
+     - pixel gains selected and interpolated
+   * - 8 to 9
+     - gain multiply, rounding, saturation
+     -
+   * - 10 to 12
+     - output FIFO and output register driving ``pix_out_*``
+     -
+
+The exact split belongs to the RTL, but the total is 12 in every case.
+
+Memories
+--------
+
+Every SRAM is single-port and has no write mask, so each write is a whole word.
+Read data is valid only in the cycle after a read, and each wrapper registers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Words x bits
+     - Content
+   * - Line buffers LB0, LB1
+     - ``fakeram_256x128``
+     - 256 x 128
+     - four pixels a word (120 bits), LB0 the previous row, LB1 the one before
+   * - Zone map ZM
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - tile row ``ty`` at address ``ty``, zone of tile ``tx`` in bits ``[4*tx+3 : 4*tx]``
+   * - Kernel store KS
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - see Kernel store
+   * - Luminance map LM
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - see Luminance map and gains
+
+The line buffers take one read and one write per four pixels each. The zone map is
+read once for each new tile row, ahead of need. The kernel store is read about twice
+per 16-pixel tile. The luminance map is read eight times per output row.
+
+Sizing parameter
+----------------
+
+``TAPS`` keeps the window three columns wide and sets its height: 6 (rows ``r`` and
+``r+1``, one line buffer), 9 (the design), or 12 (rows ``r-2`` to ``r+1``, three line
+buffers and a second kernel-store macro for the 324-bit kernel). Borders repeat the
+first and last rows in the same way. Every value elaborates and synthesizes. Only
+``TAPS = 9`` is laid out and verified by the testbench, and the rest of this
+document describes it.
+
+Clocks, scan and clock gating
+-----------------------------
+
+``clk`` (1.0 GHz) runs the core and ``hclk`` (400 MHz) the fabric side. They are
+asynchronous. Only the command handshake, its held data and the status bits cross
+between them, each through a two-stage synchronizer or qualified by one.
+
+The design is fully scanned, with eight chains: seven on ``clk`` and one on
+``hclk``. ``scan_mode`` selects test mode, which bypasses the reset synchronizer
+with ``rst_n``. ``scan_en`` selects shift and opens every clock gate. In shift mode
+both clocks run at 100 MHz. The RTL declares the scan ports, and the flow stitches
+the chains, so the RTL drives ``scan_out`` low.
+
+About 20 coarse clock gates, one level deep, each sit ahead of a whole register
+group (a pipeline stage by its valid bit, or a wide bank by its load enable). Port
+registers are not gated. A gate's enable includes the reset wherever the group has
+registers with a reset, so they see it. The command holding registers and staging
+register have no reset and are loaded only by a command.
+
+Floorplan and clock tree
+------------------------
+
+The macro is a rectangle about 2.2 times as wide as tall, at 53% starting
+utilization (standard-cell and macro area of the synthesized netlist over the core
+area). The outline is set from the first synthesis and frozen at RTL freeze. All
+macros stand against the north edge and leave a strip along the south edge for the
+clock trunk, the chain and the output. From west to east: LM, the table channel
+(fabric interface and gain builder, with the AHB pins above it), ZM, KS with the
+kernel blend below it, the multiply array, LB0, the line-buffer channel (window
+former and pixel input, with ``pix_in_*`` above it) and LB1 at the east edge. The
+chain pins are on M4 at identical offsets on the west and east edges, and nothing
+else is on those edges, so abutted copies connect without routing.
+
+``clk`` enters at the southwest corner, where the engine's spine taps each copy. A
+trunk runs east along the south strip and a balanced tree fans out from it. The
+insertion limit is 350 ps and the skew limit 80 ps.
+
+Implementation units
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Work
+   * - ``czc``
+     - top: ports, reset synchronizer, units
+   * - ``czc_pixel_input``
+     - input register, position counters, start-of-frame rule, status events, credits, drain slots, frame records
+   * - ``czc_line_buffers``
+     - the two line-buffer wrappers, word read-ahead and write assembly
+   * - ``czc_window``
+     - window column, 3x multiples (``czc_triple``), window registers
+   * - ``czc_zone_unit``
+     - zone-map wrapper, zone words around the current tile row, zone pair and weight
+   * - ``czc_kernel_unit``
+     - kernel-store wrapper, kernel prefetch, coefficient blend
+   * - ``czc_mult_array``
+     - three ``czc_color_tree`` units with their recoding (``czc_booth_recode``)
+   * - ``czc_gain_builder``
+     - luminance-map wrapper, angle-weight divider, row interpolator, two row buffers
+   * - ``czc_gain_interp``, ``czc_gain_apply``
+     - pixel gain along the row, gain multiply, rounding and saturation
+   * - ``czc_output_fifo``
+     - 16-entry output FIFO and output register
+   * - ``czc_chain``
+     - chain register and captured angle, select and anchors
+   * - ``czc_fabric``
+     - AHB-Lite slave, registers, staging register, fabric side of the handshake
+   * - ``czc_command``
+     - core side of the handshake, commit, status, table command routing
+   * - ``czc_reset_sync``, ``czc_sync``, ``czc_clock_gate``
+     - synchronizer and clock-gate wrappers
+   * - ``czc_ram_256x128``, ``czc_ram_256x256``, ``czc_ram_64x256``
+     - SRAM wrappers

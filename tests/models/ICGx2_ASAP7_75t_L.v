@@ -1,0 +1,13 @@
+// Behavioural model of the kit's ICGx2_ASAP7_75t_L for the project's own simulations
+module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch <= ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
