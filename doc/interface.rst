@@ -264,7 +264,7 @@ Status
      - sticky: a start of frame came during a frame's rows
    * - 3
      - ``LONG_FRAME``
-     - sticky: pixels came after the frame's last row and were discarded
+     - sticky: pixels came outside a frame (after its last row, or before the first start of frame) and were discarded
    * - 4
      - ``FRAMING``
      - sticky: a start-of-row flag disagreed with the counted position

@@ -42,9 +42,12 @@ counters:
   It starts a new frame at ``(0, 0)`` and sets ``EARLY_SOF``. The cut frame's
   remaining output rows, its last row included, are never produced. Output pixels
   that had already entered the datapath still leave.
-- After the frame's last pixel (``x = W-1``, ``y = H-1``) the block waits for a
-  start of frame. A pixel without ``pix_in_sof`` in that state is accepted and
-  discarded, and sets ``LONG_FRAME``. Discarded pixels are not written anywhere.
+- After the frame's last pixel (``x = W-1``, ``y = H-1``), and after a core reset,
+  the block waits for a start of frame. A pixel without ``pix_in_sof`` in that
+  state is accepted and discarded, and sets ``LONG_FRAME``. Discarded pixels are
+  not written anywhere and are not checked for ``FRAMING``.
+- A start-of-frame pixel without ``pix_in_sor`` starts its frame and sets
+  ``FRAMING``.
 
 A start-of-frame pixel that arrives while the block waits for one is accepted on
 the fourth rising edge at which it is presented (valid and ``pix_in_sof`` high),
@@ -264,8 +267,9 @@ Each copy registers ``chain_in_angle``, ``chain_in_slot`` and ``chain_in_sync``
 once and drives ``chain_out_*`` from that register, so copy ``m`` of a row sees a
 sync ``m`` cycles after copy 0. On every edge at which ``chain_in_sync`` is high,
 the copy captures ``chain_in_angle``, ``chain_in_slot`` and the committed anchor
-angles. A frame uses the values captured last before its start-of-frame pixel is
-accepted, so a sync during a frame takes effect from the next frame. After a core
+angles. A frame uses the values captured last on or before the edge on which its
+start-of-frame pixel is accepted, so a sync during a frame takes effect from the
+next frame. After a core
 reset the captured values are angle 0, select 0 and anchors 0, which give an angle
 weight of 0.
 
@@ -290,7 +294,8 @@ Configuration
 are written on the fabric side and reach the core only by a commit command. A
 commit with ``W`` outside 128 to 1024 or ``H`` outside 2 to 4095 is refused with an
 ERROR response and changes nothing. The committed width, height and bank take
-effect at the next accepted start of frame. The committed anchor angles take effect
+effect at the next accepted start of frame (a commit on the same edge as the start
+of frame takes effect one frame later). The committed anchor angles take effect
 at the next chain sync. The core's committed values after reset are ``W = 1024``,
 ``H = 2400``, bank 0 and anchors 0, the same as the fabric registers' reset values.
 
