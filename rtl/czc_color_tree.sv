@@ -17,30 +17,11 @@ module czc_color_tree #(parameter int TAPS = 9) (
 
   localparam int WIDTH = 23;
   localparam int PRODUCT_ROWS = 4 * TAPS;
-  localparam int STAGE_ROWS = 6;
-
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++)
-      count = count - count / 3;
-    return count;
-  endfunction
-
-  function automatic int levels_to(int rows, int target);
-    int levels;
-    levels = 0;
-    while (rows_after(rows, levels) > target)
-      levels++;
-    return levels;
-  endfunction
-
-  localparam int PRODUCT_LEVELS = levels_to(PRODUCT_ROWS, STAGE_ROWS);
-  localparam int MERGE_ROWS = rows_after(PRODUCT_ROWS, PRODUCT_LEVELS);
-  localparam int MERGE_LEVELS = levels_to(MERGE_ROWS, 2);
+  localparam int MERGE_ROWS = 8;
 
   // Every partial product is stored as an unsigned 13-bit row whose top bit is the
-  // inverted sign. The constant below removes the 2^12 that this adds per row.
+  // inverted sign. The constant takes back the 2^(12+3i) that this adds for digit i
+  // of every tap.
   localparam int BIAS_VALUE = -TAPS * ((1 << 12) + (1 << 15) + (1 << 18));
   localparam logic [WIDTH-1:0] BIAS = BIAS_VALUE[WIDTH-1:0];
 
@@ -83,7 +64,7 @@ module czc_color_tree #(parameter int TAPS = 9) (
   // Rows are ordered digit by digit, so that each 3:2 adder of the first level takes
   // three aligned rows. The +1 of a negative digit goes into a free low bit of the
   // next digit's row. The top digit's +1 has no free place, so it gets a row of its own.
-  logic [PRODUCT_ROWS-1:0][WIDTH-1:0] product_rows;
+  logic [PRODUCT_ROWS*WIDTH-1:0] product_rows;
 
   for (genvar t = 0; t < TAPS; t++) begin : tap
     logic [9:0]  value;
@@ -93,89 +74,68 @@ module czc_color_tree #(parameter int TAPS = 9) (
     assign value3 = pixel3_q[t*12 +: 12];
 
     for (genvar i = 0; i < 3; i++) begin : digit
-      localparam int D = t * 3 + i;
+      localparam int DIGIT = t * 3 + i;
       logic [11:0] multiple;
       logic [12:0] row;
 
-      assign multiple = ({12{times_one_q[D]}} & {2'b00, value})
-                      | ({12{times_two_q[D]}} & {1'b0, value, 1'b0})
-                      | ({12{times_three_q[D]}} & value3)
-                      | ({12{times_four_q[D]}} & {value, 2'b00});
-      assign row = {~negative_q[D], multiple ^ {12{negative_q[D]}}};
+      assign multiple = ({12{times_one_q[DIGIT]}} & {2'b00, value})
+                      | ({12{times_two_q[DIGIT]}} & {1'b0, value, 1'b0})
+                      | ({12{times_three_q[DIGIT]}} & value3)
+                      | ({12{times_four_q[DIGIT]}} & {value, 2'b00});
+      assign row = {~negative_q[DIGIT], multiple ^ {12{negative_q[DIGIT]}}};
 
       if (i == 0) begin : low
-        assign product_rows[t] = WIDTH'(row);
+        assign product_rows[t*WIDTH +: WIDTH] = WIDTH'(row);
       end
       else begin : shifted
-        assign product_rows[i*TAPS + t] = (WIDTH'(row) << (3 * i)) | (WIDTH'(negative_q[D-1]) << (3 * i - 3));
+        assign product_rows[(i*TAPS + t)*WIDTH +: WIDTH] = (WIDTH'(row) << (3 * i))
+                                                         | (WIDTH'(negative_q[DIGIT-1]) << (3 * i - 3));
       end
     end
 
     if (t == 0) begin : bias
-      assign product_rows[3*TAPS] = BIAS | (WIDTH'(negative_q[2]) << 6);
+      assign product_rows[3*TAPS*WIDTH +: WIDTH] = BIAS | (WIDTH'(negative_q[2]) << 6);
     end
     else begin : top_negative
-      assign product_rows[3*TAPS + t] = WIDTH'(negative_q[t*3 + 2]) << 6;
+      assign product_rows[(3*TAPS + t)*WIDTH +: WIDTH] = WIDTH'(negative_q[t*3 + 2]) << 6;
     end
   end
 
-  // Carry-save levels
-  // Level 0 holds the partial products. The register after level PRODUCT_LEVELS
-  // ends the second stage, and the two rows of the last level end the third.
-  logic [MERGE_ROWS-1:0][WIDTH-1:0] merge_rows_q;
-  logic [1:0][WIDTH-1:0]            sum_rows_q;
+  // Carry-save reduction
+  logic [MERGE_ROWS*WIDTH-1:0] merge_rows;
+  logic [MERGE_ROWS*WIDTH-1:0] merge_rows_q;
+  logic [2*WIDTH-1:0]          sum_rows;
+  logic [2*WIDTH-1:0]          sum_rows_q;
 
-  for (genvar level = 0; level <= PRODUCT_LEVELS + MERGE_LEVELS; level++) begin : csa
-    localparam int COUNT = rows_after(PRODUCT_ROWS, level);
-    logic [COUNT-1:0][WIDTH-1:0] rows;
-
-    if (level == 0) begin : products
-      assign rows = product_rows;
-    end
-    else begin : compress
-      localparam int PREVIOUS = rows_after(PRODUCT_ROWS, level - 1);
-      localparam int GROUPS = PREVIOUS / 3;
-      logic [COUNT-1:0][WIDTH-1:0] reduced;
-      logic [PREVIOUS-1:0][WIDTH-1:0] inputs;
-
-      if (level == PRODUCT_LEVELS + 1) begin : registered
-        assign inputs = merge_rows_q;
-      end
-      else begin : direct
-        assign inputs = csa[level-1].rows;
-      end
-
-      for (genvar g = 0; g < GROUPS; g++) begin : adder
-        logic [WIDTH-1:0] a;
-        logic [WIDTH-1:0] b;
-        logic [WIDTH-1:0] c;
-
-        assign a = inputs[3*g];
-        assign b = inputs[3*g + 1];
-        assign c = inputs[3*g + 2];
-        assign reduced[2*g] = a ^ b ^ c;
-        assign reduced[2*g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
-      end
-
-      for (genvar r = 3 * GROUPS; r < PREVIOUS; r++) begin : pass
-        assign reduced[r - GROUPS] = inputs[r];
-      end
-
-      assign rows = reduced;
-    end
-  end
+  czc_carry_save #(
+    .ROWS    (PRODUCT_ROWS),
+    .WIDTH   (WIDTH),
+    .OUT_ROWS(MERGE_ROWS)
+  ) u_product_csa (
+    .in_rows (product_rows),
+    .out_rows(merge_rows)
+  );
 
   always_ff @(posedge product_clk) begin
-    merge_rows_q <= csa[PRODUCT_LEVELS].rows;
+    merge_rows_q <= merge_rows;
   end
 
+  czc_carry_save #(
+    .ROWS    (MERGE_ROWS),
+    .WIDTH   (WIDTH),
+    .OUT_ROWS(2)
+  ) u_merge_csa (
+    .in_rows (merge_rows_q),
+    .out_rows(sum_rows)
+  );
+
   always_ff @(posedge merge_clk) begin
-    sum_rows_q <= csa[PRODUCT_LEVELS + MERGE_LEVELS].rows;
+    sum_rows_q <= sum_rows;
   end
 
   // Carry-propagate sum
   always_ff @(posedge sum_clk) begin
-    sum <= sum_rows_q[0] + sum_rows_q[1];
+    sum <= sum_rows_q[WIDTH-1:0] + sum_rows_q[2*WIDTH-1:WIDTH];
   end
 
 endmodule

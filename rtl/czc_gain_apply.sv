@@ -16,15 +16,6 @@ module czc_gain_apply (
   localparam int GAIN_APPLY_STAGES = 2;
   localparam int WIDTH = 31;
   localparam int ROWS = 9;
-  localparam int LEVELS = 4;
-
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++)
-      count = count - count / 3;
-    return count;
-  endfunction
 
   // Each signed partial product is stored with its sign bit inverted. The constant
   // takes back the 2^22 that this adds per row and adds the rounding half, 2^13.
@@ -45,10 +36,11 @@ module czc_gain_apply (
   for (genvar c = 0; c < 3; c++) begin : color
     logic [22:0]                 sum;
     logic [7:0]                  gain;
-    logic [ROWS-1:0][WIDTH-1:0]  product_rows;
-    logic [1:0][WIDTH-1:0]       final_rows;
+    logic [ROWS*WIDTH-1:0]       product_rows;
+    logic [2*WIDTH-1:0]          final_rows;
     logic [14:0]                 low_sum;
-    logic [1:0][16:0]            high_rows_q;
+    logic [16:0]                 high_first_q;
+    logic [16:0]                 high_second_q;
     logic                        low_carry_q;
     logic [16:0]                 quotient;
     logic [9:0]                  pixel;
@@ -61,57 +53,32 @@ module czc_gain_apply (
       logic [22:0] row;
 
       assign row = sum & {23{gain[k]}};
-      assign product_rows[k] = WIDTH'({~row[22], row[21:0]}) << k;
+      assign product_rows[k*WIDTH +: WIDTH] = WIDTH'({~row[22], row[21:0]}) << k;
     end
 
-    assign product_rows[8] = BIAS;
+    assign product_rows[8*WIDTH +: WIDTH] = BIAS;
 
-    // Carry-save levels
-    for (genvar level = 0; level <= LEVELS; level++) begin : csa
-      localparam int COUNT = rows_after(ROWS, level);
-      logic [COUNT-1:0][WIDTH-1:0] rows;
-
-      if (level == 0) begin : products
-        assign rows = product_rows;
-      end
-      else begin : compress
-        localparam int PREVIOUS = rows_after(ROWS, level - 1);
-        localparam int GROUPS = PREVIOUS / 3;
-        logic [PREVIOUS-1:0][WIDTH-1:0] inputs;
-
-        assign inputs = csa[level-1].rows;
-
-        for (genvar g = 0; g < GROUPS; g++) begin : adder
-          logic [WIDTH-1:0] a;
-          logic [WIDTH-1:0] b;
-          logic [WIDTH-1:0] d;
-
-          assign a = inputs[3*g];
-          assign b = inputs[3*g + 1];
-          assign d = inputs[3*g + 2];
-          assign rows[2*g] = a ^ b ^ d;
-          assign rows[2*g + 1] = ((a & b) | (a & d) | (b & d)) << 1;
-        end
-
-        for (genvar r = 3 * GROUPS; r < PREVIOUS; r++) begin : pass
-          assign rows[r - GROUPS] = inputs[r];
-        end
-      end
-    end
-
-    assign final_rows = csa[LEVELS].rows;
+    // Carry-save reduction
+    czc_carry_save #(
+      .ROWS    (ROWS),
+      .WIDTH   (WIDTH),
+      .OUT_ROWS(2)
+    ) u_csa (
+      .in_rows (product_rows),
+      .out_rows(final_rows)
+    );
 
     // Only the carry out of the low 14 bits is kept from them
-    assign low_sum = {1'b0, final_rows[0][13:0]} + {1'b0, final_rows[1][13:0]};
+    assign low_sum = {1'b0, final_rows[13:0]} + {1'b0, final_rows[WIDTH+13:WIDTH]};
 
     always_ff @(posedge clk) begin
-      high_rows_q[0] <= final_rows[0][30:14];
-      high_rows_q[1] <= final_rows[1][30:14];
+      high_first_q <= final_rows[30:14];
+      high_second_q <= final_rows[2*WIDTH-1:WIDTH+14];
       low_carry_q <= low_sum[14];
     end
 
     // Rounded quotient and saturation
-    assign quotient = high_rows_q[0] + high_rows_q[1] + 17'(low_carry_q);
+    assign quotient = high_first_q + high_second_q + 17'(low_carry_q);
 
     assign pixel = quotient[16] ? 10'd0
                  : |quotient[15:10] ? 10'd1023
