@@ -122,7 +122,7 @@ and in reset. An ERROR response takes the usual two cycles (``ahb_hresp`` high w
      - OKAY, no wait state, nothing done
    * - word read or write of a register, word-aligned
      - OKAY, no wait state (except writes of ``COMMAND``)
-   * - byte or halfword read of a register
+   * - byte or halfword read of a register, at any byte offset
      - OKAY, ``ahb_hrdata`` carries the whole register word, all byte lanes
    * - byte or halfword write
      - ERROR, nothing written
@@ -270,7 +270,9 @@ Status
      - sticky: a start-of-row flag disagreed with the counted position
 
 The bits are kept in the core and reach ``STATUS`` through synchronizers, so a
-change shows a few ``hclk`` cycles late. A core reset clears them all.
+change shows a few ``hclk`` cycles late. A core reset clears them all. ``STATUS``
+is meaningful once both resets have been applied and released; before that it
+shows the power-up state of the synchronizers.
 
 Requests that meet
 ------------------

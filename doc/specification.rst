@@ -91,8 +91,9 @@ Input pixel ``(x, y)`` completes the window of output pixel ``(x-2, y-1)`` when
 
 The latency ``L`` is 12 cycles, the same in every copy and every mode of
 operation. If the pixel that completes a window is transferred on rising edge
-``n``, its output pixel is presented (``pix_out_valid`` high with its data) from
-edge ``n + 12`` on, provided the output FIFO holds nothing older. Back-pressure at
+``n``, its output pixel is loaded into the output register on edge ``n + 12`` and
+presented (``pix_out_valid`` high with its data) from then on, provided the output
+FIFO holds nothing older. The earliest edge that can transfer it is ``n + 13``. Back-pressure at
 the output delays the pixel in the FIFO but never changes what it contains.
 
 The last row
@@ -108,7 +109,7 @@ The drain issues one slot per output column ``k = 0 .. W-3``. Slot ``k`` enters 
 datapath on edge ``n_last + 4 + k``, or later if it has to wait for an output
 credit, and never before slot ``k-1``. Its output pixel is presented ``L`` cycles
 after it enters. With ``pix_out_ready`` held high, output ``(k, H-1)`` is
-presented from edge ``n_last + 16 + k``.
+presented from edge ``n_last + 16 + k`` and transferred on edge ``n_last + 17 + k``.
 
 The drain overlaps the next frame's row 0, which makes no output and only writes
 the line buffers. A row-0 pixel at column ``x`` is accepted no earlier than the
