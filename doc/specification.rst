@@ -308,6 +308,16 @@ the kernel store or the luminance map. A table read copies the word into the
 staging register. The core performs a command in the first cycle in which the
 datapath leaves that memory idle, and the datapath never waits for the host.
 
+A command crosses between the clocks by a four-phase handshake. When ``COMMAND`` is
+written the bus waits, the command's values are copied into holding registers and
+a request is raised. The core takes the command on the first ``clk`` edge that
+sees the synchronized request, acknowledges it at once (a commit or status clear
+is done on that edge), and drops the acknowledge when the command is done and the
+request has fallen. The fabric side then answers the bus. A command refused by the
+fabric side itself (core not ready, or a bad access) gets the plain two-cycle ERROR
+without a handshake. A command answered with ERROR leaves the staging register as
+it was. A status event in the same cycle as a status clear leaves its bit set.
+
 A table is in use while a frame needs it, and a write to a part in use is refused
 with an ERROR response and not performed, so a frame never sees a half-changed
 table:
@@ -333,7 +343,9 @@ the edge on which the last pixel of its last output row is transferred at
 ``pix_out``. A frame cut by an early start of frame stays active until 32 cycles
 after the new frame's start-of-frame pixel is accepted. Between frames, after the
 last pixel of the drained row has left, every table is free. The frame's bank and
-slot pair are the ones it took at its start of frame. Reads are never refused.
+slot pair are the ones it took at its start of frame. Reads are never refused, but
+a luminance-map read waits while a gain row is being built (up to about 75
+cycles), since the builder owns the map's read register for the whole row.
 
 Throughput and back-pressure
 ----------------------------
@@ -393,7 +405,14 @@ registers and its side of the command handshake. It does not touch the staging
 register, the command holding registers or anything in the core. A command that
 the core has already taken is completed there and its answer is lost. The core
 never sees a command that it had not taken. After the release, a new command waits
-(with wait states) until the core has finished the old one.
+(with wait states) until the core has finished the old one, and in any case for 7
+``hclk`` cycles, so that a request that fell with the reset but was still taken by
+the core shows its acknowledge first. This holds for any ``clk`` above 0.4 times
+the ``hclk`` frequency.
+
+After a core reset ends, commands are still answered with ERROR until
+``CORE_READY`` has crossed to the fabric side, about one ``clk`` cycle and three
+``hclk`` cycles.
 
 Pipeline
 --------
