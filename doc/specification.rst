@@ -57,10 +57,21 @@ An early start of frame is accepted as soon as ``pix_in_ready`` is high, so it
 gets no such guarantee.
 
 ``pix_in_ready`` is registered. Apart from the start-of-frame rule it is low only
-while the core is in reset, while no output credit is free for a pixel that needs
-one (see Throughput), and while a row-0 pixel would overtake the drain (see The
-last row). With ``pix_out_ready`` held high, every row of a frame is accepted at
-one pixel per cycle.
+in these cases:
+
+- while the core is in reset;
+- while no output credit is free for a pixel that needs one (see Throughput);
+- while a row-0 pixel would overtake the drain (see The last row);
+- for one cycle when a pixel is first presented while the block waits for a start
+  of frame, because it could be one (a discarded pixel is accepted on its second
+  edge);
+- while three frames are active (Table commands), for a start of frame, so that at
+  most three frames are ever active;
+- while the gain row of the next output row is not ready, which never happens with
+  ``W >= 128``.
+
+With ``pix_out_ready`` held high, every row of a frame is accepted at one pixel per
+cycle.
 
 Output frames have the same format. Output row ``r`` has ``W-2`` pixels, which
 are output columns ``k = 0 .. W-3``. Output pixel ``(k, r)`` is centred on input
@@ -114,8 +125,9 @@ presented from edge ``n_last + 16 + k`` and transferred on edge ``n_last + 17 + 
 The drain overlaps the next frame's row 0, which makes no output and only writes
 the line buffers. A row-0 pixel at column ``x`` is accepted no earlier than the
 edge on which drain slot ``min(x, W'-3)`` of the previous frame enters the
-datapath, where ``W'`` is that frame's width, so the row never overwrites a
-line-buffer word that the drain still has to read. When both streams
+datapath, where ``W'`` is that frame's width, and the row's last pixel no earlier
+than the drain's last slot. So the row never overwrites a line-buffer word that the
+drain still has to read, and row 1 never starts while the drain runs. When both streams
 run freely the drain stays ahead by itself, and frame boundaries cost no
 throughput.
 
