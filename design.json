@@ -20,6 +20,7 @@
     "rtl/czc_gain_builder.sv",
     "rtl/czc_fabric.sv",
     "rtl/czc_command.sv",
+    "rtl/czc_ripple_adder.sv",
     "rtl/czc_blend.sv",
     "rtl/czc_zone_unit.sv",
     "rtl/czc_kernel_unit.sv",

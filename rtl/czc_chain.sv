@@ -32,10 +32,7 @@ module czc_chain (
     end
   end
 
-  // We capture from the chain register, one edge after the port sees the
-  // sync, so that each chain input drives a single flop at the abutted edge.
-  // The frame latches the captured values the cycle after its start of frame
-  // is accepted, which then sees exactly the syncs before that acceptance.
+  // captured values, taken by the frames that start on or after this edge
   always_ff @(posedge clk) begin
     if (rst) begin
       captured_angle   <= '0;
@@ -44,9 +41,9 @@ module czc_chain (
       captured_anchor1 <= '0;
       captured_anchor2 <= '0;
     end
-    else if (chain_out_sync) begin
-      captured_angle   <= chain_out_angle;
-      captured_select  <= chain_out_slot;
+    else if (chain_in_sync) begin
+      captured_angle   <= chain_in_angle;
+      captured_select  <= chain_in_slot;
       captured_anchor0 <= cfg_anchor0;
       captured_anchor1 <= cfg_anchor1;
       captured_anchor2 <= cfg_anchor2;

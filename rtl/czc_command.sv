@@ -106,9 +106,9 @@ module czc_command (
     .sync_out(request)
   );
 
-  // command decode, read only on the take edge
+  // command decode on the take edge
   // The holding registers were loaded on the hclk edge that raised the
-  // request, at least two clk edges before the synchronized request is seen.
+  // request, so they have been stable for over two clk periods when it is taken.
   assign take         = (state == STATE_IDLE) & request;
   assign commit_valid = (hold_width >= 11'd128) & (hold_width <= 11'd1024) & (hold_height >= 12'd2);
   assign table_valid  = (hold_table == TABLE_ZM)

@@ -87,9 +87,6 @@ module czc_kernel_unit #(
   logic                   vertical_load;
   logic                   row_free_next;
   logic                   vertical_free_next;
-  logic [KERNEL_BITS-1:0] own_value;
-  logic [KERNEL_BITS-1:0] side_value;
-  logic [KERNEL_BITS-1:0] vertical_value;
 
   logic                   own_clk;
   logic                   side_clk;
@@ -115,46 +112,38 @@ module czc_kernel_unit #(
   logic [1:0]             bank_of [4];
   logic [3:0]             bank_in_use;
 
-  logic [KERNEL_BITS-1:0] other_kernel;
-  logic [KERNEL_BITS-1:0] own_stage;
+  logic [KERNEL_BITS-1:0]     other_kernel;
+  logic [10*COEFFICIENTS-1:0] difference;
+  logic [KERNEL_BITS-1:0]     own_stage;
   logic [10*COEFFICIENTS-1:0] difference_stage;
-  logic [4:0]             weight_code;
-  logic [4:0]             code_stage;
-  logic                   stage_valid;
-  logic [KERNEL_BITS-1:0] blended;
+  logic [4:0]                 weight_code;
+  logic [4:0]                 code_stage;
+  logic                       stage_valid;
+  logic [KERNEL_BITS-1:0]     blended;
 
-  // Store access
+  // Store access. Requests go to the macro in the cycle they are taken, so a
+  // kernel asked for on a token's edge 0 is in its next register two edges
+  // later, in time for a row that starts three cycles after the last tile.
   assign vertical_fetch_take = vertical_fetch_valid & vertical_free_next;
   assign row_fetch_take = row_fetch_valid & row_free_next & ~vertical_fetch_take;
   assign host_grant = host_ks_req & ~host_busy & ~row_fetch_take & ~vertical_fetch_take;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ks_req   <= 1'b0;
-      ks_write <= 1'b0;
-      ks_dest  <= DEST_NONE;
+  assign ks_req = row_fetch_take | vertical_fetch_take | host_grant;
+  assign ks_write = host_grant & host_ks_write;
+
+  always_comb begin
+    if (vertical_fetch_take) begin
+      ks_addr = HOST_BITS'({vertical_fetch_bank, vertical_fetch_zone});
+      ks_dest = DEST_VERTICAL;
+    end
+    else if (row_fetch_take) begin
+      ks_addr = HOST_BITS'({row_fetch_bank, row_fetch_zone});
+      ks_dest = DEST_ROW;
     end
     else begin
-      ks_req   <= row_fetch_take | vertical_fetch_take | host_grant;
-      ks_write <= host_grant & host_ks_write;
-      if (vertical_fetch_take)
-        ks_dest <= DEST_VERTICAL;
-      else if (row_fetch_take)
-        ks_dest <= DEST_ROW;
-      else if (host_grant & ~host_ks_write)
-        ks_dest <= DEST_HOST;
-      else
-        ks_dest <= DEST_NONE;
+      ks_addr = host_ks_addr;
+      ks_dest = (host_grant & ~host_ks_write) ? DEST_HOST : DEST_NONE;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (vertical_fetch_take)
-      ks_addr <= HOST_BITS'({vertical_fetch_bank, vertical_fetch_zone});
-    else if (row_fetch_take)
-      ks_addr <= HOST_BITS'({row_fetch_bank, row_fetch_zone});
-    else
-      ks_addr <= host_ks_addr;
   end
 
   // Bank in use, from the banks taken at each start of frame. In the start
@@ -174,8 +163,7 @@ module czc_kernel_unit #(
     end
   end
 
-  // A write is refused in the cycle it would reach the macro.
-  assign refuse_now = ks_req & ks_write & bank_in_use[ks_addr[5:4]];
+  assign refuse_now = ks_write & bank_in_use[ks_addr[5:4]];
 
   if (UPPER_MACRO) begin : two_macros
     logic upper_req;
@@ -219,18 +207,16 @@ module czc_kernel_unit #(
     .rdata  (lower_rdata)
   );
 
-  // Owner of the read data. A flush drops the prefetches in flight.
+  // Owner of the read data. A prefetch still in flight at a flush lands in an
+  // empty next register and is ignored, because the zone unit asks for nothing
+  // new until two cycles after the flush.
   always_ff @(posedge clk) begin
     if (rst) begin
       dest_sampled <= DEST_NONE;
       dest_data    <= DEST_NONE;
     end
-    else if (prefetch_flush) begin
-      dest_sampled <= (ks_req && ks_dest == DEST_HOST) ? DEST_HOST : DEST_NONE;
-      dest_data    <= (dest_sampled == DEST_HOST) ? DEST_HOST : DEST_NONE;
-    end
     else begin
-      dest_sampled <= ks_req ? ks_dest : DEST_NONE;
+      dest_sampled <= ks_dest;
       dest_data    <= dest_sampled;
     end
   end
@@ -250,7 +236,7 @@ module czc_kernel_unit #(
         host_busy <= 1'b1;
       else if (host_ks_done)
         host_busy <= 1'b0;
-      write_done    <= ks_req & ks_write;
+      write_done    <= ks_write;
       write_refused <= refuse_now;
     end
   end
@@ -266,19 +252,10 @@ module czc_kernel_unit #(
   assign side_load = role_tile_start | side_refill;
   assign vertical_load = (role_row_start | role_tile_start) & role_vertical;
 
-  // A kernel needed at a row start may land in the same cycle, so it is taken
-  // straight from the read data.
-  assign own_value = role_tile_start ? side_kernel
-                   : (row_next_state == NEXT_VALID) ? row_next : kernel_word;
-  assign side_value = role_tile_start ? own_kernel : row_next;
-  assign vertical_value = (vertical_next_state == NEXT_VALID) ? vertical_next : kernel_word;
-
   assign row_free_next = (row_next_state == NEXT_EMPTY)
-                       | ((row_next_state == NEXT_VALID) & (role_row_start | side_refill))
-                       | ((row_next_state == NEXT_PENDING) & row_arrive & role_row_start);
+                       | ((row_next_state == NEXT_VALID) & (role_row_start | side_refill));
   assign vertical_free_next = (vertical_next_state == NEXT_EMPTY)
-                            | ((vertical_next_state == NEXT_VALID) & vertical_load)
-                            | ((vertical_next_state == NEXT_PENDING) & vertical_arrive & vertical_load);
+                            | ((vertical_next_state == NEXT_VALID) & vertical_load);
 
   always_ff @(posedge clk) begin
     if (rst || prefetch_flush) begin
@@ -348,15 +325,15 @@ module czc_kernel_unit #(
   );
 
   always_ff @(posedge own_clk) begin
-    own_kernel <= own_value;
+    own_kernel <= role_tile_start ? side_kernel : row_next;
   end
 
   always_ff @(posedge side_clk) begin
-    side_kernel <= side_value;
+    side_kernel <= role_tile_start ? own_kernel : row_next;
   end
 
   always_ff @(posedge vertical_clk) begin
-    vertical_kernel <= vertical_value;
+    vertical_kernel <= vertical_next;
   end
 
   always_ff @(posedge row_next_clk) begin
@@ -395,16 +372,14 @@ module czc_kernel_unit #(
 
   assign other_kernel = zone_vertical ? vertical_kernel : side_kernel;
 
-  always_ff @(posedge blend_clk) begin
-    own_stage  <= own_kernel;
-    code_stage <= weight_code;
-    coef       <= blended;
-    for (int i = 0; i < COEFFICIENTS; i++)
-      difference_stage[10*i +: 10] <= {other_kernel[9*i+8], other_kernel[9*i +: 9]}
-                                    - {own_kernel[9*i+8], own_kernel[9*i +: 9]};
-  end
-
   for (genvar i = 0; i < COEFFICIENTS; i++) begin : coefficient
+    czc_ripple_adder #(.WIDTH(10)) u_difference (
+      .a       ({other_kernel[9*i+8], other_kernel[9*i +: 9]}),
+      .b       (~{own_kernel[9*i+8], own_kernel[9*i +: 9]}),
+      .carry_in(1'b1),
+      .sum     (difference[10*i +: 10])
+    );
+
     czc_blend u_blend (
       .own          (own_stage[9*i +: 9]),
       .difference   (difference_stage[10*i +: 10]),
@@ -415,6 +390,13 @@ module czc_kernel_unit #(
       .add_eight    (code_stage[4]),
       .blended      (blended[9*i +: 9])
     );
+  end
+
+  always_ff @(posedge blend_clk) begin
+    own_stage        <= own_kernel;
+    difference_stage <= difference;
+    code_stage       <= weight_code;
+    coef             <= blended;
   end
 
 endmodule

@@ -49,7 +49,8 @@ module czc_line_buffers #(parameter int TAPS = 9) (
   assign write_first = commit & ~advance;
 
   // Word 0 of a row that starts a frame is read again once written, since the read
-  // ahead at the end of the previous row may have come first.
+  // ahead at the end of the previous row may have come first. It waits while a drain
+  // still reads ahead into the same register.
   assign refresh = refresh_pending & ~advance & ~commit & ~deferred & ~drain_reading;
 
   always_ff @(posedge clk) begin

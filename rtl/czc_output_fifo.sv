@@ -65,6 +65,13 @@ module czc_output_fifo (
 
   assign head = storage[read_pointer];
 
+  // Counts for either outcome at the output, selected by the port last
+  logic [3:0] count_if_load;
+  logic [3:0] count_if_hold;
+
+  assign count_if_load = ((count == 4'd0) | in_valid) ? count : count - 4'd1;
+  assign count_if_hold = count + 4'(in_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 4'd0;
@@ -76,7 +83,7 @@ module czc_output_fifo (
         write_pointer <= following(write_pointer);
       if (load & (count != 4'd0))
         read_pointer <= following(read_pointer);
-      count        <= count + 4'(store) - 4'(load & (count != 4'd0));
+      count <= load ? count_if_load : count_if_hold;
     end
   end
 

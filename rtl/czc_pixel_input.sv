@@ -86,7 +86,6 @@ module czc_pixel_input #(
   // Drain of the last output row
   logic        drain_armed;
   logic [10:0] drain_next;
-  logic [10:0] drain_width;
   logic [9:0]  drain_last_column;
   logic [11:0] drain_last_row;
   logic [7:0]  drain_last_word;
@@ -155,37 +154,55 @@ module czc_pixel_input #(
   assign gain_ok = (request_row >= row) & buffer_ready[row_sequence[0]];
   assign drain_gain_ok = drain_requested & buffer_ready[drain_buffer];
 
-  // Credits free at the next edge, before any stream token takes one
+  // Credits free at the next edge, before any stream token takes one. They are
+  // worked out as flags on the count, so the drain's decision is not behind an adder.
   logic [4:0] available;
+  logic [3:1] credits_over;
   logic       credit_hold_ok;
+  logic       credit_pair_ok;
   logic       credit_next_ok;
 
   assign available = credits + 5'(credit_return) - 5'(drain_issue_token);
-  assign credit_hold_ok = available != 5'd0;
-  assign credit_next_ok = pixel_token ? (available > 5'd1) : credit_hold_ok;
+  assign credits_over[1] = credits != 5'd0;
+  assign credits_over[2] = credits > 5'd1;
+  assign credits_over[3] = credits > 5'd2;
+
+  always_comb begin
+    case ({drain_issue_token, credit_return})
+      2'b00:   {credit_pair_ok, credit_hold_ok} = credits_over[2:1];
+      2'b01:   {credit_pair_ok, credit_hold_ok} = {credits_over[1], 1'b1};
+      2'b10:   {credit_pair_ok, credit_hold_ok} = credits_over[3:2];
+      default: {credit_pair_ok, credit_hold_ok} = credits_over[2:1];
+    endcase
+  end
+
+  assign credit_next_ok = pixel_token ? credit_pair_ok : credit_hold_ok;
 
   // Drain decision for the edge after next
   logic        drain_decide;
-  logic [10:0] decided;
+  logic        drain_final;
   logic        drain_complete;
   logic [11:0] lead;
 
   assign drain_decide = drain_armed & ((drain_next[10:1] == 10'd0) | (credit_hold_ok & drain_gain_ok));
-  assign decided = drain_next + 11'(drain_decide);
-  assign drain_complete = ~drain_armed | (decided == drain_width);
-  assign lead = {1'b0, decided} - {2'b00, column};
+  assign drain_final = drain_next == {1'b0, drain_last_column};
+  assign drain_complete = ~drain_armed | (drain_decide & drain_final);
+  assign lead = {1'b0, drain_next} - {2'b00, column};
 
   // A row-0 pixel at column x waits for drain slot x, which pushes column x+2, and the
   // row's last pixel waits for the whole drain. Row 1 therefore never meets the drain.
+  // The comparisons count the column that the drain may decide now.
   logic drain_hold_ok;
   logic drain_next_ok;
   logic drain_sof_ok;
   logic drain_after_sof_ok;
 
-  assign drain_hold_ok = drain_complete | (~at_last_column & ($signed(lead) > 12'sd2));
-  assign drain_next_ok = drain_complete | (~at_penultimate_column & ($signed(lead) > 12'sd3));
-  assign drain_sof_ok = drain_complete | (decided > 11'd2);
-  assign drain_after_sof_ok = drain_complete | (decided > 11'd3);
+  assign drain_hold_ok = drain_complete
+                       | (~at_last_column & (($signed(lead) > 12'sd2) | (drain_decide & ($signed(lead) > 12'sd1))));
+  assign drain_next_ok = drain_complete
+                       | (~at_penultimate_column & (($signed(lead) > 12'sd3) | (drain_decide & ($signed(lead) > 12'sd2))));
+  assign drain_sof_ok = drain_complete | (drain_next > 11'd2) | (drain_decide & (drain_next > 11'd1));
+  assign drain_after_sof_ok = drain_complete | (drain_next > 11'd3) | (drain_decide & (drain_next > 11'd2));
 
   // Frame limit
   logic [2:0] active_count;
@@ -325,7 +342,14 @@ module czc_pixel_input #(
     end
   end
 
-  // Position counters and the stream frame
+  // Position counters and the stream frame. The next row number is kept ready in a
+  // register, so the port's transfer only selects it.
+  logic [11:0] row_following;
+
+  always_ff @(posedge clk) begin
+    row_following <= row + 12'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_frame     <= 1'b0;
@@ -348,7 +372,7 @@ module czc_pixel_input #(
           in_frame <= 1'b0;
         end
         else begin
-          row          <= row + 12'd1;
+          row          <= row_following;
           row_sequence <= row_sequence + 2'd1;
         end
       end
@@ -407,7 +431,7 @@ module czc_pixel_input #(
         drain_requested <= drain_requested | requests_done;
         if (drain_decide) begin
           drain_next <= drain_next + 11'd1;
-          if (drain_next + 11'd1 == drain_width)
+          if (drain_final)
             drain_armed <= 1'b0;
         end
       end
@@ -416,7 +440,6 @@ module czc_pixel_input #(
 
   always_ff @(posedge clk) begin
     if (frame_end) begin
-      drain_width       <= {1'b0, last_column} + 11'd1;
       drain_last_column <= last_column;
       drain_last_row    <= last_row;
       drain_last_word   <= last_word;
@@ -432,15 +455,17 @@ module czc_pixel_input #(
   end
 
   // Credits
-  logic stream_take;
+  logic       stream_take;
+  logic [4:0] available_less;
 
   assign stream_take = pixel_transfer & pixel_token;
+  assign available_less = available - 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst)
       credits <= CREDITS;
     else
-      credits <= available - 5'(stream_take);
+      credits <= stream_take ? available_less : available;
   end
 
   // Stage 0: input register, line-buffer commands and the token

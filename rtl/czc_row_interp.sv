@@ -64,12 +64,19 @@ module czc_row_interp (
   logic         stage1_valid;
   logic [23:0]  stage1_gains;
   logic [14:0]  stage1_weight;
+  logic [15:0]  stage1_weight3;
   logic         stage1_short;
   logic [1:0]   stage1_corner;
   logic         stage1_last;
 
+  // The clock-gate model's latch reads the valid bit as an enable.
+  /* verilator lint_off SYNCASYNCNET */
   logic         stage2_valid;
+  /* verilator lint_on SYNCASYNCNET */
   logic [21:0]  stage2_product [3];
+  logic [15:0]  multiple [3][4];
+  logic [17:0]  product_low [3];
+  logic [17:0]  product_high [3];
   logic         stage2_short;
   logic         stage2_first;
   logic         stage2_final;
@@ -194,6 +201,7 @@ module czc_row_interp (
   always_ff @(posedge clk) begin
     stage1_gains       <= lum_rdata[24*column +: 24];
     stage1_weight      <= corner_weight[pass[1:0]];
+    stage1_weight3     <= {1'b0, corner_weight[pass[1:0]]} + {corner_weight[pass[1:0]], 1'b0};
     stage1_short       <= pass[2];
     stage1_corner      <= pass[1:0];
     stage1_last        <= last_column & (pass == 3'd7);
@@ -207,10 +215,27 @@ module czc_row_interp (
       stage2_valid <= stage1_valid;
   end
 
-  // color c of a grid point is the byte at 8*(2-c), R on top
+  // Each product is four radix-4 digits of the gain, each selecting 0, 1, 2
+  // or 3 times the weight, which is constant over a pass. Color c of a grid
+  // point is the byte at 8*(2-c), R on top.
+  always_comb begin
+    for (int color = 0; color < 3; color++) begin
+      for (int digit = 0; digit < 4; digit++) begin
+        case (stage1_gains[8*(2-color) + 2*digit +: 2])
+          2'd0:    multiple[color][digit] = 16'd0;
+          2'd1:    multiple[color][digit] = {1'b0, stage1_weight};
+          2'd2:    multiple[color][digit] = {stage1_weight, 1'b0};
+          default: multiple[color][digit] = stage1_weight3;
+        endcase
+      end
+      product_low[color]  = {2'd0, multiple[color][0]} + {multiple[color][1], 2'd0};
+      product_high[color] = {2'd0, multiple[color][2]} + {multiple[color][3], 2'd0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int color = 0; color < 3; color++)
-      stage2_product[color] <= {14'd0, stage1_gains[8*(2-color) +: 8]} * {7'd0, stage1_weight};
+      stage2_product[color] <= {4'd0, product_low[color]} + {product_high[color], 4'd0};
     stage2_short       <= stage1_short;
     stage2_first       <= stage1_corner == 2'd0;
     stage2_final       <= stage1_corner == 2'd3;

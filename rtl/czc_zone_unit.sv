@@ -178,9 +178,7 @@ module czc_zone_unit (
   logic         vertical_request;
   logic [3:0]   vertical_request_zone;
   logic [1:0]   vertical_request_bank;
-  logic         vertical_head_wait;
   logic         vertical_head_now;
-  logic         vertical_head_ready;
 
   // Frame records. The previous frame of frame_id is the one a cut ends.
   assign start_span = 10'(frame_width - 11'd2);
@@ -274,7 +272,8 @@ module czc_zone_unit (
     end
   end
 
-  // Zone words for the target row and its vertical neighbour
+  // Zone words for the target row and its vertical neighbour. Within a frame the
+  // own row of the next row is always held, so a load goes to the other word.
   assign own_hit0 = word0_valid & (word0_tag == target_tile_row);
   assign own_hit1 = word1_valid & (word1_tag == target_tile_row);
   assign vertical_hit0 = word0_valid & (word0_tag == target_vertical_row);
@@ -283,7 +282,7 @@ module czc_zone_unit (
 
   assign load_wanted = (current_valid | next_valid) & ~load_pending & ~words_ready;
   assign load_tile_row = (own_hit0 | own_hit1) ? target_vertical_row : target_tile_row;
-  assign load_into_word1 = (own_hit0 | own_hit1) ? own_hit0 : (target_vertical & vertical_hit0);
+  assign load_into_word1 = own_hit0;
 
   assign own_head = own_hit1 ? word1[7:0] : word0[7:0];
   assign vertical_head = vertical_hit1 ? word1[3:0] : word0[3:0];
@@ -539,26 +538,18 @@ module czc_zone_unit (
   assign row_fetch_bank = row_request ? row_request_bank : (head_urgent ? next_bank : current_bank);
 
   // Vertical stream: the vertical neighbour of each tile once its descriptor is
-  // made, and that of the next row's first tile as the last tile starts.
-  assign vertical_head_now = tile_start & next_last & gen_active & (gen_tile == 6'd0) & target_vertical;
-  assign vertical_head_ready = ~vertical_request & words_ready & (vertical_head_now | vertical_head_wait);
+  // made, and that of the next row's first tile as the last tile starts. That
+  // one is urgent: the next register is free on that edge, and the row can
+  // start three cycles later.
+  assign vertical_head_now = tile_start & next_last & gen_active & (gen_tile == 6'd0) & target_vertical & words_ready;
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      vertical_request   <= 1'b0;
-      vertical_head_wait <= 1'b0;
-    end
-    else begin
-      if (produce_vertical && target_vertical)
-        vertical_request <= 1'b1;
-      else if (vertical_fetch_take)
-        vertical_request <= 1'b0;
-
-      if (vertical_fetch_take && !vertical_request)
-        vertical_head_wait <= 1'b0;
-      else if (vertical_head_now)
-        vertical_head_wait <= 1'b1;
-    end
+    if (rst || flush)
+      vertical_request <= 1'b0;
+    else if (produce_vertical && target_vertical)
+      vertical_request <= 1'b1;
+    else if (vertical_fetch_take)
+      vertical_request <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -568,7 +559,7 @@ module czc_zone_unit (
     end
   end
 
-  assign vertical_fetch_valid = ~flush & (vertical_request | vertical_head_ready);
+  assign vertical_fetch_valid = ~flush & (vertical_request | vertical_head_now);
   assign vertical_fetch_zone = vertical_request ? vertical_request_zone : vertical_head;
   assign vertical_fetch_bank = vertical_request ? vertical_request_bank : current_bank;
 

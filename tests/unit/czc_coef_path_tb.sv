@@ -341,8 +341,9 @@ module czc_coef_path_tb;
   endtask
 
   // One frame from its start of frame. cut_row < 0 keeps the frame whole;
-  // cut_row = 0 cuts it during its input row 0 (no tokens) cut_x cycles after
-  // its start; otherwise output row cut_row - 1 stops after token cut_x. The
+  // cut_row = 0 cuts it during its input row 0 (no tokens), cut_x cycles after
+  // its start or, for cut_x <= 0, that many cycles from the last token of the
+  // frame before; otherwise output row cut_row - 1 stops after token cut_x. The
   // next frame's start is placed start_gap cycles after this frame's input
   // ends (or after the cut) and returned.
   task automatic place_frame(input int start, input int width, input int height, input int bank,
@@ -359,7 +360,7 @@ module czc_coef_path_tb;
     cut_done = 0;
 
     if (cut_row == 0) begin
-      next_start = start + cut_x;
+      next_start = (cut_x > 0) ? start + cut_x : last_token_cycle + cut_x;
       frame_until[frame] = next_start + 32;
       return;
     end
@@ -438,9 +439,36 @@ module czc_coef_path_tb;
     place_start(start, 12, 1'b1);
     place_frame(start, 222, 40, 3, 10, 2, 1, 1, start, frame);
     place_start(start, 13, 1'b1);
-    place_frame(start, 174, 33, 1, 0, -1, 0, 4, start, frame);
+    place_frame(start, 174, 33, 1, 0, -1, 0, 0, start, frame);
+    // right kernels of a last tile while the next frame, on another bank, waits
+    place_start(start, 14, 1'b0);
+    place_frame(start, 300, 3, 3, 0, -1, 0, 0, start, frame);
+    place_start(start, 15, 1'b0);
+    place_frame(start, 142, 4, 0, 0, -1, 0, 0, start, frame);
+    place_start(start, 16, 1'b0);
+    place_frame(start, 128, 2, 2, 0, -1, 0, 0, start, frame);
+    // cut two cycles after a tile start, with a kernel read in flight
+    place_start(start, 17, 1'b0);
+    place_frame(start, 256, 8, 3, 0, 3, 16, 2, start, frame);
+    // next frame cut in its row 0 during the last tile of the drain
+    place_start(start, 18, 1'b1);
+    place_frame(start, 200, 5, 1, 0, -1, 0, 1, start, frame);
+    place_start(start, 19, 1'b0);
+    place_frame(start, 256, 10, 0, 0, 0, -6, 0, start, frame);
+    place_start(start, 20, 1'b1);
+    place_frame(start, 150, 3, 2, 0, -1, 0, 400, start, frame);
+    // after a blank, a frame cut one cycle after its start
+    place_start(start, 21, 1'b0);
+    place_frame(start, 400, 6, 1, 0, 0, 1, 0, start, frame);
+    place_start(start, 22, 1'b1);
+    place_frame(start, 144, 20, 3, 0, -1, 0, 0, start, frame);
+    // next frame cut in its row 0 on the cycle of the last drained token
+    place_start(start, 23, 1'b0);
+    place_frame(start, 256, 10, 0, 0, 0, 0, 0, start, frame);
+    place_start(start, 24, 1'b1);
+    place_frame(start, 136, 2, 1, 0, -1, 0, 0, start, frame);
     if (LONG) begin
-      place_start(start, 14, 1'b0);
+      place_start(start, 25, 1'b0);
       place_frame(start, 128, 4095, 2, 0, -1, 0, 0, start, frame);
     end
     schedule_end = schedule_end + 40;
@@ -522,6 +550,19 @@ module czc_coef_path_tb;
     end
   end
 
+  // Control signals known in every cycle after reset (Icarus starts from X)
+  logic control_unknown_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && !control_unknown_seen
+        && $isunknown({coef_valid, zone_valid, host_zm_done, host_zm_refused, host_ks_done, host_ks_refused,
+                       row_fetch_valid, row_fetch_take, vertical_fetch_valid, vertical_fetch_take, prefetch_flush,
+                       role_row_start, role_tile_start})) begin
+      control_unknown_seen = 1'b1;
+      fail("a control signal is unknown after reset");
+    end
+  end
+
   // Table writes as they reach the macros, with the refusal they should get
   logic zm_write_seen;
   logic zm_write_refusal;
@@ -566,8 +607,9 @@ module czc_coef_path_tb;
   end
 
   // Host commands, driven and sampled on the falling edge so that both
-  // simulators see the same thing. A command can be started in the cycle before
-  // a given one, so that it reaches the port in that cycle if the port is free.
+  // simulators see the same thing. A command started in the second half of a
+  // cycle reaches the zone map in the next cycle and the kernel store in the
+  // same cycle, when the port is free.
   task automatic wait_for_cycle(input int target);
     while (cycle < target)
       @(negedge clk);
@@ -649,32 +691,32 @@ module czc_coef_path_tb;
   endfunction
 
 
-  // How often the tight cases came up
+  // How often the tight cases came up, and kernel registers loaded from an
+  // empty next register
   int tokens_checked = 0;
   int tokens_blended = 0;
   int tokens_vertical = 0;
   int urgent_row_fetches = 0;
-  int own_from_read = 0;
-  int vertical_from_read = 0;
-  int kernel_misses = 0;
+  int urgent_vertical_fetches = 0;
+  int tight_row_starts = 0;
   int flushes = 0;
+  int kernel_misses = 0;
+  int last_tile_start = -10;
 
   always @(posedge clk) begin
     if (running) begin
       if (row_fetch_take && u_zone.head_urgent)
         urgent_row_fetches++;
-      if (role_row_start && u_kernel.row_next_state != 2'd2) begin
-        if (u_kernel.row_arrive)
-          own_from_read++;
-        else
-          kernel_misses++;
-      end
-      if (u_kernel.vertical_load && u_kernel.vertical_next_state != 2'd2) begin
-        if (u_kernel.vertical_arrive)
-          vertical_from_read++;
-        else
-          kernel_misses++;
-      end
+      if (vertical_fetch_take && u_zone.vertical_head_now)
+        urgent_vertical_fetches++;
+      if (role_tile_start)
+        last_tile_start = cycle;
+      if (role_row_start && cycle - last_tile_start <= 3)
+        tight_row_starts++;
+      if (role_row_start && u_kernel.row_next_state != 2'd2)
+        kernel_misses++;
+      if (u_kernel.vertical_load && u_kernel.vertical_next_state != 2'd2)
+        kernel_misses++;
       if (prefetch_flush)
         flushes++;
       if (zone_valid) begin
@@ -767,9 +809,10 @@ module czc_coef_path_tb;
         continue;
       end
 
-      // In the blank before frame 11: a kernel write to its bank with its start
+      // In the blank before frame 11: a kernel write to its bank with its start.
+      // The kernel store takes a command in the cycle it is granted.
       if (cycle > frame_until[10] + 20 && cycle < frame_begin[11] - 200) begin
-        wait_for_cycle(frame_begin[11]);
+        wait_for_cycle(frame_begin[11] + 1);
         kernel_store_command(1'b1, 16 * frame_bank_of[11] + 5, random_kernel());
         continue;
       end
@@ -813,8 +856,8 @@ module czc_coef_path_tb;
     if (writes_on_start < 1)
       fail("the kernel write timed onto a start of frame missed it");
     $display("tokens %0d, blended %0d, vertical seam %0d", tokens_checked, tokens_blended, tokens_vertical);
-    $display("urgent first kernels %0d, own kernel from read data %0d, vertical kernel from read data %0d, flushes %0d",
-             urgent_row_fetches, own_from_read, vertical_from_read, flushes);
+    $display("rows started three cycles after a one-pixel tile %0d, urgent fetches %0d own and %0d vertical, flushes %0d",
+             tight_row_starts, urgent_row_fetches, urgent_vertical_fetches, flushes);
     if (kernel_misses != 0)
       fail($sformatf("%0d kernel register loads found no kernel", kernel_misses));
     $display("%0d passed, %0d failed", passed, failed);

@@ -1,9 +1,4 @@
-// Unit testbench of czc_fabric and czc_command on free-running, unrelated clocks
-//
-// An AHB-Lite master issues pipelined transfers, with other slaves' wait
-// states in between, and every answer is checked against a register model
-// that this bench keeps. Table commands reach stand-in table owners. The
-// resets are applied at their least length in every cycle of a command.
+// Unit testbench of czc_fabric and czc_command on unrelated clocks
 module czc_fabric_tb;
 
   localparam int MAX_TRANSFERS = 4096;
@@ -1266,13 +1261,14 @@ module czc_fabric_tb;
     model_core_reset();
     for (int i = 0; i < 8; i++)
       model_staging[i] = 32'd0;
-    fill_tables();
 
-    // both resets at their least length from the power-up state
+    // both resets at their least length from the power-up state; before the
+    // core reset has acted, the table owners may take anything
     repeat (2) @(posedge hclk);
     #1;
     hresetn = 1'b1;
-    repeat (20) @(posedge clk);
+    repeat (16) @(posedge clk);
+    fill_tables();
     #1;
     rst_n = 1'b1;
     wait_core_ready();

@@ -1,9 +1,4 @@
 // Unit testbench of czc_gain_builder with czc_chain in front of it
-//
-// Rows are checked against the Gain row formula of the specification and the
-// angle weight against its Angle weight rule, both computed here in plain
-// integer arithmetic. The host port is checked for data and for the slot
-// refusal rule, and every row against its time limit.
 module czc_gain_builder_tb;
 
   logic clk;
@@ -129,10 +124,22 @@ module czc_gain_builder_tb;
     anchors[1] = anchor1;
     anchors[2] = anchor2;
     case (select)
-      0: begin low = anchors[0]; high = anchors[1]; end
-      1: begin low = anchors[1]; high = anchors[2]; end
-      2: begin low = anchors[2]; high = anchors[0]; end
-      default: begin low = anchors[0]; high = anchors[0]; end
+      0: begin
+        low = anchors[0];
+        high = anchors[1];
+      end
+      1: begin
+        low = anchors[1];
+        high = anchors[2];
+      end
+      2: begin
+        low = anchors[2];
+        high = anchors[0];
+      end
+      default: begin
+        low = anchors[0];
+        high = anchors[0];
+      end
     endcase
     numerator   = angle - low;
     denominator = high - low;
@@ -359,20 +366,29 @@ module czc_gain_builder_tb;
     for (int round = 0; round < 400; round++) begin
       case (round % 8)
         0: begin
-          cfg_anchor[0] = 12'($urandom); cfg_anchor[1] = cfg_anchor[0]; cfg_anchor[2] = 12'($urandom);
+          cfg_anchor[0] = 12'($urandom);
+          cfg_anchor[1] = cfg_anchor[0];
+          cfg_anchor[2] = 12'($urandom);
         end
         1: begin
-          cfg_anchor[0] = 12'($urandom_range(2000, 4095)); cfg_anchor[1] = 12'($urandom_range(0, 1999));
+          cfg_anchor[0] = 12'($urandom_range(2000, 4095));
+          cfg_anchor[1] = 12'($urandom_range(0, 1999));
           cfg_anchor[2] = 12'($urandom);
         end
         2: begin
-          cfg_anchor[0] = 12'd0; cfg_anchor[1] = 12'd4095; cfg_anchor[2] = 12'd2048;
+          cfg_anchor[0] = 12'd0;
+          cfg_anchor[1] = 12'd4095;
+          cfg_anchor[2] = 12'd2048;
         end
         3: begin
-          cfg_anchor[0] = 12'd4095; cfg_anchor[1] = 12'd0; cfg_anchor[2] = 12'd1;
+          cfg_anchor[0] = 12'd4095;
+          cfg_anchor[1] = 12'd0;
+          cfg_anchor[2] = 12'd1;
         end
         default: begin
-          cfg_anchor[0] = 12'($urandom); cfg_anchor[1] = 12'($urandom); cfg_anchor[2] = 12'($urandom);
+          cfg_anchor[0] = 12'($urandom);
+          cfg_anchor[1] = 12'($urandom);
+          cfg_anchor[2] = 12'($urandom);
         end
       endcase
       select = (round % 8 == 0) ? 0 : $urandom_range(0, 3);
@@ -394,8 +410,18 @@ module czc_gain_builder_tb;
   task automatic test_rows();
     int cycles;
     int rows [12];
-    rows[0] = 0; rows[1] = 63; rows[2] = 64; rows[3] = 65; rows[4] = 2431; rows[5] = 2432;
-    rows[6] = 2495; rows[7] = 2496; rows[8] = 2497; rows[9] = 2560; rows[10] = 4095; rows[11] = 127;
+    rows[0] = 0;
+    rows[1] = 63;
+    rows[2] = 64;
+    rows[3] = 65;
+    rows[4] = 2431;
+    rows[5] = 2432;
+    rows[6] = 2495;
+    rows[7] = 2496;
+    rows[8] = 2497;
+    rows[9] = 2560;
+    rows[10] = 4095;
+    rows[11] = 127;
     for (int frame = 0; frame < 8; frame++) begin
       int id;
       int angle;
@@ -548,7 +574,7 @@ module czc_gain_builder_tb;
   endtask
 
   // Which frame takes a sync sent k cycles before its start of frame is
-  // accepted: a sync sampled on edge n-1 or earlier, never one on edge n.
+  // accepted: a sync sampled on edge n or earlier, never one on edge n+1.
   task automatic test_sync_timing();
     int old_angle;
     int new_angle;
@@ -556,7 +582,7 @@ module czc_gain_builder_tb;
     cfg_anchor[0] = 12'd0;
     cfg_anchor[1] = 12'd4000;
     cfg_anchor[2] = 12'd100;
-    for (int distance = -2; distance <= 4; distance++) begin
+    for (int distance = -1; distance <= 4; distance++) begin
       old_angle = $urandom_range(0, 1999);
       new_angle = $urandom_range(2000, 3999);
       chain_sync(old_angle, 0);
@@ -586,7 +612,7 @@ module czc_gain_builder_tb;
         #1;
         chain_in_sync = 1'b0;
       end
-      expected = (distance > 0) ? new_angle : old_angle;
+      expected = (distance >= 0) ? new_angle : old_angle;
       if (distance < 0) begin
         chain_in_angle = 12'(new_angle);
         chain_in_sync  = 1'b1;

@@ -1,9 +1,4 @@
-// Table owner stand-in for the command unit's host ports
-//
-// An access starts when req rises and ends after a set number of cycles with
-// a done pulse. Write, address and data must not change in between; a change
-// counts as a hold error. Every performed access is logged with a sequence
-// number shared by all stubs, so a test can check the order of commands.
+// Table owner stand-in for the command unit's host ports, with an access log
 module czc_host_stub #(
   parameter int WORDS     = 256,
   parameter int ADDR_BITS = 8
@@ -52,11 +47,13 @@ module czc_host_stub #(
       active <= 1'b0;
     end
     else if (active) begin
+      // the request must hold still until done
       if ((write !== start_write) || (addr !== start_addr) || (write && (wdata !== start_wdata)) || !req)
         hold_errors = hold_errors + 1;
       if (count == 0) begin
         active <= 1'b0;
         done   <= 1'b1;
+        // one sequence number across all stubs orders the commands
         czc_fabric_tb.access_sequence = czc_fabric_tb.access_sequence + 1;
         last_sequence = czc_fabric_tb.access_sequence;
         if (start_write) begin

@@ -127,18 +127,16 @@ module czc_smoke_tb #(parameter int TAPS = 9);
   // The command unit reaches only the first kernel macro, so with two the second
   // is loaded directly. The kernel unit takes its first 68 bits after the first
   // macro's 256.
+  logic load_upper = 1'b0;
+
   if (TAPS > 9) begin : upper_kernel
-    task automatic load();
+    always @(posedge load_upper)
       dut.u_kernel_unit.two_macros.u_kernel_ram_hi.u_macro.memory[0] = kernel_word;
-    endtask
-  end
-  else begin : upper_kernel
-    task automatic load();
-    endtask
   end
 
   task automatic load_upper_kernel();
-    upper_kernel.load();
+    load_upper = 1'b1;
+    #0.1;
   endtask
 
   // AHB master, one transfer at a time. Inputs change just after an edge and
