@@ -348,16 +348,17 @@ module czc_coef_path_tb;
   // ends (or after the cut) and returned.
   task automatic place_frame(input int start, input int width, input int height, input int bank,
                              input int stall_percent, input int cut_row, input int cut_x,
-                             input int start_gap, output int next_start, output int frame);
+                             input int start_gap, output int next_start);
     int at;
-    int cut_done;
+    int frame;
+    bit cut_done;
     frame = frames;
     frames++;
     frame_width_of[frame] = width;
     frame_height_of[frame] = height;
     frame_bank_of[frame] = bank;
     frame_tokens[frame] = 0;
-    cut_done = 0;
+    cut_done = 1'b0;
 
     if (cut_row == 0) begin
       next_start = (cut_x > 0) ? start + cut_x : last_token_cycle + cut_x;
@@ -373,7 +374,7 @@ module czc_coef_path_tb;
       for (int x = 1; x <= width - 2; x++) begin
         place_token(at, frame, x, r, 1'b0);
         if (r == cut_row - 1 && x == cut_x) begin
-          cut_done = 1;
+          cut_done = 1'b1;
           break;
         end
         at = at + 1 + stall(stall_percent);
@@ -400,7 +401,6 @@ module czc_coef_path_tb;
 
   task automatic build_schedule();
     int start;
-    int frame;
     for (int c = 0; c < MAX_CYCLES; c++) begin
       token_plan[c] = '0;
       start_plan[c] = '0;
@@ -409,67 +409,67 @@ module czc_coef_path_tb;
     start = 40;
     // short last tile, then a frame whose start comes before the drain
     place_start(start, 0, 1'b0);
-    place_frame(start, 130, 35, 0, 3, -1, 0, 1, start, frame);
+    place_frame(start, 130, 35, 0, 3, -1, 0, 1, start);
     place_start(start, 1, 1'b0);
-    place_frame(start, 142, 20, 1, 0, -1, 0, 0, start, frame);
+    place_frame(start, 142, 20, 1, 0, -1, 0, 0, start);
     // widest rows, cut in the middle of output row 9
     place_start(start, 2, 1'b0);
-    place_frame(start, 1024, 24, 2, 0, 10, 500, 0, start, frame);
+    place_frame(start, 1024, 24, 2, 0, 10, 500, 0, start);
     place_start(start, 3, 1'b1);
-    place_frame(start, 300, 6, 3, 5, -1, 0, 2, start, frame);
+    place_frame(start, 300, 6, 3, 5, -1, 0, 2, start);
     // a frame cut in its row 0 while the one before still drains
     place_start(start, 4, 1'b0);
-    place_frame(start, 200, 5, 0, 0, -1, 0, 3, start, frame);
+    place_frame(start, 200, 5, 0, 0, -1, 0, 3, start);
     place_start(start, 5, 1'b0);
-    place_frame(start, 256, 10, 1, 0, 0, 90, 0, start, frame);
+    place_frame(start, 256, 10, 1, 0, 0, 90, 0, start);
     place_start(start, 6, 1'b1);
-    place_frame(start, 128, 3, 2, 0, -1, 0, 2500, start, frame);
+    place_frame(start, 128, 3, 2, 0, -1, 0, 2500, start);
     // after a blank long enough for zone map writes
     place_start(start, 7, 1'b0);
-    place_frame(start, 146, 50, 3, 20, -1, 0, 5, start, frame);
+    place_frame(start, 146, 50, 3, 20, -1, 0, 5, start);
     place_start(start, 8, 1'b0);
-    place_frame(start, 1010, 18, 0, 0, -1, 0, 0, start, frame);
+    place_frame(start, 1010, 18, 0, 0, -1, 0, 0, start);
     place_start(start, 9, 1'b0);
-    place_frame(start, 1023, 5, 0, 2, -1, 0, 1, start, frame);
+    place_frame(start, 1023, 5, 0, 2, -1, 0, 1, start);
     place_start(start, 10, 1'b0);
-    place_frame(start, 157, 2, 1, 0, -1, 0, 1500, start, frame);
+    place_frame(start, 157, 2, 1, 0, -1, 0, 1500, start);
     // cut right after the last token of an output row, and at the first token
     place_start(start, 11, 1'b0);
-    place_frame(start, 190, 30, 2, 0, 17, 188, 0, start, frame);
+    place_frame(start, 190, 30, 2, 0, 17, 188, 0, start);
     place_start(start, 12, 1'b1);
-    place_frame(start, 222, 40, 3, 10, 2, 1, 1, start, frame);
+    place_frame(start, 222, 40, 3, 10, 2, 1, 1, start);
     place_start(start, 13, 1'b1);
-    place_frame(start, 174, 33, 1, 0, -1, 0, 0, start, frame);
+    place_frame(start, 174, 33, 1, 0, -1, 0, 0, start);
     // right kernels of a last tile while the next frame, on another bank, waits
     place_start(start, 14, 1'b0);
-    place_frame(start, 300, 3, 3, 0, -1, 0, 0, start, frame);
+    place_frame(start, 300, 3, 3, 0, -1, 0, 0, start);
     place_start(start, 15, 1'b0);
-    place_frame(start, 142, 4, 0, 0, -1, 0, 0, start, frame);
+    place_frame(start, 142, 4, 0, 0, -1, 0, 0, start);
     place_start(start, 16, 1'b0);
-    place_frame(start, 128, 2, 2, 0, -1, 0, 0, start, frame);
+    place_frame(start, 128, 2, 2, 0, -1, 0, 0, start);
     // cut two cycles after a tile start, with a kernel read in flight
     place_start(start, 17, 1'b0);
-    place_frame(start, 256, 8, 3, 0, 3, 16, 2, start, frame);
+    place_frame(start, 256, 8, 3, 0, 3, 16, 2, start);
     // next frame cut in its row 0 during the last tile of the drain
     place_start(start, 18, 1'b1);
-    place_frame(start, 200, 5, 1, 0, -1, 0, 1, start, frame);
+    place_frame(start, 200, 5, 1, 0, -1, 0, 1, start);
     place_start(start, 19, 1'b0);
-    place_frame(start, 256, 10, 0, 0, 0, -6, 0, start, frame);
+    place_frame(start, 256, 10, 0, 0, 0, -6, 0, start);
     place_start(start, 20, 1'b1);
-    place_frame(start, 150, 3, 2, 0, -1, 0, 400, start, frame);
+    place_frame(start, 150, 3, 2, 0, -1, 0, 400, start);
     // after a blank, a frame cut one cycle after its start
     place_start(start, 21, 1'b0);
-    place_frame(start, 400, 6, 1, 0, 0, 1, 0, start, frame);
+    place_frame(start, 400, 6, 1, 0, 0, 1, 0, start);
     place_start(start, 22, 1'b1);
-    place_frame(start, 144, 20, 3, 0, -1, 0, 0, start, frame);
+    place_frame(start, 144, 20, 3, 0, -1, 0, 0, start);
     // next frame cut in its row 0 on the cycle of the last drained token
     place_start(start, 23, 1'b0);
-    place_frame(start, 256, 10, 0, 0, 0, 0, 0, start, frame);
+    place_frame(start, 256, 10, 0, 0, 0, 0, 0, start);
     place_start(start, 24, 1'b1);
-    place_frame(start, 136, 2, 1, 0, -1, 0, 0, start, frame);
+    place_frame(start, 136, 2, 1, 0, -1, 0, 0, start);
     if (LONG) begin
       place_start(start, 25, 1'b0);
-      place_frame(start, 128, 4095, 2, 0, -1, 0, 0, start, frame);
+      place_frame(start, 128, 4095, 2, 0, -1, 0, 0, start);
     end
     schedule_end = schedule_end + 40;
   endtask
@@ -555,9 +555,9 @@ module czc_coef_path_tb;
 
   always @(posedge clk) begin
     if (!rst && !control_unknown_seen
-        && $isunknown({coef_valid, zone_valid, host_zm_done, host_zm_refused, host_ks_done, host_ks_refused,
-                       row_fetch_valid, row_fetch_take, vertical_fetch_valid, vertical_fetch_take, prefetch_flush,
-                       role_row_start, role_tile_start})) begin
+        && ((^{coef_valid, zone_valid, host_zm_done, host_zm_refused, host_ks_done, host_ks_refused,
+               row_fetch_valid, row_fetch_take, vertical_fetch_valid, vertical_fetch_take, prefetch_flush,
+               role_row_start, role_tile_start}) === 1'bx)) begin
       control_unknown_seen = 1'b1;
       fail("a control signal is unknown after reset");
     end
