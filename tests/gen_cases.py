@@ -219,8 +219,9 @@ class Case:
     def throughput(self, start, required=False):
         self.core_op(C_THROUGHPUT, (int(required) << 1) | int(start))
 
-    def wait_out(self):
-        self.core_op(C_WAIT_OUT, len(self.out))
+    def wait_out(self, behind=0):
+        """The core program waits until all outputs so far but the last few have been transferred."""
+        self.core_op(C_WAIT_OUT, len(self.out) - behind)
 
     def core_reset(self, length=16):
         self.core_op(C_RESET, (len(self.out) << 24) | length)
@@ -347,10 +348,9 @@ class Case:
     def table_write(self, table, addr, word, response=None, **options):
         self.stage(word)
         self.set_register(TABLE_ADDR, (table << 8) | addr)
-        valid = table in (0, 1, 2) and not (table == KERNEL_STORE and addr > 63)
-        expected = OKAY if valid and not self.in_use(table, addr) else ERROR
         if response is None:
-            response = expected
+            valid = table in (0, 1, 2) and not (table == KERNEL_STORE and addr > 63)
+            response = OKAY if valid and not self.in_use(table, addr) else ERROR
         self.command(TABLE_WRITE, response, **options)
         if response == OKAY:
             assert self.model.write_table(table, addr, word)
@@ -421,8 +421,13 @@ class Case:
                 self.table_write(LUMINANCE_MAP, 80 * slot + 2 * k, words[2 * k])
                 self.table_write(LUMINANCE_MAP, 80 * slot + 2 * k + 1, words[2 * k + 1])
 
-    def send_frame(self, rows, first_waits=True, strict=False, hooks=None, flags=None):
-        """Pixels of one frame in raster order; hooks run before the pixel of that index."""
+    def send_frame(self, rows, first_waits=True, strict=False, hooks=None, flags=None, strict_sof=None,
+                   gaps=None):
+        """Pixels of one frame in raster order; hooks run before the pixel of that index, and gaps
+        give idle cycles before it. A strict pixel must be accepted on its first presented edge, a
+        strict start of frame that waits on exactly its fourth (on its first if it does not wait)."""
+        if strict_sof is None:
+            strict_sof = strict
         index = 0
         for y, row in enumerate(rows):
             for x, data in enumerate(row):
@@ -432,7 +437,8 @@ class Case:
                 sor = x == 0
                 if flags and index in flags:
                     sof, sor = flags[index]
-                self.pixel(data, sof, sor, sof_rule=sof and first_waits, strict=strict)
+                self.pixel(data, sof, sor, sof_rule=sof and first_waits, strict=strict_sof if sof else strict,
+                           gap=gaps.get(index, 0) if gaps else 0)
                 index += 1
 
     def finish(self, directory):
@@ -616,6 +622,18 @@ def run_backpressure():
     case.send_frame(image(case.rng, width, height, 4))
     case.sink(2, 0, 200)
     case.send_frame(image(case.rng, width, height, 5))
+
+    # the same stall with the start of frame offered once the drain has begun: the drain no
+    # longer holds it, so it is taken on its fourth edge while the drain waits for credits
+    case.sink(2, 0, 200)
+    case.idle(6)
+    case.send_frame(image(case.rng, width, height, 8), strict_sof=True)
+
+    # the stall begins three pixels before the last one: with 14 credits taken at full rate, those
+    # pixels take the last two free credits and the one returned as the stall begins, so drain
+    # slot 0 waits for the stall to end and holds the next start of frame past its fourth edge
+    case.send_frame(image(case.rng, width, height, 9), hooks={width * height - 3: lambda: case.sink(2, 0, 150)})
+    case.send_frame(image(case.rng, width, height, 10))
     case.sink(1, 30)
     case.gaps(20)
     case.send_frame(image(case.rng, width, height, 6))
@@ -661,7 +679,9 @@ def run_frame_errors():
         case.table_write(KERNEL_STORE, 32 + 3, replacement[4])
         case.core_waits_host()
 
-    case.send_frame(image(case.rng, width, height, 3), first_waits=False, hooks={200: write_old_bank})
+    # the new frame runs at one pixel a cycle, its gain rows built in time after the cut one's
+    case.send_frame(image(case.rng, width, height, 3), first_waits=False, hooks={200: write_old_bank},
+                    strict=True, strict_sof=False)
     case.drained()
     case.check_status()
     case.clear_status()
@@ -691,6 +711,17 @@ def run_frame_errors():
     # early start of frame during the first row, then a clean frame
     case.send_frame(image(case.rng, width, height, 7)[:1])
     case.send_frame(image(case.rng, width, height, 8), first_waits=False)
+    case.drained()
+    case.check_status()
+    case.clear_status()
+    case.check_status()
+
+    # a frame cut three pixels after its start, before its angle weight is known, then one at full rate
+    case.core_waits_host()
+    case.sync(75, 0)
+    case.idle(2)
+    case.send_frame([image(case.rng, width, height, 9)[0][:3]])
+    case.send_frame(image(case.rng, width, height, 10), first_waits=False, strict=True, strict_sof=False)
     case.drained()
     case.check_status()
     case.clear_status()
@@ -858,6 +889,58 @@ def run_ahb():
     case.poll(STATUS, CORE_READY, 0x1F)
     case.read(STATUS, CORE_READY, mask=0x1F)
     case.table_read(KERNEL_STORE, 16 + 7)
+    case.check_status()
+
+    # two frames of each frame id, slot pairs (0, 1) then (1, 2) and banks 1 then 0 or the other
+    # way round: the parts each one uses are refused, the free slot and bank are written and used
+    # by the frames that follow
+    def bank_of(number):
+        return (number + 1 + number // 4) % 2
+
+    def in_use_by(number):
+        def check():
+            case.host_waits_core()
+            case.poll(STATUS, CORE_READY | FRAME_ACTIVE, CORE_READY | FRAME_ACTIVE)
+            pair = sorted(set(case.frame["pair"]))
+            bank = case.frame["bank"]
+            free_slot = ({0, 1, 2} - set(pair)).pop()
+            for slot in pair:
+                case.table_write(LUMINANCE_MAP, 80 * slot + number % 2, case.rng.getrandbits(256))
+            case.table_write(KERNEL_STORE, 16 * bank + number, case.rng.getrandbits(256))
+            case.table_write(ZONE_MAP, number % 2, case.rng.getrandbits(256))
+            case.table_write(LUMINANCE_MAP, 80 * free_slot + number % 2,
+                             luminance_slot(case.rng, free_slot, rows=1)[number % 2])
+            case.table_write(KERNEL_STORE, 16 * (1 - bank) + number, kernel_bank(case.rng, 4)[number])
+            case.commit(width, height, bank_of(number + 1), [0, 180, 90])
+            case.core_waits_host()
+        return check
+
+    for number in range(8):
+        case.core_waits_host()
+        case.sync(60 + 10 * number, number // 4)
+        case.idle(2)
+        case.send_frame(image(case.rng, width, height, number), hooks={130: in_use_by(number)})
+        if number < 7:
+            case.drained()
+
+    # the last output pixel held at the port: the frame stays active until it is transferred
+    bank = case.frames[-1]["bank"]
+    case.wait_out(behind=1)
+    case.sink(2, 0, 3000)
+    case.host_waits_core()
+    case.poll(STATUS, CORE_READY | FRAME_ACTIVE, CORE_READY | FRAME_ACTIVE)
+    replacement = case.rng.getrandbits(256)
+    case.table_write(ZONE_MAP, 1, replacement, response=ERROR)
+    case.table_write(KERNEL_STORE, 16 * bank + 2, case.rng.getrandbits(256), response=ERROR)
+    case.table_write(LUMINANCE_MAP, 80 * 2 + 1, case.rng.getrandbits(256), response=ERROR)
+    case.read(STATUS, CORE_READY | FRAME_ACTIVE, mask=0x1F)
+    case.core_waits_host()
+    case.sink(0)
+    case.drained()
+    case.poll(STATUS, CORE_READY, CORE_READY | FRAME_ACTIVE)
+    case.table_read(ZONE_MAP, 1)
+    case.table_write(ZONE_MAP, 1, replacement)
+    case.table_read(ZONE_MAP, 1)
     case.check_status()
     return case
 
@@ -1112,6 +1195,22 @@ def run_long_row():
     case.send_frame(image(case.rng, 1024, 3, 1), hooks={500: commit_small})
     case.send_frame(image(case.rng, 128, 2, 2), hooks={10: commit_wide})
     case.send_frame(image(case.rng, 1024, 2, 3))
+    case.drained()
+
+    # a row of 4m+1 pixels ends in a word of one; the source pauses now and then, and every
+    # pixel after a pause is still taken on its first edge
+    def commit_narrow():
+        case.host_waits_core()
+        case.commit(130, 2, 0, [0, 300, 100])
+        case.core_waits_host()
+
+    case.commit(133, 4, 1, [0, 300, 100])
+    case.core_waits_host()
+    odd = 133 * 4
+    pauses = {index: 1 + index % 3 for index in range(1, odd, 37)}
+    pauses.update({132: 2, 133: 1, 135: 3, 265: 1, odd - 1: 2})
+    case.send_frame(image(case.rng, 133, 4, 4), strict=True, gaps=pauses, hooks={odd - 60: commit_narrow})
+    case.send_frame(image(case.rng, 130, 2, 5))
     case.drained()
     case.check_status()
     return case
