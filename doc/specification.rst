@@ -65,8 +65,11 @@ in these cases:
 - for one cycle when a pixel is first presented while the block waits for a start
   of frame, because it could be one (a discarded pixel is accepted on its second
   edge);
-- while three frames are active (Table commands), for a start of frame, so that at
-  most three frames are ever active;
+- while the record of the next frame id is still active (at most four frame ids
+  rotate, and at most three frames are ever active), for any pixel not yet
+  presented, because a registered ready cannot know in advance whether the next
+  pixel is a start of frame (only a quick run of early starts of frame meets this,
+  and is then taken at half rate);
 - while the gain row of the next output row is not ready, which never happens with
   ``W >= 128``.
 
