@@ -1,0 +1,174 @@
+# CZC macro
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Flow
+#
+# One script and one database a stage, under $(OUT). A stage runs again only
+# when the content of its inputs, scripts or settings changes: its stamp
+# holds their hash, and make compares that, not file dates. Trials use their
+# own OUT, for example: make place OUT=build/flow/trial
+# ---------------------------------------------------------------------------
+
+DESIGN ?= design.json
+OUT ?= build/czc
+PARAMS ?= TAPS 9
+CLOCK_PS ?= 1000
+THREADS ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+platform := $(FLOW_HOME)/platforms/asap7
+
+top := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+
+export CZC_OUT := $(OUT)
+export CZC_KIT := $(OUT)/kit
+export CZC_FLOW := flow
+export CZC_TOP := $(top)
+export CZC_FILES := $(rtl)
+export CZC_PARAMS := $(PARAMS)
+export CZC_CLOCK_PS := $(CLOCK_PS)
+export CZC_THREADS := $(THREADS)
+
+# Stages: database, script, inputs beside the previous stage's output
+stages := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan 3_1_global 3_2_stitch 3_3_detail
+script_2_1_floorplan := floorplan
+script_2_2_pins := pins
+script_2_3_taps := taps
+script_2_4_pdn := pdn
+script_2_5_scan := scan
+script_3_1_global := global_place
+script_3_2_stitch := scan_stitch
+script_3_3_detail := detail_place
+previous_2_1_floorplan := 1_synth.v
+previous_2_2_pins := 2_1_floorplan.odb
+previous_2_3_taps := 2_2_pins.odb
+previous_2_4_pdn := 2_3_taps.odb
+previous_2_5_scan := 2_4_pdn.odb
+previous_3_1_global := 2_5_scan.odb
+previous_3_2_stitch := 3_1_global.odb
+previous_3_3_detail := 3_2_stitch.odb
+extra_3_3_detail := flow/report_cells.tcl
+common := flow/common.tcl constraints/czc_func.sdc $(OUT)/1_synth.roles
+inputs_1_synth := $(rtl) $(DESIGN) flow/synth.tcl flow/abc.script
+$(foreach stage,$(stages),$(eval inputs_$(stage) := $(OUT)/$(previous_$(stage)) flow/$(script_$(stage)).tcl $(common) $(extra_$(stage))))
+
+.PHONY: synth floorplan place ci-place check-place check-floorplan check-place-fault check-floorplan-fault FORCE
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_4_pdn.odb
+place: $(OUT)/3_3_detail.odb
+
+# CI: the flow through global placement and scan stitching, then the gates
+# on constraints, SRAMs and supplies, and the floorplan and scan targets
+CHECK_ODB ?= $(OUT)/3_2_stitch.odb
+ci-place: $(OUT)/3_2_stitch.odb
+	$(MAKE) check-place check-floorplan CHECK_ODB=$(OUT)/3_2_stitch.odb
+
+check-place:
+	@mkdir -p $(OUT)/logs
+	for mode in func shift; do \
+	  CZC_STAGE=check CZC_CHECK_MODE=$$mode CZC_CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit -threads $(THREADS) \
+	    flow/check_place.tcl > $(OUT)/logs/check_place_$$mode.log 2>&1 || { grep -E "^(FAIL|Error)" $(OUT)/logs/check_place_$$mode.log | head -20; exit 1; }; \
+	  tail -1 $(OUT)/logs/check_place_$$mode.log; done
+
+check-floorplan:
+	@mkdir -p $(OUT)/logs
+	CZC_STAGE=check CZC_CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit -threads $(THREADS) flow/check_floorplan.tcl \
+	  > $(OUT)/logs/check_floorplan.log 2>&1 || { grep -E "^(FAIL|Error)" $(OUT)/logs/check_floorplan.log; exit 1; }
+	@tail -1 $(OUT)/logs/check_floorplan.log
+
+# The CI gate must fail on a constraint that matches nothing, overlapping
+# SRAMs and a loose supply pin, each planted in a copy
+check-place-fault:
+	@mkdir -p $(OUT)/logs
+	sed 's/get_ports chain_out_\*/get_ports chain_outs_*/' constraints/czc_func.sdc > $(OUT)/fault_func.sdc
+	CZC_STAGE=check CZC_CHECK_ODB=$(CHECK_ODB) CZC_FAULT_ODB=$(OUT)/fault_place.odb \
+	  openroad -no_init -exit flow/fault_place.tcl > $(OUT)/logs/fault_place.log 2>&1
+	! CZC_STAGE=check CZC_CHECK_MODE=func CZC_CHECK_SDC=$(OUT)/fault_func.sdc CZC_CHECK_ODB=$(OUT)/fault_place.odb \
+	  openroad -no_init -exit -threads $(THREADS) flow/check_place.tcl > $(OUT)/logs/check_place_fault.log 2>&1
+	grep -q "^FAIL constraint: get_ports chain_outs_\* matches nothing" $(OUT)/logs/check_place_fault.log
+	grep -q "^FAIL macros .* overlap" $(OUT)/logs/check_place_fault.log
+	grep -q "^FAIL supply pin .*/VDD is not on VDD" $(OUT)/logs/check_place_fault.log
+	@grep "^FAIL" $(OUT)/logs/check_place_fault.log
+
+# The floorplan check must fail on a copy with a turned SRAM and a moved pin
+check-floorplan-fault:
+	CZC_STAGE=check CZC_CHECK_ODB=$(CHECK_ODB) CZC_FAULT_ODB=$(OUT)/fault_floorplan.odb \
+	  openroad -no_init -exit flow/fault_floorplan.tcl > $(OUT)/logs/fault_floorplan.log 2>&1
+	! CZC_STAGE=check CZC_CHECK_ODB=$(OUT)/fault_floorplan.odb openroad -no_init -exit -threads $(THREADS) \
+	  flow/check_floorplan.tcl > $(OUT)/logs/check_floorplan_fault.log 2>&1
+	grep -q "^FAIL line1 is R0, planned MX" $(OUT)/logs/check_floorplan_fault.log
+	grep -q "^FAIL each chain_in pin has its chain_out twin" $(OUT)/logs/check_floorplan_fault.log
+	@grep "^FAIL" $(OUT)/logs/check_floorplan_fault.log
+
+# Stamps, rewritten only when the hash changes
+$(OUT)/stamps/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(inputs_$*); echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(foreach stage,1_synth $(stages),$(eval $(OUT)/stamps/$(stage).hash: $(filter $(OUT)/%,$(inputs_$(stage)))))
+
+# Run-time copy of the kit's Liberty. The smallest cells (x1p*, xp*) crowd
+# the pins and are marked dont_use here, for ABC and OpenROAD alike.
+kit_mark := sed -E 's/^( *cell \(\w*x(1)?p[0-9]+\w*\) *\{)/\1\n    dont_use : true ;/'
+
+$(OUT)/kit/.done:
+	@mkdir -p $(@D)
+	for lib in $(platform)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_{SS,FF,TT}_*.lib.gz; do \
+	  gunzip -c $$lib | $(kit_mark) > $(@D)/$$(basename $$lib .gz); done
+	for lib in $(platform)/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_{SS,FF,TT}_nldm_220123.lib; do \
+	  $(kit_mark) $$lib > $(@D)/$$(basename $$lib); done
+	cp $(platform)/lib/NLDM/{fakeram_256x128,fakeram7_256x256,fakeram7_64x256}.lib $(@D)
+	touch $@
+
+$(OUT)/1_synth.v $(OUT)/1_synth.roles &: $(OUT)/stamps/1_synth.hash $(OUT)/kit/.done
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	yosys -c flow/synth.tcl > $(OUT)/logs/1_synth.log 2>&1 || { tail -20 $(OUT)/logs/1_synth.log; exit 1; }
+	@grep -E "^ +[0-9]+ +\S+ +cells$$|Chip area" $(OUT)/reports/synth_stat.txt
+
+$(foreach stage,$(stages),$(eval $(OUT)/$(stage).odb: $(OUT)/stamps/$(stage).hash $(OUT)/$(previous_$(stage))))
+$(OUT)/%.odb:
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	CZC_STAGE=$* openroad -no_init -exit -threads $(THREADS) flow/$(script_$*).tcl > $(OUT)/logs/$*.log 2>&1 \
+	  || { tail -30 $(OUT)/logs/$*.log; exit 1; }
+	@grep -hE "^(scan swap|cells|[0-9_a-z]+: WNS)" $(OUT)/logs/$*.log || true
+
+# ---------------------------------------------------------------------------
+# Tests
+#
+# signoff is the project's sign-off command; these targets only call it. The
+# own tests (model, unit benches, chain, four-state) cover what it does not.
+# ---------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci test model-test bench early chain fourstate unit
+
+# the README's test command, run by CI on a clean clone
+ci: model-test bench chain fourstate ci-place early
+
+test: ci
+
+model-test:
+	python3 -m pytest -q model/
+
+bench:
+	signoff run signoff/czc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+early: $(OUT)/3_2_stitch.odb
+	signoff run signoff/czc.toml --early $(OUT)/3_2_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+chain:
+	tests/chain/run.sh
+
+fourstate:
+	tests/fourstate/run.sh
+
+unit:
+	tests/unit/czc_smoke.sh 9
+	tests/unit/run_coef.sh
+	tests/unit/run_fabric_gain.sh

@@ -1,0 +1,236 @@
+# Floorplan and scan targets, held against a placed database. CZC_CHECK_ODB
+# names the database; the synthesized netlist and register roles come from
+# CZC_OUT.
+source $::env(CZC_FLOW)/common.tcl
+set failures {}
+
+proc check {condition message} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "ok   $message"
+    } else {
+        lappend failures $message
+        puts "FAIL $message"
+    }
+}
+
+read_db $::env(CZC_CHECK_ODB)
+set die [[block] getDieArea]
+set core [[block] getCoreArea]
+set srams [find_srams]
+proc um {value} { return [format %.3f [microns $value]] }
+
+# Utilization on the synthesized netlist, and the outline
+set netlist [open $out/1_synth.v]
+set cell_area 0.0
+set sram_area 0.0
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s+(\w+_ASAP7_75t_\w+|fakeram\w*)\s+\S+\s+\($} $line -> name]} {
+        set master [[ord::get_db] findMaster $name]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set sram_area [expr {$sram_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+}
+close $netlist
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+check {abs($utilization - 0.53) <= 0.01} [format "starting utilization %.3f is 0.53 within 0.01" $utilization]
+set aspect [expr {[microns [$die dx]] / [microns [$die dy]]}]
+check {abs($aspect - 2.2) <= 0.11} [format "outline %.2f x %.2f um, aspect %.3f, is 2.2 within 5%%" [microns [$die dx]] [microns [$die dy]] $aspect]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+check {[$die dx] % $site_width == 0} "die width [um [$die dx]] um is a whole number of sites"
+
+# Vertical supply straps repeat within the die width
+foreach layer {M5 M7 M9} {
+    set lefts {}
+    foreach swire [[[block] findNet VDD] getSWires] {
+        foreach wire [$swire getWires] {
+            # core straps only: they start at the south edge of the core
+            if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq $layer && [$wire getDY] > [$wire getDX]
+                && [$wire yMin] <= [$core yMin] + [dbu 1.0]} {
+                lappend lefts [$wire xMin]
+            }
+        }
+    }
+    set lefts [lsort -integer -unique $lefts]
+    set pitch [expr {[llength $lefts] > 1 ? [lindex $lefts 1] - [lindex $lefts 0] : 0}]
+    check {$pitch > 0 && [$die dx] % $pitch == 0} "$layer VDD straps at [um $pitch] um pitch divide the die width"
+}
+foreach layer {M8 M9} {
+    set found 0
+    foreach bpin [[[block] findBTerm VDD] getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $layer} { set found 1 }
+        }
+    }
+    check {$found} "VDD has block pins on $layer"
+}
+
+# SRAMs: north edge, order, orientation, clock pin to the south, south strip
+set order {lum zone kernel line0 line1}
+set orientation {lum R180 zone MX kernel R180 line0 R180 line1 MX}
+set previous ""
+foreach name $order {
+    set inst [dict get $srams $name]
+    set box [$inst getBBox]
+    check {[$core yMax] - [$box yMax] < [dbu 0.1]} "$name ([$inst getName]) stands against the north edge"
+    check {[$inst getOrient] eq [dict get $orientation $name]} "$name is [$inst getOrient], planned [dict get $orientation $name]"
+    set clock [[$inst findITerm clk] getBBox]
+    check {[$clock yMax] < ([$box yMin] + [$box yMax]) / 2} "$name has its clock pin in its south half"
+    if {$previous ne ""} {
+        check {[[[dict get $srams $previous] getBBox] xMax] <= [$box xMin]} "$name lies east of $previous"
+    }
+    set previous $name
+}
+check {[[[dict get $srams lum] getBBox] xMin] - [$core xMin] < [dbu 0.1]} "LM stands against the west edge"
+check {[$core xMax] - [[[dict get $srams line1] getBBox] xMax] < [dbu 0.1]} "LB1 stands against the east edge"
+set strip [expr {min([um [[[dict get $srams lum] getBBox] yMin]], [um [[[dict get $srams zone] getBBox] yMin]], [um [[[dict get $srams line0] getBBox] yMin]], [um [[[dict get $srams line1] getBBox] yMin]]) - [um [$core yMin]]}]
+check {$strip >= 30.0} [format "south strip free of SRAMs is %.1f um, 30 at least" $strip]
+
+# Pins: sides, layers and the chain offsets
+proc pin_box {name} {
+    set bterm [[block] findBTerm $name]
+    return [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+}
+proc side {name} {
+    global die
+    set box [pin_box $name]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    return inside
+}
+set expected_side {chain_in_* west chain_out_* east pix_in_* north ahb_* north hclk north hresetn north
+    pix_out_* south scan_* south clk south rst_n south}
+set sides_ok 1
+set layers_ok 1
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set side [side $name]
+    set wanted ""
+    foreach {pattern edge} $expected_side {
+        if {[string match $pattern $name]} { set wanted $edge; break }
+    }
+    if {$side ne $wanted} {
+        set sides_ok 0
+        puts "     $name is on the $side edge, planned $wanted"
+    }
+    set layer [[[pin_box $name] getTechLayer] getRoutingLevel]
+    if {$layer < 1 || $layer > 7 || ($side in {west east} && $layer != 4)} {
+        set layers_ok 0
+        puts "     $name is on [[[pin_box $name] getTechLayer] getName]"
+    }
+}
+check {$sides_ok} "every signal pin is on its planned edge; west and east carry the chain alone"
+check {$layers_ok} "signal pins lie on M1 to M7, the chain pins on M4"
+set offsets_ok 1
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match chain_in_* $name]} continue
+    set twin [string map {chain_in_ chain_out_} $name]
+    if {[[pin_box $name] yMin] != [[pin_box $twin] yMin] || [[pin_box $name] yMax] != [[pin_box $twin] yMax]} {
+        set offsets_ok 0
+        puts "     $name and $twin sit at different heights"
+    }
+}
+check {$offsets_ok} "each chain_in pin has its chain_out twin at the same height"
+check {[[pin_box clk] xMax] - [$die xMin] <= [dbu 5.0]} "clk enters within 5 um of the southwest corner"
+check {abs([[pin_box rst_n] xMin] - [[pin_box clk] xMin]) <= [dbu 3.0]} "rst_n stands next to clk"
+foreach {patterns left right} {{pix_in_*} line0 line1 {ahb_* hclk hresetn} lum zone} {
+    set inside 1
+    foreach bterm [[block] getBTerms] {
+        if {![llength [lmap pattern $patterns {expr {[string match $pattern [$bterm getName]] ? 1 : [continue]}}]]} continue
+        set box [pin_box [$bterm getName]]
+        if {[$box xMin] < [[[dict get $srams $left] getBBox] xMax] || [$box xMax] > [[[dict get $srams $right] getBBox] xMin]} {
+            set inside 0
+        }
+    }
+    check {$inside} "$patterns pins stand over the channel between $left and $right"
+}
+
+# Routing layers: signals stop at M7, supplies are pinned on M8 and M9
+set top_signal 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        set top_signal [expr {max($top_signal, [[$shape getTechLayer] getRoutingLevel])}]
+    }
+}
+check {$top_signal <= 7} "no signal wire above M7"
+
+# Scan: every flop is a scan flop but the reset synchronizer's, and stitched
+set roles [read_roles]
+set kept [dict create]
+foreach name [dict get $roles czc_reset_sync] { dict set kept $name 1 }
+set first_stages [dict create]
+foreach name [dict get $roles czc_sync_first] { dict set first_stages $name 1 }
+set scan 0
+set plain {}
+set unstitched 0
+set scan_enable [[[block] findBTerm scan_en] getNet]
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan
+        if {[[$inst findITerm SI] getNet] eq "NULL"} { incr unstitched }
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && ![dict exists $kept [$inst getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+check {$scan > 0 && ![llength $plain]} "$scan scan flops; flops without scan: [llength $plain] [lrange $plain 0 4]"
+set off_chain 1
+dict for {name _} $kept {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || [string match SDF* [[$inst getMaster] getName]]} { set off_chain 0 }
+}
+check {[dict size $kept] > 0 && $off_chain} "the [dict size $kept] reset synchronizer flops stay off the chains"
+check {$unstitched == 0} "$unstitched scan flops without a scan input"
+# Port buffers may stand between a scan port and its chain
+proc through_buffers {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets {*}[through_buffers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+proc driver_behind_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [driver_behind_buffers [[$inst findITerm A] getNet]]
+        }
+        return $inst
+    }
+    return ""
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set driver [driver_behind_buffers [[[block] findBTerm "scan_out\[$chain\]"] getNet]]
+    check {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]] && ![dict exists $first_stages [$driver getName]]} \
+        "scan_out\[$chain\] comes from a scan flop that is no synchronizer's first stage"
+    set loads 0
+    foreach net [through_buffers [[[block] findBTerm "scan_in\[$chain\]"] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { incr loads }
+        }
+    }
+    check {$loads == 1} "scan_in\[$chain\] starts one chain"
+}
+
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] failures"
+    exit 1
+}
+puts "check_floorplan: pass"

@@ -1,0 +1,130 @@
+# Kit, corners and helpers for the OpenROAD stages
+set_thread_count $::env(CZC_THREADS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(CZC_OUT)
+set kit $::env(CZC_KIT)
+set stage $::env(CZC_STAGE)
+set sram_masters {fakeram_256x128 fakeram7_256x256 fakeram7_64x256}
+set north_pin_pitch 0.288
+
+# Physical views, read once by the floorplan
+proc read_physical {} {
+    global platform sram_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    foreach master $sram_masters {
+        read_lef $platform/lef/$master.lef
+    }
+}
+
+# Timing views: setup at SS, hold at SS and FF. The SRAMs ship only a
+# typical view, which serves both corners under the SDC's 10% derate.
+proc read_timing {} {
+    global kit platform sram_masters
+    source $platform/liberty_suppressions.tcl
+    define_corners ss ff
+    foreach corner {ss ff} tag {SS FF} {
+        foreach lib [lsort [glob $kit/asap7sc7p5t_*_{LVT,SLVT}_${tag}_*.lib]] {
+            read_liberty -corner $corner $lib
+        }
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit/$master.lib
+        }
+    }
+}
+
+# Wire parasitics before routing. Clock wires are estimated on M5, which
+# the tree uses, in place of the platform's 51 ohm/um. The platform gives M8
+# and M9 no resistance, which the grid analysis needs: these are the
+# extraction rules' values.
+proc set_wire_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# The flow times the functional mode. Scan inputs are timed there too, since
+# the kit's SI checks do not depend on SE.
+proc read_constraints {} {
+    read_sdc constraints/czc_func.sdc
+}
+
+# Repair keeps to the cells that synthesis may use, scan flops aside
+proc load_stage {previous} {
+    global out
+    read_db $out/$previous.odb
+    read_timing
+    set_dont_use {DFFHQx4* DFFL* SDFL* ICG*}
+    set_wire_parasitics
+    read_constraints
+}
+
+proc save_stage {} {
+    global out stage
+    write_db $out/$stage.odb
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+# The one instance of an SRAM master whose path matches a pattern. Memories
+# are found by master and wrapper name, never by a fixed hierarchy.
+proc find_sram {master pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp -nocase $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master matching '$pattern', found [llength $found]: [lmap inst $found {$inst getName}]"
+    }
+    return [lindex $found 0]
+}
+
+proc find_srams {} {
+    return [dict create \
+        lum [find_sram fakeram7_256x256 {lum}] \
+        zone [find_sram fakeram7_256x256 {zone}] \
+        kernel [find_sram fakeram7_64x256 {kernel}] \
+        line0 [find_sram fakeram_256x128 {line[^0-9]*0([^0-9]|$)}] \
+        line1 [find_sram fakeram_256x128 {line[^0-9]*1([^0-9]|$)}]]
+}
+
+# Register roles written by synthesis. The database escapes the brackets of
+# flattened register names.
+proc read_roles {} {
+    global out
+    set roles [dict create czc_reset_sync {} czc_sync {} czc_sync_first {}]
+    set file [open $out/1_synth.roles]
+    while {[gets $file line] >= 0} {
+        dict lappend roles [lindex $line 0] [string map {[ \\[ ] \\]} [lindex $line 1]]
+    }
+    close $file
+    return $roles
+}
+
+proc report_timing_summary {name} {
+    global out
+    set file $out/reports/$name.txt
+    report_worst_slack -max > $file
+    report_tns -max >> $file
+    report_worst_slack -min >> $file
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} >> $file
+    report_checks -path_delay max -group_path_count 100 -format end >> $file
+    report_design_area >> $file
+    puts "$name: WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+ TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+}

@@ -1,0 +1,21 @@
+# A copy of a placed database with two floorplan faults planted, for
+# showing that check_floorplan fails: LB1 turned to R0, so that its pins face
+# the east edge, and chain_out_sync moved one M4 track up
+source $::env(CZC_FLOW)/common.tcl
+read_db $::env(CZC_CHECK_ODB)
+
+set line1 [dict get [find_srams] line1]
+set location [$line1 getLocation]
+$line1 setPlacementStatus PLACED
+$line1 setOrient R0
+$line1 setLocation {*}$location
+$line1 setPlacementStatus FIRM
+
+set pin [lindex [[[block] findBTerm chain_out_sync] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set moved [list [$box xMin] [expr {[$box yMin] + 48}] [$box xMax] [expr {[$box yMax] + 48}]]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer {*}$moved
+
+write_db $::env(CZC_FAULT_ODB)
