@@ -172,3 +172,17 @@ unit:
 	tests/unit/czc_smoke.sh 9
 	tests/unit/run_coef.sh
 	tests/unit/run_fabric_gain.sh
+
+# ---------------------------------------------------------------------------
+# Records: a picture of a database's placement, colored by unit
+# ---------------------------------------------------------------------------
+
+PICTURE_ODB ?= $(OUT)/3_3_detail.odb
+PICTURE ?= runs/czc_placed.png
+
+.PHONY: picture
+picture:
+	@mkdir -p $(OUT)/logs
+	CZC_PICTURE_ODB=$(PICTURE_ODB) CZC_PICTURE_BOXES=$(OUT)/picture_boxes.txt \
+	  openroad -no_init -exit flow/picture_dump.tcl > $(OUT)/logs/picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd boxes=$(OUT)/picture_boxes.txt -rd image=$(PICTURE)

@@ -3,9 +3,13 @@ include = "signoff/czc.limits.toml"
 design = "design.json"
 patience = 4
 
+# a trial can point the layout checks at an earlier database with -D stage=3_3_detail
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/czc/1_synth.v"
-odb = "build/czc/6_final.odb"
+odb = "build/czc/$stage.odb"
 gds = "build/czc/6_final.gds"
 
 # modes

@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each flow run that decided something. Figures are read from the run's
+own reports under ``build/czc/reports`` and ``build/czc/logs``. Setup slack is at SS
+(0.63 V, 100 C), hold at FF, both with 5% derates and the specification's
+uncertainty. Before the clock tree the clocks are ideal, so the hold column only
+shows what the tree and hold repair will have to fix. Overflow and DRC count stay
+empty until global and detailed routing have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - radix trial
+     - ecdb18c
+     - synthesis of one color tree
+     - 3,476 / 4,112
+     - +419 / +390
+     -
+     -
+     -
+     -
+     - 431 / 479
+     - ``radix_trial.rst``
+   * - place 1
+     - 1493fb2
+     - detailed placement
+     - 51,343
+     - +25.0
+     - 0
+     - -13.6
+     -
+     -
+     - 7,931
+     - ``place_1.rst``
+
+Mutation runs of the testbench are recorded in ``mutants_1.rst``.
+
+``czc_placed.png`` is the placed layout of run place 1, with the cells colored by
+unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
+fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
+input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.
