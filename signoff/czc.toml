@@ -41,6 +41,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL only declares the scan ports"
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only HTRANS[1] is decoded: AHB-Lite gives BUSY the same zero-wait OKAY as IDLE and SEQ the same handling as NONSEQ, and this slave has no burst behaviour of its own"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -53,3 +59,34 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode scan_mode selects rst_n directly past the synchronizer, so the scan controller owns the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_request"]
+to = ["u_command.u_request_sync.first_stage"]
+reason = "the request is one level from an hclk register, held until the acknowledge is seen, and enters a two-stage czc_sync on clk whose first stage feeds only the second"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_acknowledge"]
+to = ["u_fabric.u_acknowledge_sync.first_stage"]
+reason = "the acknowledge is one level from a clk register, held until the request is seen to fall, and enters a two-stage czc_sync on hclk with no reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command.core_ready", "u_command.any_frame_active", "u_command.sticky_early_sof", "u_command.sticky_long_frame", "u_command.sticky_framing"]
+to = ["u_fabric.u_status_sync.first_stage"]
+reason = "each status bit is an independent flag from its own clk register, and no fabric logic decodes two of them together, so a two-stage czc_sync per bit on hclk is enough (a STATUS read may show one bit a cycle before another)"
+
+# command and answer words
+[[crossing]]
+scheme = "qualified"
+from = ["hold_command", "hold_table", "hold_address", "hold_wdata", "hold_width", "hold_height", "hold_bank", "hold_anchor0", "hold_anchor1", "hold_anchor2"]
+gated_by = ["u_command.request"]
+reason = "the holding registers are loaded on the hclk edge that raises the request and not again until the acknowledge has fallen, so they are stable for the two clk edges of the request synchronizer before the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["answer_error", "answer_rdata"]
+gated_by = ["u_fabric.acknowledge"]
+reason = "the core writes the answer before it lowers the acknowledge and keeps it until the next request, and the fabric reads it only once the synchronized acknowledge has fallen"
