@@ -143,6 +143,12 @@ proc connect_chain {index order} {
     # the RTL ties the scan outputs low; the ties go with the old nets
     set old [$scan_out getNet]
     $scan_out disconnect
+
+    # A tie net that keeps other loads would still carry the port's name, and
+    # write_verilog would then join it to the chain's output by that name.
+    if {[$old getName] eq [$scan_out getName]} {
+        $old rename "[$old getName]_tie"
+    }
     remove_dangling $old
     $scan_out connect $net
 }
