@@ -44,10 +44,22 @@ empty until global and detailed routing have run.
      -
      - 7,931
      - ``place_1.rst``
+   * - route 1
+     - 756a78e
+     - GDS, whole sign-off (FAIL)
+     - 59,068
+     - -15.3
+     - -31.3
+     - -33.9
+     - 0
+     - 0
+     - 8,637
+     - ``route_1.rst``
 
 Mutation runs of the testbench are recorded in ``mutants_1.rst``.
 
-``czc_placed.png`` is the placed layout of run place 1, with the cells colored by
+``czc_placed.png`` is the placed layout of run place 1, and ``czc_routed.png`` the
+routed one of run route 1 (fill cells left out), with the cells colored by
 unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
 fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
 input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.

@@ -51,4 +51,4 @@ that it changes:
 
 The gain-row clamp itself (rows of 2,560 and more) is reached by no run, because
 such a frame costs about 330,000 cycles, twice the whole bench. It is listed as a
-miss in the testbench's pending list.
+miss in ``signoff/pending``.

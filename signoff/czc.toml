@@ -3,14 +3,16 @@ include = "signoff/czc.limits.toml"
 design = "design.json"
 patience = 4
 
-# a trial can point the layout checks at an earlier database with -D stage=3_3_detail
+# a trial can point the layout checks at an earlier database with -D stage=3_3_detail,
+# or at a copy of the build with -D build=FOLDER
 [vars]
 stage = "6_final"
+build = "build/czc"
 
 [files]
-synth = "build/czc/1_synth.v"
-odb = "build/czc/$stage.odb"
-gds = "build/czc/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
 
 # modes
 [[mode]]

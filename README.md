@@ -9,26 +9,30 @@ follows the fold angle, at one pixel per cycle and a fixed latency of 12 cycles.
 holds five SRAM macros: two line buffers, the zone map, the kernel store and the
 luminance map.
 
-![Placed layout, cells colored by unit](runs/czc_placed.png)
+![Routed layout, cells colored by unit](runs/czc_routed.png)
 
-The picture is the placed design of run place 1 (runs/README.rst has the colors).
-The design is **not signed off**: it has been placed but not yet routed, and no whole
-sign-off run has been made.
+The picture is the routed design of run route 1 (runs/README.rst has the colors).
+The design is **not signed off**. Run route 1 reached a routed GDS with no DRC
+marker and a clean LVS, and its whole sign-off run gave SIGNOFF FAIL: the final
+netlist could not be read by the netlist checks (a naming fault of the clock-tree
+script, since fixed), the `scan_en` tree is too weak, and setup (-15 ps) and hold
+(-34 ps at FF) are not closed. `signoff/pending` lists each miss.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +25.0 ps, TNS 0 (placed, ideal clocks) | run place 1 |
-| Hold, FF | no violation | -13.6 ps before the clock tree | run place 1 |
-| Fabric clock | 2.5 ns, asynchronous | constrained; met at placement | run place 1 |
+| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS -15.3 ps, TNS -31.3 ps (routed, extracted) | run route 1 |
+| Hold, SS and FF | no violation | -15.5 ps (SS), -33.9 ps (FF) | run route 1 |
+| Fabric clock | 2.5 ns, asynchronous | met | run route 1 |
 | Latency | at most 14 cycles | 12 cycles, checked on every pixel | bench, every run |
 | Throughput | one pixel per cycle (0.99) | 0.9994 over a frame boundary | bench `workload` |
-| Cells as placed | about 52,000 | 51,343 at TAPS = 9 | run place 1 |
-| SLVT share | at most 28% | 0% | run place 1 |
+| Cells as placed | about 52,000 | 51,343 at TAPS = 9 (59,068 after the tree and hold repair) | runs place 1, route 1 |
+| SLVT share | at most 28% | 2.8% | run route 1 |
 | Outline | about 2.2:1 at 53% | core 267.84 x 119.88 um (2.23:1) at 53.0% | run place 1 |
-| Clock insertion, skew | 350 ps, 80 ps | not yet built | |
-| Static IR drop | 2% per rail | not yet run | |
+| Clock insertion, skew | 350 ps, 80 ps | 310.8 ps, 43.4 ps at SS (before routing) | run route 1 |
+| DRC, LVS | clean | clean | run route 1 |
+| Static IR drop | 2% per rail | not yet measured (netlist fault) | |
 | Layers | signals M1 to M7, power M8 and M9 | set in the flow, checked after placement | floorplan check |
 | Abutment with a twin | pins connect, chain timing within 10 ps | not yet run | |
 
@@ -69,6 +73,14 @@ It takes about 15 minutes. `make place` continues to detailed placement, and
 
 ## Open items
 
-Items that are not met or not yet run stand in `signoff/pending` and `tb/pending`.
-The clock tree, routing, GDS, the hand-off views (LEF, Liberty, SPEF, netlist, SDC)
-and the abutment check are the next work. RTL freeze has not been declared.
+Items that are not met or not yet run stand in `signoff/pending`. The next work is
+the second routed run with the fixes that run route 1 calls for, an ECO stage for
+the last timing misses, the hand-off views (LEF, Liberty at SS, TT and FF) and the
+abutment check. RTL freeze has not been declared.
+
+`make signoff` runs the flow to GDS, the views, `signoff run signoff/czc.toml`
+and the own checks that the command does not make: the scan shift simulation
+through every chain (`make scan-sim`), the clock insertion and skew report at SS,
+TT and FF (`make clock-report`), the floorplan check, the SLVT share, utilization
+and outline (`make targets`), the four-state simulation and the three-copy chain
+test. It takes about two hours.
