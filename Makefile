@@ -35,7 +35,8 @@ export CZC_CLOCK_PS := $(CLOCK_PS)
 export CZC_THREADS := $(THREADS)
 
 # Stages: database, script, inputs beside the previous stage's output
-stages := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan 3_1_global 3_2_stitch 3_3_detail
+stages := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan 3_1_global 3_2_stitch 3_3_detail \
+  4_1_cts 4_2_repair 5_1_grt 5_2_drt 6_final
 script_2_1_floorplan := floorplan
 script_2_2_pins := pins
 script_2_3_taps := taps
@@ -44,6 +45,11 @@ script_2_5_scan := scan
 script_3_1_global := global_place
 script_3_2_stitch := scan_stitch
 script_3_3_detail := detail_place
+script_4_1_cts := cts
+script_4_2_repair := cts_repair
+script_5_1_grt := global_route
+script_5_2_drt := detail_route
+script_6_final := final
 previous_2_1_floorplan := 1_synth.v
 previous_2_2_pins := 2_1_floorplan.odb
 previous_2_3_taps := 2_2_pins.odb
@@ -52,15 +58,30 @@ previous_2_5_scan := 2_4_pdn.odb
 previous_3_1_global := 2_5_scan.odb
 previous_3_2_stitch := 3_1_global.odb
 previous_3_3_detail := 3_2_stitch.odb
+previous_4_1_cts := 3_3_detail.odb
+previous_4_2_repair := 4_1_cts.odb
+previous_5_1_grt := 4_2_repair.odb
+previous_5_2_drt := 5_1_grt.odb
+previous_6_final := 5_2_drt.odb
 extra_3_3_detail := flow/report_cells.tcl
+extra_4_1_cts := flow/clocks.tcl
+extra_4_2_repair := flow/clocks.tcl flow/report_cells.tcl
+extra_5_1_grt := flow/clocks.tcl flow/report_cells.tcl
+extra_5_2_drt := flow/clocks.tcl
+extra_6_final := flow/clocks.tcl flow/report_cells.tcl
 common := flow/common.tcl constraints/czc_func.sdc $(OUT)/1_synth.roles
 inputs_1_synth := $(rtl) $(DESIGN) flow/synth.tcl flow/abc.script
 $(foreach stage,$(stages),$(eval inputs_$(stage) := $(OUT)/$(previous_$(stage)) flow/$(script_$(stage)).tcl $(common) $(extra_$(stage))))
 
-.PHONY: synth floorplan place ci-place check-place check-floorplan check-place-fault check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts route final gds clock-report clock-report-fault views FORCE
+.PHONY: ci-place check-place check-floorplan check-place-fault check-floorplan-fault
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_4_pdn.odb
 place: $(OUT)/3_3_detail.odb
+cts: $(OUT)/4_2_repair.odb
+route: $(OUT)/5_2_drt.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
 
 # CI: the flow through global placement and scan stitching, then the gates
 # on constraints, SRAMs and supplies, and the floorplan and scan targets
@@ -137,6 +158,48 @@ $(OUT)/%.odb:
 	  || { tail -30 $(OUT)/logs/$*.log; exit 1; }
 	@grep -hE "^(scan swap|cells|[0-9_a-z]+: WNS)" $(OUT)/logs/$*.log || true
 
+# GDS: the final DEF streamed by KLayout with the platform's layer map, and
+# the cells' layouts merged in. The .lyt names its LEFs relative to the DEF's
+# folder; streamed from elsewhere, the vias would be lost with only a warning.
+lefs := $(platform)/lef/asap7_tech_1x_201209.lef $(platform)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(platform)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach ram,fakeram_256x128 fakeram7_256x256 fakeram7_64x256,$(platform)/lef/$(ram).lef)
+$(OUT)/6_final.gds: $(OUT)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform)/KLayout/asap7.lyt \
+	  --output $(OUT)/klayout.lyt --lef-files $(lefs) --reference-dir $(OUT) > $(OUT)/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(top) -rd in_def=$(OUT)/6_final.def \
+	  -rd in_files="$(platform)/gds/asap7sc7p5t_28_L_220121a.gds $(platform)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd out_file=$(OUT)/6_final.new.gds -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(OUT)/logs/6_gds.log 2>&1 || { tail -20 $(OUT)/logs/6_gds.log; exit 1; }
+	! grep -iE "warn.*via" $(OUT)/logs/6_gds.log
+	mv $(OUT)/6_final.new.gds $@
+
+# The layout picture comes from the 'picture' target below, on any database
+
+# Clock report at SS, TT and FF, one corner a session. CLOCK_ODB picks the
+# database; the fault target must fail on a skew limit set to 10 ps.
+CLOCK_ODB ?= $(OUT)/6_final.odb
+clock-report: flow/clocks.tcl
+	@mkdir -p $(OUT)/logs
+	for corner in ss tt ff; do \
+	  CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_ODB) CZC_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) \
+	    flow/clock_report.tcl > $(OUT)/logs/clock_report_$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(ss|tt|ff) |^  SRAM|^FAIL|^clock report|^Error" $(OUT)/logs/clock_report_$$corner.log; done; \
+	exit $${failed:-0}
+
+clock-report-fault:
+	! CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_ODB) CZC_REPORT_CORNER=ss CZC_SKEW_LIMIT=10 openroad -no_init -exit \
+	  -threads $(THREADS) flow/clock_report.tcl > $(OUT)/logs/clock_report_fault.log 2>&1
+	grep -q "^FAIL clk skew .* is over 10.0 ps at ss" $(OUT)/logs/clock_report_fault.log
+	@grep "^FAIL" $(OUT)/logs/clock_report_fault.log
+
+# Hand-off views: Liberty at SS, TT and FF, one corner a session, the
+# abstract LEF and the constraints; the SPEF comes with the final stage
+views: $(OUT)/6_final.odb flow/views.tcl flow/clocks.tcl
+	for corner in ss tt ff; do \
+	  CZC_STAGE=views CZC_VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl \
+	    > $(OUT)/logs/views_$$corner.log 2>&1 || { tail -20 $(OUT)/logs/views_$$corner.log; exit 1; }; done
+	@ls $(OUT)/views $(OUT)/6_final.spef
+
 # ---------------------------------------------------------------------------
 # Tests
 #
@@ -146,7 +209,7 @@ $(OUT)/%.odb:
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci test model-test bench early chain fourstate unit
+.PHONY: ci test model-test bench early chain fourstate unit scan-sim
 
 # the README's test command, run by CI on a clean clone
 ci: model-test bench chain fourstate ci-place early
@@ -172,6 +235,34 @@ unit:
 	tests/unit/czc_smoke.sh 9
 	tests/unit/run_coef.sh
 	tests/unit/run_fabric_gain.sh
+
+# Whole sign-off from the committed files: the flow to GDS and the views, the
+# signoff command, and the own checks of what it does not measure. Every part
+# runs, and the target fails if any part failed.
+.PHONY: signoff targets
+signoff: $(OUT)/6_final.gds views
+	status=0; \
+	signoff run signoff/czc.toml -j $(SIGNOFF_JOBS) --out build/signoff/czc || status=1; \
+	tests/scan/run.sh $(OUT)/6_final.odb || status=1; \
+	$(MAKE) clock-report CLOCK_ODB=$(OUT)/6_final.odb || status=1; \
+	$(MAKE) check-floorplan CHECK_ODB=$(OUT)/6_final.odb || status=1; \
+	$(MAKE) targets || status=1; \
+	tests/fourstate/run.sh || status=1; \
+	tests/chain/run.sh || status=1; \
+	exit $$status
+
+# SLVT share, starting utilization and outline
+targets:
+	python3 tests/targets/check_targets.py --cells $(OUT)/reports/6_final_cells.txt --floorplan $(OUT)/reports/floorplan.txt
+
+# Scan shift flush of a database's netlist. SCAN_FAULT=swap (scan_in 2 and 5
+# exchanged) or SCAN_FAULT=cut (scan_in 3 tied low) plants a fault, and the run
+# must then fail.
+SCAN_ODB ?= $(OUT)/3_2_stitch.odb
+SCAN_FAULT ?=
+
+scan-sim: $(SCAN_ODB)
+	tests/scan/run.sh $(SCAN_ODB) $(SCAN_FAULT)
 
 # ---------------------------------------------------------------------------
 # Records: a picture of a database's placement, colored by unit

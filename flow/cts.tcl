@@ -1,0 +1,456 @@
+# Clock trees: the clk trunk along the south strip and a tree below it,
+# hclk's own tree, SRAM clocks hung on the register tree, the scan_en tree
+source $::env(CZC_FLOW)/common.tcl
+source $::env(CZC_FLOW)/clocks.tcl
+load_stage 3_3_detail
+estimate_parasitics -placement
+
+set site [[lindex [[block] getRows] 0] getSite]
+set site_width [$site getWidth]
+set core [[block] getCoreArea]
+
+# Places a new cell on the nearest row and site, fixed there
+proc place_fixed {inst x y} {
+    global site_width core
+    set best ""
+    foreach row [[block] getRows] {
+        set distance [expr {abs([lindex [$row getOrigin] 1] - [dbu $y])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    set row [lindex $best 1]
+    set column [expr {round(([dbu $x] - [$core xMin]) / double($site_width))}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$core xMin] + $column * $site_width}] [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+}
+
+# A new net takes the name of the cell that drives it, with a suffix: SPEF
+# names a net's inner nodes NET:N, which reads as a pin of an instance of the
+# same name, and the net would then go unannotated.
+proc new_net {driver {type SIGNAL}} {
+    set net [odb::dbNet_create [block] ${driver}_out]
+    $net setSigType $type
+    return $net
+}
+
+proc master {name} {
+    return [[ord::get_db] findMaster $name]
+}
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well apart from the registers. They come off the clock here and are hung
+# on the register tree once it is built.
+set sram_clocks {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks $pin
+        $pin disconnect
+    }
+}
+
+# Clock gates in SLVT, of the same size
+foreach inst [[block] getInsts] {
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> cell]} {
+        $inst swapMaster [master ${cell}_ASAP7_75t_SL]
+    }
+}
+
+# clk trunk
+# Two SLVT buffers: one beside the clock pin at the southwest corner, one in
+# the middle of the core at mid height of the south strip, with a double
+# width wire between them. Everything else on clk hangs on the second one's
+# net. Two stages were 13 ps quicker than four, since the wire's delay is
+# small against a buffer's.
+set trunk_y 18.0
+set center_x [expr {[microns [$core xMin]] + [microns [$core dx]] / 2}]
+set trunk [list [list BUFx24_ASAP7_75t_SL 4.0] [list BUFx24_ASAP7_75t_SL $center_x]]
+set clock_net [[[block] findBTerm clk] getNet]
+set clock_sinks [lmap pin [$clock_net getITerms] {set pin}]
+set trunk_nets [list $clock_net]
+set net $clock_net
+set index 0
+foreach entry $trunk {
+    lassign $entry cell x
+    set buffer [odb::dbInst_create [block] [master $cell] clk_trunk_$index]
+    place_fixed $buffer $x $trunk_y
+    [$buffer findITerm A] connect $net
+    set net [new_net clk_trunk_$index CLOCK]
+    [$buffer findITerm Y] connect $net
+    lappend trunk_nets $net
+    incr index
+}
+foreach pin $clock_sinks {
+    $pin disconnect
+    $pin connect $net
+}
+set tap_net $net
+global_connect
+
+# Double width and spacing on the trunk
+create_ndr -name clock_trunk -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+foreach net [lrange $trunk_nets 1 end] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Register roots
+# Each clock's ungated registers move behind a root buffer of their own, and
+# the builder builds a tree below each root and each clock gate. The
+# branches are balanced by hand further down. Left to itself, the builder
+# reaches the gates through a tree of its own and pads every branch to its
+# slowest, which was 60 ps later at the mean and 70 ps at the latest
+# register.
+proc is_gate {inst} {
+    return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+proc register_root {net name x y} {
+    set buffer [odb::dbInst_create [block] [master BUFx16f_ASAP7_75t_SL] $name]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set root [new_net $name CLOCK]
+    foreach pin [lmap pin [$net getITerms] {set pin}] {
+        if {[$pin isInputSignal] && ![is_gate [$pin getInst]]} {
+            $pin disconnect
+            $pin connect $root
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $root
+    return $root
+}
+
+proc gates_on {net} {
+    return [lmap pin [$net getITerms] {expr {[$pin isInputSignal] && [is_gate [$pin getInst]] ? [$pin getInst] : [continue]}}]
+}
+
+proc center_of {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [microns [$box xMin]]}]
+        set sum_y [expr {$sum_y + [microns [$box yMin]]}]
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set clock_gates [gates_on $tap_net]
+set register_roots [list [register_root $tap_net clk_registers $center_x $trunk_y]]
+
+# hclk gets a buffer beside its pin, ahead of the gates and the root
+set fabric_port [[block] findBTerm hclk]
+set fabric_pin [lindex [$fabric_port getBPins] 0]
+set fabric_net [$fabric_port getNet]
+set fabric_sinks [lmap pin [$fabric_net getITerms] {set pin}]
+set fabric_buffer [odb::dbInst_create [block] [master BUFx16f_ASAP7_75t_SL] hclk_port]
+place_fixed $fabric_buffer [microns [[$fabric_pin getBBox] xMin]] [expr {[microns [[$fabric_pin getBBox] yMin]] - 2.0}]
+[$fabric_buffer findITerm A] connect $fabric_net
+set fabric_net [new_net hclk_port CLOCK]
+[$fabric_buffer findITerm Y] connect $fabric_net
+foreach pin $fabric_sinks {
+    $pin disconnect
+    $pin connect $fabric_net
+}
+set fabric_registers [lmap pin [$fabric_net getITerms] {expr {[$pin isInputSignal] && ![is_gate [$pin getInst]] ? [$pin getInst] : [continue]}}]
+lappend register_roots [register_root $fabric_net hclk_registers {*}[center_of $fabric_registers]]
+lappend clock_gates {*}[gates_on $fabric_net]
+global_connect
+
+# Trees below the roots and gates
+set tree_nets [lmap net $register_roots {$net getName}]
+foreach inst $clock_gates {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+set_wire_parasitics
+clock_tree_synthesis \
+    -clk_nets [join $tree_nets " "] \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -sink_clustering_enable \
+    -apply_ndr none \
+    -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Gate drivers
+# The builder has moved each gate to the middle of its registers. Gates
+# within 12 um of each other form a group, and each group gets a buffer of
+# its own at the trunk's end, which drives one long wire out to it.
+set groups {}
+foreach inst $clock_gates {
+    if {[[[$inst findITerm CLK] getNet] getName] ne [$tap_net getName]} continue
+    set box [$inst getBBox]
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        set first [[lindex $groups $i 0] getBBox]
+        if {abs([$box xMin] - [$first xMin]) + abs([$box yMin] - [$first yMin]) < [dbu 12.0]} {
+            lset groups $i [concat [lindex $groups $i] [list $inst]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend groups [list $inst]
+    }
+}
+# A group more than 60 um out gets a second buffer in its middle, since the
+# long wire alone gave its gates 160 ps of clock slew.
+proc new_buffer {name x y input} {
+    set buffer [odb::dbInst_create [block] [master BUFx16f_ASAP7_75t_SL] $name]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net [new_net $name CLOCK]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+set index 0
+foreach group $groups {
+    set net [new_buffer clk_gates_$index $center_x $trunk_y $tap_net]
+    lassign [center_of $group] x y
+    if {abs($x - $center_x) + abs($y - $trunk_y) > 60.0} {
+        set net [new_buffer clk_gates_${index}_far $x $y $net]
+    }
+    foreach inst $group {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+    }
+    incr index
+}
+puts "clock gates: [llength $groups] groups"
+global_connect
+estimate_parasitics -placement
+
+set file [open $out/reports/4_1_tree.txt w]
+puts $file [sta::redirect_string_begin; report_cts; sta::redirect_string_end]
+close $file
+
+# SRAM clocks on the register tree
+# Each SRAM clock pin (25 fF) gets a buffer of its own below the SRAM, fed
+# from the net one level above the ungated leaf buffer nearest to it. The
+# SRAM is then clocked 20 to 35 ps ahead of the registers' mean, which gives
+# its inputs hold margin and stays within the skew limit.
+proc leaf_buffers {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                set registers 0
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                        incr registers
+                    }
+                }
+                if {$registers} {
+                    lappend found $inst
+                }
+                lappend next $output
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc driver_input_net {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+            return [[[$pin getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
+
+set leaves [leaf_buffers [lindex $register_roots 0]]
+set index 0
+foreach pin $sram_clocks {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach buffer $leaves {
+        set box [$buffer getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $buffer]
+        }
+    }
+    set source [driver_input_net [[[lindex $best 1] findITerm A] getNet]]
+    set buffer [odb::dbInst_create [block] [master BUFx12f_ASAP7_75t_SL] clk_sram_$index]
+    set sram_box [[$pin getInst] getBBox]
+    $buffer setLocation [expr {$x - [dbu 1.0]}] [expr {[$sram_box yMin] - [dbu 3.0]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set net [new_net clk_sram_$index CLOCK]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts "sram clock: [[$pin getInst] getName] from [$source getName]"
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# Branch balance
+# Every branch is brought up to the slowest one, in steps of an SLVT buffer
+# ahead of its clock gate or register root (about 17 ps at SS), in two
+# rounds, the second one to correct the first. Each round stops short of the
+# target, so that the slowest branch stays the slowest.
+set step 17.0
+proc branch_root {port gate} {
+    global register_roots
+    if {$gate ne ""} {
+        return [[[block] findInst $gate] findITerm CLK]
+    }
+    set root [lindex $register_roots [expr {$port eq "clk" ? 0 : 1}]]
+    foreach pin [$root getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [[$pin getInst] findITerm A]
+        }
+    }
+    error "no driver on [$root getName]"
+}
+
+set pads 0
+for {set round 0} {$round < 2} {incr round} {
+    set arrivals [clock_sink_arrivals]
+    foreach port {clk hclk} {
+        set groups [dict create]
+        foreach entry $arrivals {
+            lassign $entry pin source gate late early macro
+            if {$source ne $port || $macro} continue
+            dict lappend groups $gate $late
+        }
+        set target($port) [tcl::mathfunc::max {*}[lmap values [dict values $groups] {mean $values}]]
+        dict for {gate values} $groups {
+            set steps [expr {int(($target($port) - [mean $values] + 5.0) / $step)}]
+            if {$steps <= 0} continue
+            set root [branch_root $port $gate]
+            set location [[$root getInst] getLocation]
+            for {set i 0} {$i < $steps} {incr i} {
+                set buffer [odb::dbInst_create [block] [master BUFx16f_ASAP7_75t_SL] clk_pad_$pads]
+                $buffer setLocation {*}$location
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect [$root getNet]
+                set net [new_net clk_pad_$pads CLOCK]
+                [$buffer findITerm Y] connect $net
+                $root disconnect
+                $root connect $net
+                incr pads
+            }
+            puts [format "branch balance %d: %s %s %.1f ps short, %d buffers" $round $port \
+                [expr {$gate eq "" ? "registers" : $gate}] [expr {$target($port) - [mean $values]}] $steps]
+        }
+    }
+    global_connect
+    estimate_parasitics -placement
+}
+
+# scan_en tree
+# Repair left scan_en as a chain of buffers about 25 deep. It is taken down
+# to the port buffer and rebuilt as a three-level tree: a buffer for each
+# 12 um square of loads, a buffer for each 48 um square of those, and the
+# port buffer over them all.
+proc fanout_loads {root} {
+    set loads {}
+    set buffers {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    lappend loads $pin
+                }
+            }
+        }
+        set nets $next
+    }
+    return [list $loads $buffers]
+}
+
+proc pin_center {pin} {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One buffer for each square of the given size over the loads; returns the
+# buffers' inputs
+proc buffer_squares {loads size cell prefix} {
+    set squares [dict create]
+    foreach pin $loads {
+        lassign [pin_center $pin] x y
+        dict lappend squares [list [expr {$x / [dbu $size]}] [expr {$y / [dbu $size]}]] $pin
+    }
+    set inputs {}
+    set index 0
+    dict for {square pins} $squares {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [pin_center $pin] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create [block] [master $cell] ${prefix}_$index]
+        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+        set net [new_net ${prefix}_$index]
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        lappend inputs [$buffer findITerm A]
+        incr index
+    }
+    return $inputs
+}
+
+set port_net [[[block] findBTerm scan_en] getNet]
+set port_buffer [[lindex [lmap pin [$port_net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getInst]
+$port_buffer swapMaster [master BUFx16f_ASAP7_75t_L]
+set scan_root [[$port_buffer findITerm Y] getNet]
+lassign [fanout_loads $scan_root] scan_loads scan_buffers
+foreach inst $scan_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach pin [$net getITerms] {
+        $pin disconnect
+    }
+    odb::dbNet_destroy $net
+}
+set leaf_inputs [buffer_squares $scan_loads 12.0 BUFx4f_ASAP7_75t_L scan_en_leaf]
+set branch_inputs [buffer_squares $leaf_inputs 48.0 BUFx12f_ASAP7_75t_L scan_en_branch]
+foreach pin $branch_inputs {
+    $pin connect $scan_root
+}
+puts "scan_en tree: [llength $scan_buffers] buffers replaced by [llength $branch_inputs] branch and [llength $leaf_inputs] leaf buffers over [llength $scan_loads] loads"
+global_connect
+
+# Legal placement of the new cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set file [open $out/reports/4_1_branches.txt w]
+report_branches $file
+close $file
+report_branches stdout
+
+save_stage

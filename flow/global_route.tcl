@@ -1,0 +1,44 @@
+# Global route: signals on M2 to M7, clocks on M4 to M7, where their wire
+# estimate was made
+source $::env(CZC_FLOW)/common.tcl
+source $::env(CZC_FLOW)/clocks.tcl
+load_built_stage 4_2_repair
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+
+# Budgets and timing against the routed estimate
+estimate_parasitics -global_routing
+read_constraints
+report_timing_summary 5_1_grt_routed
+report_hold
+
+# Repair on the routed estimate. On this block the extracted routing came
+# out 24 ps worse in setup and 13 ps worse in hold than this estimate, so
+# both are repaired with that much margin.
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts "global route: setup [format %.1f [sta::time_sta_ui $setup]] ps, hold [format %.1f [sta::time_sta_ui $hold]] ps"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 30 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 16 -max_buffer_percent 25
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this check is expected
+# to find nothing.
+check_antennas -report_file $out/reports/5_1_antennas.txt
+
+global_connect
+report_timing_summary 5_1_grt
+report_hold
+source $::env(CZC_FLOW)/report_cells.tcl
+
+save_stage
