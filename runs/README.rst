@@ -55,11 +55,22 @@ empty until global and detailed routing have run.
      - 0
      - 8,637
      - ``route_1.rst``
+   * - route 2
+     - ce69b75
+     - GDS, whole sign-off (open: slack, electrical)
+     - 62,943
+     - -7.7
+     - -9.5
+     - -1.2
+     - 0
+     - 0
+     - 8,920
+     - ``route_2.rst``
 
 Mutation runs of the testbench are recorded in ``mutants_1.rst``.
 
 ``czc_placed.png`` is the placed layout of run place 1, and ``czc_routed.png`` the
-routed one of run route 1 (fill cells left out), with the cells colored by
+routed one of run route 2 (fill cells left out), with the cells colored by
 unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
 fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
 input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.

@@ -106,5 +106,4 @@ Every miss stands in ``signoff/pending``. The next run rebuilds the tree with th
 net names fixed, the ``scan_en`` tree driven harder, and hold repaired at FF with
 margin after routing.
 
-``czc_routed.png`` is this run's routed placement, colored by unit as in the
-README of this folder.
+The routed picture in this folder is of run route 2, which replaced this one.

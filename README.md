@@ -11,29 +11,30 @@ luminance map.
 
 ![Routed layout, cells colored by unit](runs/czc_routed.png)
 
-The picture is the routed design of run route 1 (runs/README.rst has the colors).
-The design is **not signed off**. Run route 1 reached a routed GDS with no DRC
-marker and a clean LVS, and its whole sign-off run gave SIGNOFF FAIL: the final
-netlist could not be read by the netlist checks (a naming fault of the clock-tree
-script, since fixed), the `scan_en` tree is too weak, and setup (-15 ps) and hold
-(-34 ps at FF) are not closed. `signoff/pending` lists each miss.
+The picture is the routed design of run route 2 (runs/README.rst has the colors).
+The design is **not signed off**. Run route 2 reached a routed GDS with no DRC
+marker, a clean LVS, equivalence proved and every gate-level run passing, and its
+whole sign-off run leaves open setup (-7.7 ps at SS on three endpoints), hold
+(-1.9 ps at FF in func, -18.5 ps on `rst_n` in shift), the slew of the `scan_en`
+tree and the recorded figures. `signoff/pending` lists each miss.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS -15.3 ps, TNS -31.3 ps (routed, extracted) | run route 1 |
-| Hold, SS and FF | no violation | -15.5 ps (SS), -33.9 ps (FF) | run route 1 |
-| Fabric clock | 2.5 ns, asynchronous | met | run route 1 |
+| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS -7.7 ps, TNS -9.5 ps (routed, extracted) | run route 2 |
+| Hold, SS and FF | no violation | 0.0 ps SS, -1.9 ps FF in func; -18.5 ps on `rst_n` in shift | run route 2 |
+| Fabric clock | 2.5 ns, asynchronous | met | run route 2 |
 | Latency | at most 14 cycles | 12 cycles, checked on every pixel | bench, every run |
 | Throughput | one pixel per cycle (0.99) | 0.9994 over a frame boundary | bench `workload` |
-| Cells as placed | about 52,000 | 51,343 at TAPS = 9 (59,068 after the tree and hold repair) | runs place 1, route 1 |
-| SLVT share | at most 28% | 2.8% | run route 1 |
-| Outline | about 2.2:1 at 53% | core 267.84 x 119.88 um (2.23:1) at 53.0% | run place 1 |
-| Clock insertion, skew | 350 ps, 80 ps | 310.8 ps, 43.4 ps at SS (before routing) | run route 1 |
-| DRC, LVS | clean | clean | run route 1 |
-| Static IR drop | 2% per rail | not yet measured (netlist fault) | |
-| Layers | signals M1 to M7, power M8 and M9 | set in the flow, checked after placement | floorplan check |
+| Cells as placed | about 52,000 | 51,343 at TAPS = 9 (62,943 after the tree and hold repair) | runs place 1, route 2 |
+| SLVT share | at most 28% | 2.6% | run route 2 |
+| Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um, core 267.84 x 119.88 um, 53.0% | run place 1 |
+| Clock insertion | 350 ps | 228 ps at SS (own report), 269 ps (sign-off's latency) | run route 2 |
+| Clock skew | 80 ps | 78.4 ps at SS (own report), 44 ps (sign-off's measure) | run route 2 |
+| Static IR drop | 2% per rail | 0.80% at 45.9 mW | run route 2 |
+| DRC, LVS | clean | clean | run route 2 |
+| Layers | signals M1 to M7, power M8 and M9 | met (sign-off routing check) | run route 2 |
 | Abutment with a twin | pins connect, chain timing within 10 ps | not yet run | |
 
 ## How to test
@@ -74,8 +75,8 @@ It takes about 15 minutes. `make place` continues to detailed placement, and
 ## Open items
 
 Items that are not met or not yet run stand in `signoff/pending`. The next work is
-the second routed run with the fixes that run route 1 calls for, an ECO stage for
-the last timing misses, the hand-off views (LEF, Liberty at SS, TT and FF) and the
+a post-route ECO stage for the last timing and slew misses, a stronger `scan_en`
+tree, the clock trunk on its planned layer, the hand-off views (LEF, Liberty at SS, TT and FF) and the
 abutment check. RTL freeze has not been declared.
 
 `make signoff` runs the flow to GDS, the views, `signoff run signoff/czc.toml`
