@@ -50,7 +50,7 @@ module czc #(
   // Edges after a token enters, each the last of its step. The window and the
   // blended coefficients are ready together, the gain interpolator reads the row
   // gains so that its result meets the window sum, and the padding makes up the
-  // specification's latency with the output register last. The three stage counts
+  // 12-cycle latency with the output register last. The three stage counts
   // repeat those of czc_mult_array, czc_gain_interp and czc_gain_apply.
   localparam int LATENCY = 12;
   localparam int WINDOW_EDGE = 3;

@@ -2,7 +2,7 @@
 //
 // The gain is a bilinear sum over the four grid points around the row,
 // G = (P00*(64-f)*(256-a) + P01*f*(256-a) + P10*(64-f)*a + P11*f*a + 8192) >> 14,
-// which equals the two-step interpolation of the specification with its one
+// which equals interpolating between grid rows and then between slots, with one
 // rounding. The words of one half row (grid columns 0 to 9, then 10 to 16) are
 // read one after the other, and each is swept column by column, three colors a
 // cycle, into an accumulator per column. The fourth word of a half shifts the
