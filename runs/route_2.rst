@@ -77,7 +77,14 @@ Sign-off verdict
    structure, crossings, power, ir, parasitics; open: slack, electrical, record
 
 Every check in the failed list passed its own items and failed only because its
-row from run route 1 was still in ``signoff/pending``; those rows are removed. The
+row from run route 1 was still in ``signoff/pending``; those rows are removed. A
+repeat on the same build with ``--record`` then gave::
+
+   SIGNOFF FAIL czc (not signed off): 26 passed; failed: record; open: slack, electrical
+
+where record failed only on its own pending row, since the run wrote
+``runs/signoff.csv``. With that row removed, every check passes except the two open
+ones. The
 figures of the run:
 
 .. list-table::
@@ -105,8 +112,6 @@ and rtl passed, DRC found nothing and LVS matched. What remains open:
   path through a BUFx3 on a long wire), hold -1.9 ps at FF on one chain input, and
   hold -18.5 ps in shift mode from ``rst_n`` into the reset synchronizer.
 - electrical: the ``scan_en`` branch buffers still see up to 1.18 ns of slew.
-- record: no ``runs/signoff.csv`` yet.
-
 These need the post-route ECO stage, which is not written yet. The clock trunk was
 routed on M4 at single width, not on M7 (or M6, since M7 runs north to south) at
 double width as planned, because the non-default rule did not take.

@@ -15,8 +15,9 @@ The picture is the routed design of run route 2 (runs/README.rst has the colors)
 The design is **not signed off**. Run route 2 reached a routed GDS with no DRC
 marker, a clean LVS, equivalence proved and every gate-level run passing, and its
 whole sign-off run leaves open setup (-7.7 ps at SS on three endpoints), hold
-(-1.9 ps at FF in func, -18.5 ps on `rst_n` in shift), the slew of the `scan_en`
-tree and the recorded figures. `signoff/pending` lists each miss.
+(-1.9 ps at FF in func, -18.5 ps on `rst_n` in shift) and the slew of the
+`scan_en` tree; every other check passes. `signoff/pending` lists each miss, and
+`runs/signoff.csv` holds the run's figures (written by `signoff run --record`).
 
 ## Targets and results
 
