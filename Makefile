@@ -36,7 +36,7 @@ export CZC_THREADS := $(THREADS)
 
 # Stages: database, script, inputs beside the previous stage's output
 stages := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan 3_1_global 3_2_stitch 3_3_detail \
-  4_1_cts 4_2_repair 5_1_grt 5_2_drt 6_final
+  4_1_cts 4_2_repair 5_1_grt 5_2_drt 5_3_eco 5_4_eco_route 6_final
 script_2_1_floorplan := floorplan
 script_2_2_pins := pins
 script_2_3_taps := taps
@@ -49,6 +49,8 @@ script_4_1_cts := cts
 script_4_2_repair := cts_repair
 script_5_1_grt := global_route
 script_5_2_drt := detail_route
+script_5_3_eco := eco
+script_5_4_eco_route := eco_route
 script_6_final := final
 previous_2_1_floorplan := 1_synth.v
 previous_2_2_pins := 2_1_floorplan.odb
@@ -62,24 +64,29 @@ previous_4_1_cts := 3_3_detail.odb
 previous_4_2_repair := 4_1_cts.odb
 previous_5_1_grt := 4_2_repair.odb
 previous_5_2_drt := 5_1_grt.odb
-previous_6_final := 5_2_drt.odb
+previous_5_3_eco := 5_2_drt.odb
+previous_5_4_eco_route := 5_3_eco.odb
+previous_6_final := 5_4_eco_route.odb
 extra_3_3_detail := flow/report_cells.tcl
 extra_4_1_cts := flow/clocks.tcl
 extra_4_2_repair := flow/clocks.tcl flow/report_cells.tcl
 extra_5_1_grt := flow/clocks.tcl flow/report_cells.tcl
 extra_5_2_drt := flow/clocks.tcl
+extra_5_3_eco := flow/clocks.tcl flow/extract.tcl flow/report_cells.tcl
+extra_5_4_eco_route := flow/clocks.tcl
 extra_6_final := flow/clocks.tcl flow/report_cells.tcl
 common := flow/common.tcl constraints/czc_func.sdc $(OUT)/1_synth.roles
 inputs_1_synth := $(rtl) $(DESIGN) flow/synth.tcl flow/abc.script
 $(foreach stage,$(stages),$(eval inputs_$(stage) := $(OUT)/$(previous_$(stage)) flow/$(script_$(stage)).tcl $(common) $(extra_$(stage))))
 
-.PHONY: synth floorplan place cts route final gds clock-report clock-report-fault views FORCE
+.PHONY: synth floorplan place cts route eco final gds clock-report clock-report-fault views FORCE
 .PHONY: ci-place check-place check-floorplan check-place-fault check-floorplan-fault
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_4_pdn.odb
 place: $(OUT)/3_3_detail.odb
 cts: $(OUT)/4_2_repair.odb
 route: $(OUT)/5_2_drt.odb
+eco: $(OUT)/5_4_eco_route.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -176,21 +183,28 @@ $(OUT)/6_final.gds: $(OUT)/6_final.odb
 # The layout picture comes from the 'picture' target below, on any database
 
 # Clock report at SS, TT and FF, one corner a session. CLOCK_ODB picks the
-# database; the fault target must fail on a skew limit set to 10 ps.
+# database.
 CLOCK_ODB ?= $(OUT)/6_final.odb
 clock-report: flow/clocks.tcl
 	@mkdir -p $(OUT)/logs
 	for corner in ss tt ff; do \
+	  log=$(OUT)/logs/clock_report_$(basename $(notdir $(CLOCK_ODB)))_$$corner.log; \
 	  CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_ODB) CZC_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) \
-	    flow/clock_report.tcl > $(OUT)/logs/clock_report_$$corner.log 2>&1 || failed=1; \
-	  grep -E "^(ss|tt|ff) |^  SRAM|^FAIL|^clock report|^Error" $(OUT)/logs/clock_report_$$corner.log; done; \
+	    flow/clock_report.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^(ss|tt|ff) |^  SRAM|^FAIL|^clock report|^parasitics|^Error" $$log; done; \
 	exit $${failed:-0}
 
+# The fault target must fail on a skew limit set to 10 ps, and on a routed
+# database whose extracted SPEF is left unread.
 clock-report-fault:
 	! CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_ODB) CZC_REPORT_CORNER=ss CZC_SKEW_LIMIT=10 openroad -no_init -exit \
 	  -threads $(THREADS) flow/clock_report.tcl > $(OUT)/logs/clock_report_fault.log 2>&1
 	grep -q "^FAIL clk skew .* is over 10.0 ps at ss" $(OUT)/logs/clock_report_fault.log
 	@grep "^FAIL" $(OUT)/logs/clock_report_fault.log
+	! CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_ODB) CZC_REPORT_CORNER=ss CZC_REPORT_DROP_SPEF=1 openroad -no_init -exit \
+	  -threads $(THREADS) flow/clock_report.tcl > $(OUT)/logs/clock_report_fault_spef.log 2>&1
+	grep -q "^FAIL clock net .* has no parasitics" $(OUT)/logs/clock_report_fault_spef.log
+	@grep "^FAIL" $(OUT)/logs/clock_report_fault_spef.log | head -3
 
 # Hand-off views: Liberty at SS, TT and FF, one corner a session, the
 # abstract LEF and the constraints; the SPEF comes with the final stage
@@ -239,11 +253,15 @@ unit:
 # Whole sign-off from the committed files: the flow to GDS and the views, the
 # signoff command, and the own checks of what it does not measure. Every part
 # runs, and the target fails if any part failed.
+# SIGNOFF_ARGS=--record has the run write runs/signoff.csv, the figures that
+# the record check compares later runs with.
+SIGNOFF_ARGS ?=
 .PHONY: signoff targets
 signoff: $(OUT)/6_final.gds views
 	status=0; \
-	signoff run signoff/czc.toml -j $(SIGNOFF_JOBS) --out build/signoff/czc || status=1; \
+	signoff run signoff/czc.toml -j $(SIGNOFF_JOBS) --out build/signoff/czc $(SIGNOFF_ARGS) || status=1; \
 	tests/scan/run.sh $(OUT)/6_final.odb || status=1; \
+	$(MAKE) clock-report CLOCK_ODB=$(OUT)/4_2_repair.odb || status=1; \
 	$(MAKE) clock-report CLOCK_ODB=$(OUT)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(OUT)/6_final.odb || status=1; \
 	$(MAKE) targets || status=1; \

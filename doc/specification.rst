@@ -533,7 +533,9 @@ Floorplan and clock tree
 
 The macro is a rectangle about 2.2 times as wide as tall, at 53% starting
 utilization (standard-cell and macro area of the synthesized netlist over the core
-area). The outline is set from the first synthesis and frozen at RTL freeze. All
+area). The outline is set from the first synthesis and frozen at RTL freeze: the
+die is 270.000 x 122.040 um and the core 267.84 x 119.88 um (32,108.7 um2), 1.08 um
+inside the die on every side, which gave 53.0% at TAPS = 9. All
 macros stand against the north edge and leave a strip along the south edge for the
 clock trunk, the chain and the output. From west to east: LM, the table channel
 (fabric interface and gain builder, with the AHB pins above it), ZM, KS with the

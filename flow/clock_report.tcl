@@ -2,6 +2,7 @@
 # SRAM clock pin, and clock-tree slew where the constraints limit it.
 # CZC_REPORT_ODB names the database, CZC_REPORT_CORNER the corner (ss, tt,
 # ff); CZC_INSERTION_LIMIT and CZC_SKEW_LIMIT (ps) may override the limits.
+# A routed database's wires are extracted and read back as a SPEF.
 source $::env(CZC_FLOW)/common.tcl
 source $::env(CZC_FLOW)/clocks.tcl
 set corner $::env(CZC_REPORT_CORNER)
@@ -19,16 +20,52 @@ read_db $::env(CZC_REPORT_ODB)
 read_corner $corner
 set_wire_parasitics
 
-# Routed wires are extracted, placed ones estimated
+# Routed wires are extracted, placed ones estimated. Extraction alone does
+# not reach the timer: the parasitics go through a SPEF, and every driver on
+# a clock net must then be annotated. (Until run route 3 this report left
+# that step out, and timed routed clocks with pin loads only.)
 if {[grt::have_detailed_route [block]]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    file mkdir $out/reports
+    set spef $out/reports/clock_report_[file rootname [file tail $::env(CZC_REPORT_ODB)]]_$corner.spef
+    write_spef $spef
+    # CZC_REPORT_DROP_SPEF leaves the SPEF unread: the fault target's bad input
+    if {![info exists ::env(CZC_REPORT_DROP_SPEF)]} {
+        read_spef $spef
+    }
     set parasitics extracted
 } else {
     estimate_parasitics -placement
     set parasitics estimated
 }
 puts "clock report: [file tail $::env(CZC_REPORT_ODB)] at $corner, $parasitics wires"
+if {$parasitics eq "extracted"} {
+    set text [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        fail "the parasitic annotation report could not be read"
+    } else {
+        set clock_drivers 0
+        foreach line [split $text \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match Found* $name]} continue
+            set term [[block] findITerm $name]
+            if {$term eq "NULL"} {
+                set term [[block] findBTerm $name]
+            }
+            if {$term eq "NULL"} {
+                fail "unannotated driver $name not found"
+                continue
+            }
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                incr clock_drivers
+                fail "clock net [$net getName] has no parasitics"
+            }
+        }
+        puts "parasitics: $unannotated drivers unannotated, $clock_drivers of them on clock nets"
+    }
+}
 
 # Arrivals in the functional mode. A pin's arrival is taken midway between
 # its early and late arrival, so that the derates cancel; the latest late

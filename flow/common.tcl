@@ -47,9 +47,16 @@ proc set_wire_parasitics {} {
 }
 
 # The flow times the functional mode. Scan inputs are timed there too, since
-# the kit's SI checks do not depend on SE.
+# the kit's SI checks do not depend on SE. The shift mode also checks hold
+# from rst_n, which drives the reset synchronizer's first stage like data
+# while scan_mode is set, against a minimum input delay of 0 from the mean
+# clock arrival; the functional mode has no hold check on rst_n. The flow
+# adds that check here, as the shift constraints state it, so that hold
+# repair covers it (run route 2 missed it by 18.5 ps in shift mode).
 proc read_constraints {} {
     read_sdc constraints/czc_func.sdc
+    unset_path_exceptions -hold -from [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 }
 
 # Repair keeps to the cells that synthesis may use, scan flops aside

@@ -1,7 +1,7 @@
 # Fill, the final database and DEF, the netlist, then extracted timing
 source $::env(CZC_FLOW)/common.tcl
 source $::env(CZC_FLOW)/clocks.tcl
-load_built_stage 5_2_drt
+load_built_stage 5_4_eco_route
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

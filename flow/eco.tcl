@@ -1,0 +1,73 @@
+# Post-route repair on extracted wires: the scan_en tree's slew, then setup
+# at SS and hold at SS and FF. Only the new and resized cells move, and the
+# nets they touch get new guides for the next stage's route.
+source $::env(CZC_FLOW)/common.tcl
+source $::env(CZC_FLOW)/clocks.tcl
+load_built_stage 5_2_drt
+
+# Extracted parasitics of the routed block, from a session of its own
+exec env CZC_STAGE=extract CZC_EXTRACT_ODB=$out/5_2_drt.odb CZC_EXTRACT_SPEF=$out/5_3_before.spef \
+    openroad -no_init -exit -threads $::env(CZC_THREADS) $::env(CZC_FLOW)/extract.tcl \
+    > $out/logs/5_3_before.extract.log 2>@1
+read_spef -corner ss $out/5_3_before.spef
+read_spef -corner ff $out/5_3_before.spef
+read_constraints
+report_timing_summary 5_3_before
+report_hold
+
+# Each instance's master before the repair
+set insts_before [dict create]
+foreach inst [[block] getInsts] {
+    dict set insts_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# scan_en and scan_mode are constant in the functional constraints, which
+# would hide the scan_en tree from repair_design; they are released for
+# this step only, with no setup check, as in the placement and tree stages.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+read_constraints
+
+# The wires are extracted, but the next stage routes the block again, which
+# moves slack by a few ps either way, so both repairs keep a margin
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Only new and resized cells move: the others are locked while they are
+# legalized, and placed again after
+set changed {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    }
+}
+set changed_names [dict create]
+foreach name $changed {
+    dict set changed_names $name 1
+}
+set locked {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set new_cells [expr {[llength [[block] getInsts]] - [dict size $insts_before]}]
+puts "eco: [llength $changed] cells new or resized ($new_cells new)"
+
+global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion.rpt
+global_connect
+source $::env(CZC_FLOW)/report_cells.tcl
+save_stage
