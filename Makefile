@@ -206,13 +206,56 @@ clock-report-fault:
 	grep -q "^FAIL clock net .* has no parasitics" $(OUT)/logs/clock_report_fault_spef.log
 	@grep "^FAIL" $(OUT)/logs/clock_report_fault_spef.log | head -3
 
-# Hand-off views: Liberty at SS, TT and FF, one corner a session, the
-# abstract LEF and the constraints; the SPEF comes with the final stage
-views: $(OUT)/6_final.odb flow/views.tcl flow/clocks.tcl
+# Hand-off views: late and early Liberty at SS, TT and FF, one corner a
+# session, written from derated copies of the kit's libraries and of the
+# parasitics under $(OUT)/derated; then the abstract LEF and the constraints.
+# The SPEF comes with the final stage.
+export CZC_VIEWS := $(OUT)/views
+export CZC_DERATED := $(OUT)/derated
+views: $(OUT)/6_final.odb flow/views.tcl flow/abstract.tcl flow/derate_liberty.py flow/derate_spef.py flow/clocks.tcl
 	for corner in ss tt ff; do \
 	  CZC_STAGE=views CZC_VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl \
 	    > $(OUT)/logs/views_$$corner.log 2>&1 || { tail -20 $(OUT)/logs/views_$$corner.log; exit 1; }; done
-	@ls $(OUT)/views $(OUT)/6_final.spef
+	CZC_STAGE=abstract openroad -no_init -exit -threads $(THREADS) flow/abstract.tcl > $(OUT)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(OUT)/logs/abstract.log; exit 1; }
+	@ls $(CZC_VIEWS) $(OUT)/6_final.spef
+
+# Abutment check of two copies side by side, both R0: every west and east
+# pin of the LEF abstract must meet its twin, and at SS, TT and FF the chain
+# paths from the west copy into the east copy, timed on the views, must
+# agree with flat timing of the pair within 10 ps. Each corner and timing
+# gets its own sta session of at most 4 threads.
+ABUTMENT_OUT ?= $(OUT)/abutment
+abutment_sta := sta -no_init -no_splash -threads 4 -exit flow/abutment.tcl
+export CZC_ABUT_OUT := $(ABUTMENT_OUT)
+
+.PHONY: abutment abutment-fault
+abutment: flow/abutment.tcl flow/abutment_pair.tcl flow/abutment_pins.tcl tests/abutment/czc_pair.sdc tests/abutment/czc_pair_model.sdc
+	@mkdir -p $(ABUTMENT_OUT)/logs
+	openroad -no_init -exit -threads 4 flow/abutment_pins.tcl > $(ABUTMENT_OUT)/logs/abutment_pins.log 2>&1 || failed=1; \
+	grep -E "^abutment pins|^FAIL|^Error" $(ABUTMENT_OUT)/logs/abutment_pins.log || failed=1; \
+	for corner in ss tt ff; do \
+	  for timing in flat model; do \
+	    CZC_ABUT_CORNER=$$corner CZC_ABUT_TIMING=$$timing $(abutment_sta) > $(ABUTMENT_OUT)/logs/abutment_$${corner}_$$timing.log 2>&1 \
+	      || failed=1; done; \
+	  grep -hE "^(ss|tt|ff) chain|^FAIL|^abutment: .* (passes|failures)|^Error" $(ABUTMENT_OUT)/logs/abutment_$${corner}_{flat,model}.log \
+	    || failed=1; done; \
+	exit $${failed:-0}
+
+# The fault target must fail on the east copy moved north by one M4 track,
+# where no chain pin meets its twin, and at SS on models whose clk to
+# chain_out arcs are 20 ps slower.
+abutment-fault:
+	@mkdir -p $(ABUTMENT_OUT)/logs
+	! CZC_ABUT_SHIFT=1 openroad -no_init -exit -threads 4 flow/abutment_pins.tcl > $(ABUTMENT_OUT)/logs/abutment_fault_pins.log 2>&1
+	grep -q "^FAIL west chain_out_.* does not meet chain_in_" $(ABUTMENT_OUT)/logs/abutment_fault_pins.log
+	@grep "^FAIL" $(ABUTMENT_OUT)/logs/abutment_fault_pins.log | head -3
+	CZC_ABUT_CORNER=ss CZC_ABUT_TIMING=flat $(abutment_sta) > $(ABUTMENT_OUT)/logs/abutment_fault_flat.log 2>&1
+	! CZC_ABUT_CORNER=ss CZC_ABUT_TIMING=model CZC_ABUT_FAULT=slow_model $(abutment_sta) \
+	  > $(ABUTMENT_OUT)/logs/abutment_fault_model.log 2>&1
+	grep -q "^FAIL ss chain bit .* setup slack: model .* over 10 ps" $(ABUTMENT_OUT)/logs/abutment_fault_model.log
+	grep -q "^FAIL ss chain bit .* hold slack: model .* over 10 ps" $(ABUTMENT_OUT)/logs/abutment_fault_model.log
+	@grep "^FAIL" $(ABUTMENT_OUT)/logs/abutment_fault_model.log | head -3
 
 # ---------------------------------------------------------------------------
 # Tests
@@ -264,6 +307,7 @@ signoff: $(OUT)/6_final.gds views
 	$(MAKE) clock-report CLOCK_ODB=$(OUT)/4_2_repair.odb || status=1; \
 	$(MAKE) clock-report CLOCK_ODB=$(OUT)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(OUT)/6_final.odb || status=1; \
+	$(MAKE) abutment || status=1; \
 	$(MAKE) targets || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/chain/run.sh || status=1; \

@@ -31,12 +31,45 @@ set_false_path -setup -from [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 read_constraints
 
+# repair_design puts estimated parasitics on every net, so the extracted
+# ones are read again; only the nets that it built stay estimated
+read_spef -corner ss $out/5_3_before.spef
+read_spef -corner ff $out/5_3_before.spef
+
 # The wires are extracted, but the next stage routes the block again, which
 # moves slack by a few ps either way, so both repairs keep a margin
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Long nets near the slew limit
+# repair_design judges slew on its own wire estimate, which put one net at
+# 208 ps where extraction gave 316 ps (run route 3). Every load whose
+# extracted slew is over 85% of the kit's 320 ps limit gets a buffer beside
+# its driver, which then drives only the rest of the net. The tighter limit
+# stays for the rest of this session only.
+set_max_transition [expr {0.85 * 320}] [current_design]
+set text [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+set far_loads [dict create]
+foreach line [split $text \n] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    dict lappend far_loads [get_full_name $net] $pin
+}
+set index 0
+dict for {name pins} $far_loads {
+    set net [get_nets $name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $pins \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name eco_slew_$index -net_name eco_slew_${index}_out
+    incr index
+}
+puts "eco: $index nets near the slew limit buffered"
 
 # Only new and resized cells move: the others are locked while they are
 # legalized, and placed again after

@@ -92,3 +92,18 @@ scheme = "qualified"
 from = ["answer_error", "answer_rdata"]
 gated_by = ["u_fabric.acknowledge"]
 reason = "the core writes the answer before it lowers the acknowledge and keeps it until the next request, and the fabric reads it only once the synchronized acknowledge has fallen"
+
+# outline, fixed at RTL freeze: 53% starting utilization at TAPS = 9 (run place 1)
+[[goal]]
+figure = "die_width_um"
+min = 269.995
+max = 270.005
+
+[[goal]]
+figure = "die_height_um"
+min = 122.035
+max = 122.045
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
