@@ -157,12 +157,21 @@ foreach {patterns left right} {{pix_in_*} line0 line1 {ahb_* hclk hresetn} lum z
 
 # Routing layers: signals stop at M7, supplies are pinned on M8 and M9
 set top_signal 0
+set decoder [odb::dbWireDecoder]
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set top_signal [expr {max($top_signal, [[$shape getTechLayer] getRoutingLevel])}]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+            set top_signal [$layer getRoutingLevel]
+        }
     }
 }
 check {$top_signal <= 7} "no signal wire above M7"
