@@ -55,18 +55,42 @@ set far_loads [dict create]
 foreach line [split $text \n] {
     if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
     set net [get_nets -of_objects $pin]
     if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
     dict lappend far_loads [get_full_name $net] $pin
 }
+# The slew report also lists drivers, which stay on their net. (Run signoff 2
+# passed a driver to insert_buffer as a load, and the net got two drivers.)
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set index 0
 dict for {name pins} $far_loads {
-    set net [get_nets $name]
-    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
     if {$driver eq ""} continue
-    set box [[sta::sta_to_db_pin $driver] getBBox]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $pins \
-        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name eco_slew_$index -net_name eco_slew_${index}_out
+    set buffer [odb::dbInst_create [block] $buffer_master eco_slew_$index]
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create [block] eco_slew_${index}_out]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach changed [list $net $output] {
+        set drivers [llength [lmap iterm [$changed getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+        if {$drivers != 1} {
+            error "[$changed getName] has $drivers drivers after the slew buffer"
+        }
+    }
     incr index
 }
 puts "eco: $index nets near the slew limit buffered"
