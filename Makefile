@@ -123,7 +123,8 @@ check-place-fault:
 	grep -q "^FAIL supply pin .*/VDD is not on VDD" $(OUT)/logs/check_place_fault.log
 	@grep "^FAIL" $(OUT)/logs/check_place_fault.log
 
-# The floorplan check must fail on a copy with a turned SRAM and a moved pin
+# The floorplan check must fail on a copy with a turned SRAM, a moved pin and a
+# signal wire on M8
 check-floorplan-fault:
 	CZC_STAGE=check CZC_CHECK_ODB=$(CHECK_ODB) CZC_FAULT_ODB=$(OUT)/fault_floorplan.odb \
 	  openroad -no_init -exit flow/fault_floorplan.tcl > $(OUT)/logs/fault_floorplan.log 2>&1
@@ -131,6 +132,7 @@ check-floorplan-fault:
 	  flow/check_floorplan.tcl > $(OUT)/logs/check_floorplan_fault.log 2>&1
 	grep -q "^FAIL line1 is R0, planned MX" $(OUT)/logs/check_floorplan_fault.log
 	grep -q "^FAIL each chain_in pin has its chain_out twin" $(OUT)/logs/check_floorplan_fault.log
+	grep -q "^FAIL no signal wire above M7" $(OUT)/logs/check_floorplan_fault.log
 	@grep "^FAIL" $(OUT)/logs/check_floorplan_fault.log
 
 # Stamps, rewritten only when the hash changes

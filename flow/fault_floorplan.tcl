@@ -1,6 +1,7 @@
-# A copy of a placed database with two floorplan faults planted, for
+# A copy of a placed database with three floorplan faults planted, for
 # showing that check_floorplan fails: LB1 turned to R0, so that its pins face
-# the east edge, and chain_out_sync moved one M4 track up
+# the east edge, chain_out_sync moved one M4 track up, and a wire on M8 on
+# the net of rst_n
 source $::env(CZC_FLOW)/common.tcl
 read_db $::env(CZC_CHECK_ODB)
 
@@ -17,5 +18,13 @@ set layer [$box getTechLayer]
 set moved [list [$box xMin] [expr {[$box yMin] + 48}] [$box xMax] [expr {[$box yMax] + 48}]]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer {*}$moved
+
+set net [[[block] findBTerm rst_n] getNet]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+$encoder addPoint [dbu 10.0] [dbu 20.0]
+$encoder addPoint [dbu 40.0] [dbu 20.0]
+$encoder end
 
 write_db $::env(CZC_FAULT_ODB)
