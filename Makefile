@@ -100,7 +100,7 @@ check-place:
 	@mkdir -p $(OUT)/logs
 	for mode in func shift; do \
 	  CZC_STAGE=check CZC_CHECK_MODE=$$mode CZC_CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit -threads $(THREADS) \
-	    flow/check_place.tcl > $(OUT)/logs/check_place_$$mode.log 2>&1 || { grep -E "^(FAIL|Error)" $(OUT)/logs/check_place_$$mode.log | head -20; exit 1; }; \
+	    flow/check_place.tcl > $(OUT)/logs/check_place_$$mode.log 2>&1 || { grep -m 20 -E "^(FAIL|Error)" $(OUT)/logs/check_place_$$mode.log; exit 1; }; \
 	  tail -1 $(OUT)/logs/check_place_$$mode.log; done
 
 check-floorplan:
@@ -206,7 +206,7 @@ clock-report-fault:
 	! CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_ODB) CZC_REPORT_CORNER=ss CZC_REPORT_DROP_SPEF=1 openroad -no_init -exit \
 	  -threads $(THREADS) flow/clock_report.tcl > $(OUT)/logs/clock_report_fault_spef.log 2>&1
 	grep -q "^FAIL clock net .* has no parasitics" $(OUT)/logs/clock_report_fault_spef.log
-	@grep "^FAIL" $(OUT)/logs/clock_report_fault_spef.log | head -3
+	@grep -m 3 "^FAIL" $(OUT)/logs/clock_report_fault_spef.log
 
 # Hand-off views: late and early Liberty at SS, TT and FF, one corner a
 # session, written from derated copies of the kit's libraries and of the
@@ -251,13 +251,13 @@ abutment-fault:
 	@mkdir -p $(ABUTMENT_OUT)/logs
 	! CZC_ABUT_SHIFT=1 openroad -no_init -exit -threads 4 flow/abutment_pins.tcl > $(ABUTMENT_OUT)/logs/abutment_fault_pins.log 2>&1
 	grep -q "^FAIL west chain_out_.* does not meet chain_in_" $(ABUTMENT_OUT)/logs/abutment_fault_pins.log
-	@grep "^FAIL" $(ABUTMENT_OUT)/logs/abutment_fault_pins.log | head -3
+	@grep -m 3 "^FAIL" $(ABUTMENT_OUT)/logs/abutment_fault_pins.log
 	CZC_ABUT_CORNER=ss CZC_ABUT_TIMING=flat $(abutment_sta) > $(ABUTMENT_OUT)/logs/abutment_fault_flat.log 2>&1
 	! CZC_ABUT_CORNER=ss CZC_ABUT_TIMING=model CZC_ABUT_FAULT=slow_model $(abutment_sta) \
 	  > $(ABUTMENT_OUT)/logs/abutment_fault_model.log 2>&1
 	grep -q "^FAIL ss chain bit .* setup slack: model .* over 10 ps" $(ABUTMENT_OUT)/logs/abutment_fault_model.log
 	grep -q "^FAIL ss chain bit .* hold slack: model .* over 10 ps" $(ABUTMENT_OUT)/logs/abutment_fault_model.log
-	@grep "^FAIL" $(ABUTMENT_OUT)/logs/abutment_fault_model.log | head -3
+	@grep -m 3 "^FAIL" $(ABUTMENT_OUT)/logs/abutment_fault_model.log
 
 # ---------------------------------------------------------------------------
 # Tests

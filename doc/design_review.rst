@@ -102,23 +102,23 @@ self-checking testbench; own tests are listed in the README.
      - high
      - Both on the south edge at the southwest corner. West and east carry only the
        chain bits.
-     - floorplan check in CI; the abutment check is not yet built
+     - floorplan check in CI; abutment check (run signoff 3)
    * - B2
      - A stock tree measured 300 ps in LVT, and the 148 um trunk adds about 95 ps,
        395 ps against the 350 ps limit.
      - high
      - Trunk on M7 with a double-width rule, SLVT clock cells counted in the SLVT
        share, and an insertion target of 330 ps.
-     - runs route 1 and route 2 with the clock report (228 ps at SS on the routed
-       design); the trunk is not yet on its planned layer
+     - clock report on the tree's and the final database (run signoff 3: 290.6 ps
+       at SS); the trunk runs on M4 at double width, not on M7
    * - B3
      - With an own trunk and ``-clk_nets`` the gated branches are not balanced: 72
        gates gave 84 ps of skew.
      - high
      - About 20 coarse gates, one level deep, port registers ungated, and the tree
        script balancing gated and ungated branches.
-     - runs route 1 and route 2 with the clock report (78.4 ps of skew at SS on the
-       routed design, against the 80 ps limit)
+     - clock report (run signoff 3: 47.0 ps of skew at SS) and sign-off's
+       port-register skew (20 ps)
    * - B4
      - M6 and M8 are both horizontal and never cross, so the M8 and M9 pins are open
        from the rails.
@@ -126,7 +126,7 @@ self-checking testbench; own tests are listed in the README.
      - Sparse M7 straps, cut pitches that the kit's rules allow, and layer
        resistance on M8 and M9.
      - unconnected-supply check in the CI flow, sign-off grid and ir checks (0.80% in
-       run route 2)
+       run signoff 3)
    * - B5
      - Taps, endcaps and hold buffers move a synthesized 52,000 to about 56,000
        placed and 63,000 routed.

@@ -66,7 +66,7 @@ neighbour's ``chain_out_*``. Each copy adds one register stage, so copy ``m`` se
 sync ``m`` cycles after copy 0. The chain is timed with 350 ps of outside delay at
 each end and a 2 fF load on ``chain_out_*``, which is the twin's input. The
 east outputs leave the latest-clocked corner of one copy and land next to the clock
-entry of the next, so the pair must also be timed flat (abutment check, not yet run).
+entry of the next, so the pair is also timed flat (``make abutment``, below).
 
 The engine must present a fold-angle change (``chain_in_sync`` with angle and slot
 select) no later than the first cycle in which it presents the next frame's
@@ -121,13 +121,62 @@ Power
 
 The requirements give 2% static IR drop per rail for the engine. The block's grid
 is sized to use at most 1% of it, so the engine keeps the rest for its own grid. The
-drop analysis adds 3 mW for each 256x256 SRAM and 1.5 mW for each smaller one. The
-block's own drop has not been measured yet.
+drop analysis adds 3 mW for each 256x256 SRAM and 1.5 mW for each smaller one. Run
+signoff 3 measured 0.80% (5.6 mV) at 45.8 mW on the workload, fed over the top
+straps (sign-off's default feed), not from the engine's bumps, which are not known here.
 
 Hand-off views
 --------------
 
-GDS, LEF, the final netlist, SPEF, SDC and Liberty timing models at SS, TT and FF
-are built by make from the routed database. They are not built yet. The Liberty
-models are written one corner per session and from an SDC without a driving cell,
-so that the fast view carries the fast clock-to-output delays.
+``make views`` writes the views from the routed database into ``build/czc/views``.
+The final netlist (``6_final.v``), the SPEF (``6_final.spef``) and the GDS come
+from the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``czc.lef``
+     - abstract with the pins and the obstructions of M1 to M7
+   * - ``czc.sdc``
+     - the functional constraints as read at SS
+   * - ``czc_ss_late.lib``, ``czc_tt_late.lib``, ``czc_ff_late.lib``
+     - timing models for setup at each corner
+   * - ``czc_ss_early.lib``, ``czc_tt_early.lib``, ``czc_ff_early.lib``
+     - timing models for hold at each corner
+
+Each corner has two models, and both already contain the block's own 5% on-chip
+variation (10% on the SRAMs). The clock-to-output arcs come from the late analysis
+in the late model and from the early analysis in the early model. The input setup
+and hold values are the same in both, and each already compares a late data path
+against an early clock or the reverse. Read the two files as the max and min
+library of one corner, for example in OpenSTA with ``define_scene ss -liberty_min
+{... czc_ss_early.lib} -liberty_max {... czc_ss_late.lib}``, and set the derate on
+the CZC instances to 1.0 (``set_timing_derate -early 1.0 -late 1.0 -cell_delay``)
+so that the block's variation is not counted twice. A tool that takes one library
+per analysis can time setup on the late model and hold on the early one. The chain
+inputs are characterized with the slew of a twin's chain output. The other inputs
+see an ideal edge and the outputs are unloaded, so the engine's own drivers and
+loads apply.
+
+The models are written one corner a session, from the functional constraints
+without driving cells and loads. With several corners loaded, the fast view would
+get the slow clock-to-output delays, and the driving cell of the clock port would
+be counted into every arc. Because ``write_timing_model`` leaves the constraints'
+derates out, the views are written from derated run-time copies of the kit's
+libraries and of the SPEF (``flow/derate_liberty.py``, ``flow/derate_spef.py``).
+The SRAM paths rest on the SRAMs' typical-only views, so their figures are
+estimates at SS and FF.
+
+Abutment check
+--------------
+
+``make abutment`` places two copies side by side, both R0, and checks that every
+west and east pin of the LEF meets its twin on the same layer and touches no pin of
+another name. It then times the 15 chain paths from the west copy's registers into
+the east copy's, flat (both final netlists, a SPEF for each copy) and on the models,
+at SS, TT and FF, one session each, and fails where the two differ by more than
+10 ps in setup or hold. The engine's clock spine is taken as ideal, with the same
+arrival at both ``clk`` pins. ``make abutment-fault`` shows that a copy moved by one
+M4 track and a model made 20 ps slower both fail.

@@ -66,11 +66,60 @@ empty until global and detailed routing have run.
      - 0
      - 8,920
      - ``route_2.rst``
+   * - route 3
+     - b0cadbf
+     - GDS (trial from route 2's placement)
+     - 63,964
+     - +5.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 9,059
+     - ``route_3.rst``
+   * - signoff 1
+     - b0cadbf
+     - GDS, whole ``make signoff`` from a clean checkout
+     - 63,964
+     - +5.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 9,059
+     - ``signoff_1.rst``
+   * - signoff 2
+     - 7a507f2
+     - GDS, ``make signoff`` from the ECO stage (FAIL: a net with two drivers)
+     - 63,965
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``signoff_1.rst``
+   * - signoff 3
+     - cd53ced
+     - GDS, ``make signoff`` from the ECO stage (SIGNOFF PASS)
+     - 63,965
+     - +6.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,059
+     - ``signoff_1.rst``
+
+From run route 3 on, the hold column is sign-off's worst hold slack over both modes
+and all three corners (or the flow's own report of it at FF), and the run route 2
+clock figures in ``route_2.rst`` are superseded: the clock report then timed the
+routed tree without its wires, as ``route_3.rst`` explains.
 
 Mutation runs of the testbench are recorded in ``mutants_1.rst``.
 
 ``czc_placed.png`` is the placed layout of run place 1, and ``czc_routed.png`` the
-routed one of run route 2 (fill cells left out), with the cells colored by
+routed one of run signoff 3 (fill cells left out), with the cells colored by
 unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
 fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
 input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.

@@ -68,6 +68,11 @@ Skew at SS sits 1.6 ps under the limit. The estimated clock wires were much slow
 than extraction (mean arrival 292 ps estimated, 189 ps extracted), and branches
 that are mostly wire drifted from those that are mostly buffers.
 
+Correction from run route 3: the clock report extracted the routed wires but never
+read them into the timer, so the table above times the routed tree with pin loads
+only. Read through a SPEF, this database gives 291.8 ps of insertion and 44.0 ps of
+skew at SS, and the estimate was 23.5 ps slow at the mean, not 103 ps.
+
 Sign-off verdict
 ----------------
 

@@ -11,32 +11,55 @@ luminance map.
 
 ![Routed layout, cells colored by unit](runs/czc_routed.png)
 
-The picture is the routed design of run route 2 (runs/README.rst has the colors).
-The design is **not signed off**. Run route 2 reached a routed GDS with no DRC
-marker, a clean LVS, equivalence proved and every gate-level run passing, and its
-whole sign-off run leaves open setup (-7.7 ps at SS on three endpoints), hold
-(-1.9 ps at FF in func, -18.5 ps on `rst_n` in shift) and the slew of the
-`scan_en` tree; every other check passes. `signoff/pending` lists each miss, and
-`runs/signoff.csv` holds the run's figures (written by `signoff run --record`).
+The picture is the routed design of run signoff 3 (runs/README.rst has the colors).
+Run signoff 3 (`make signoff` at commit cd53ced) gave **SIGNOFF PASS**: 27 checks
+passed in both modes at SS, TT and FF, with lock, frozen, antenna, rebuilt, levels,
+faults and record not applicable there. Lock is compared only in the project's own
+checkout, and record was not applicable because that run wrote `runs/signoff.csv`.
+The project's own checks passed on the same build: the scan shift simulation
+through all eight chains, the clock report on the tree's and the final database at
+every corner, the floorplan check, the abutment check at SS, TT and FF, the SLVT
+share, utilization and outline, and the four-state and three-copy chain tests. That
+run rebuilt from the ECO stage on, reusing the databases up to detailed routing of
+run signoff 1, a whole `make signoff` from a clean checkout whose inputs for those
+stages are the same. `runs/signoff_1.rst` records all three runs.
 
 ## Targets and results
 
+Figures are from run signoff 3 (`make signoff` at commit cd53ced) unless a row names
+another run. Paths through the SRAMs rest on their typical-only timing views, so
+those timing figures are estimates at SS and FF.
+
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS -7.7 ps, TNS -9.5 ps (routed, extracted) | run route 2 |
-| Hold, SS and FF | no violation | 0.0 ps SS, -1.9 ps FF in func; -18.5 ps on `rst_n` in shift | run route 2 |
-| Fabric clock | 2.5 ns, asynchronous | met | run route 2 |
+| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +6.2 ps, TNS 0 (routed, extracted) | sign-off, both modes |
+| Hold, SS and FF | no violation | +6.7 ps at FF, +7.7 ps at SS, in both modes | sign-off, both modes |
+| Fabric clock | 2.5 ns, asynchronous | met | sign-off |
+| Scan shift | 100 MHz on both clocks | met; all eight chains flush on the final netlist | sign-off, `tests/scan/run.sh` |
 | Latency | at most 14 cycles | 12 cycles, checked on every pixel | bench, every run |
 | Throughput | one pixel per cycle (0.99) | 0.9994 over a frame boundary | bench `workload` |
-| Cells as placed | about 52,000 | 51,343 at TAPS = 9 (62,943 after the tree and hold repair) | runs place 1, route 2 |
-| SLVT share | at most 28% | 2.6% | run route 2 |
-| Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um, core 267.84 x 119.88 um, 53.0% | run place 1 |
-| Clock insertion | 350 ps | 228 ps at SS (own report), 269 ps (sign-off's latency) | run route 2 |
-| Clock skew | 80 ps | 78.4 ps at SS (own report), 44 ps (sign-off's measure) | run route 2 |
-| Static IR drop | 2% per rail | 0.80% at 45.9 mW | run route 2 |
-| DRC, LVS | clean | clean | run route 2 |
-| Layers | signals M1 to M7, power M8 and M9 | met (sign-off routing check) | run route 2 |
-| Abutment with a twin | pins connect, chain timing within 10 ps | not yet run | |
+| Cells as placed | about 52,000 | 51,343 at TAPS = 9 (63,965 after the tree, repair and ECO) | runs place 1, signoff 3 |
+| SLVT share | at most 28% | 2.6% | own check |
+| Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um (2.21:1), core 267.84 x 119.88 um, 53.0% | run place 1, fixed at RTL freeze |
+| Clock insertion | 350 ps | 290.6 ps at SS (own report); 268 ps mean latency (sign-off) | own clock report, sign-off |
+| Clock skew | 80 ps | 47.0 ps at SS (own report); 45 ps (sign-off) | own clock report, sign-off |
+| Static IR drop | 2% per rail | 0.80% at 45.8 mW | sign-off |
+| DRC, LVS | clean | clean, LVS matched | sign-off |
+| Layers | signals M1 to M7, power M8 and M9 | met | sign-off routing check, floorplan check |
+| Abutment with a twin | pins connect, chain timing within 10 ps | every west and east pin meets its twin; models within 2.2 ps of flat timing at every corner | `make abutment` |
+
+## RTL freeze
+
+The RTL is frozen at commit a47110a (`rtl/` and the file list in `design.json`).
+The last logic change was commit eb271c8, with fixes to the pixel path, the fabric
+interface and the gain builder from their unit benches; a47110a only reworded two
+comments. No later run has called for an RTL change. From here on an RTL change
+needs a reason from a report, a review finding or a failing test.
+
+The outline that 53% starting utilization gave at TAPS = 9 is frozen with it: the die
+is 270.000 x 122.040 um and the core 267.84 x 119.88 um (32,108.7 um2), 1.08 um
+inside the die on every side. The sign-off configuration holds the die's width and
+height as goals.
 
 ## How to test
 
@@ -75,14 +98,16 @@ It takes about 15 minutes. `make place` continues to detailed placement, and
 
 ## Open items
 
-Items that are not met or not yet run stand in `signoff/pending`. The next work is
-a post-route ECO stage for the last timing and slew misses, a stronger `scan_en`
-tree, the clock trunk on its planned layer, the hand-off views (LEF, Liberty at SS, TT and FF) and the
-abutment check. RTL freeze has not been declared.
+Items that are not met or not yet run stand in `signoff/pending`, with their
+figures. None of them fails a sign-off check. They are the clock trunk,
+which runs on M4 at double width and not on the planned M7, the views' arcs
+other than the chain's, which are not compared with flat timing, the gain-row
+clamp that no bench run reaches, and three flops that synthesis found constant.
 
-`make signoff` runs the flow to GDS, the views, `signoff run signoff/czc.toml`
-and the own checks that the command does not make: the scan shift simulation
-through every chain (`make scan-sim`), the clock insertion and skew report at SS,
-TT and FF (`make clock-report`), the floorplan check, the SLVT share, utilization
-and outline (`make targets`), the four-state simulation and the three-copy chain
-test. It takes about two hours.
+`make signoff` runs the flow to GDS, the views, `signoff run signoff/czc.toml` and
+the own checks that the command does not make: the scan shift simulation through
+every chain (`make scan-sim`), the clock insertion and skew report at SS, TT and FF
+on the tree's and the final database (`make clock-report`), the floorplan check, the
+abutment check of two copies (`make abutment`), the SLVT share, utilization and
+outline (`make targets`), the four-state simulation and the three-copy chain test.
+From a clean checkout it takes about two hours on 8 threads (run signoff 1).
