@@ -154,11 +154,24 @@ The clock-tree slew is at most 122.6 ps at SS (the long wire into a far clock-ga
 group), and 53.1 ps at the register clock pins. The constraints set no clock slew
 limit, so the report prints these without a bound.
 
-What this run did not cover: it is not one run from an empty build folder, since it
-reused run signoff 1's databases up to detailed routing. Lock was not compared in
-the clone, and ``make abutment-fault``, ``make clock-report-fault`` and
-``make check-floorplan-fault`` are not part of ``make signoff``; they were run on
-their own while the checks were written.
+A second ``signoff run`` on the same build, in the project's own checkout, compared
+the lock and the figures in ``runs/signoff.csv`` as well::
+
+   SIGNOFF PASS czc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The fault targets, which ``make signoff`` does not run, were then run on this build
+with ``make clock-report-fault check-floorplan-fault abutment-fault`` and passed,
+which means that each planted fault failed its check::
+
+   FAIL clk skew 47.0 ps is over 10.0 ps at ss
+   FAIL clock net clk has no parasitics
+   FAIL line1 is R0, planned MX
+   FAIL no signal wire above M7
+   FAIL east chain_in_angle[0] at y 12.288 to 12.312 um on M4 does not meet chain_out_angle[0] of the west copy
+   FAIL ss chain bit sync setup slack: model 401.20 ps, flat 423.14 ps, -21.94 ps apart, over 10 ps
+
+This run is not one run from an empty build folder, since it reused run signoff 1's
+databases up to detailed routing.
 
 Clock report of run signoff 1
 -----------------------------

@@ -14,8 +14,9 @@ luminance map.
 The picture is the routed design of run signoff 3 (runs/README.rst has the colors).
 Run signoff 3 (`make signoff` at commit cd53ced) gave **SIGNOFF PASS**: 27 checks
 passed in both modes at SS, TT and FF, with lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable there. Lock is compared only in the project's own
-checkout, and record was not applicable because that run wrote `runs/signoff.csv`.
+faults and record not applicable there. Run again in the project's own checkout on
+the same build, it compared the lock and the recorded figures too: SIGNOFF PASS with
+29 checks passed.
 The project's own checks passed on the same build: the scan shift simulation
 through all eight chains, the clock report on the tree's and the final database at
 every corner, the floorplan check, the abutment check at SS, TT and FF, the SLVT
