@@ -110,6 +110,17 @@ empty until global and detailed routing have run.
      - 0
      - 9,059
      - ``signoff_1.rst``
+   * - signoff 4
+     - 30194e3
+     - GDS, whole ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - 63,965
+     - +6.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,059
+     - ``signoff_1.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2

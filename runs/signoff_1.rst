@@ -1,4 +1,4 @@
-Signoff 1 to 3: whole runs of make signoff
+Signoff 1 to 4: whole runs of make signoff
 ==========================================
 
 Run signoff 1 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
@@ -172,6 +172,20 @@ which means that each planted fault failed its check::
 
 This run is not one run from an empty build folder, since it reused run signoff 1's
 databases up to detailed routing.
+
+Signoff 4
+---------
+
+Run signoff 4 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+30194e3 with an empty build folder, at 8 threads, from synthesis on. It took 1 hour
+35 minutes and exited 0::
+
+   SIGNOFF PASS czc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every stage gave the figures of runs signoff 1 and 3, and the ``runs/signoff.csv``
+that it wrote equals the one that run signoff 3 wrote. Every own check passed: all
+eight chains flushed, the clock report passed at every corner on both databases,
+and the abutment check gave the same slacks as in run signoff 3.
 
 Clock report of run signoff 1
 -----------------------------

@@ -12,18 +12,18 @@ luminance map.
 ![Routed layout, cells colored by unit](runs/czc_routed.png)
 
 The picture is the routed design of run signoff 3 (runs/README.rst has the colors).
-Run signoff 3 (`make signoff` at commit cd53ced) gave **SIGNOFF PASS**: 27 checks
-passed in both modes at SS, TT and FF, with lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable there. Run again in the project's own checkout on
-the same build, it compared the lock and the recorded figures too: SIGNOFF PASS with
-29 checks passed.
-The project's own checks passed on the same build: the scan shift simulation
-through all eight chains, the clock report on the tree's and the final database at
-every corner, the floorplan check, the abutment check at SS, TT and FF, the SLVT
-share, utilization and outline, and the four-state and three-copy chain tests. That
-run rebuilt from the ECO stage on, reusing the databases up to detailed routing of
-run signoff 1, a whole `make signoff` from a clean checkout whose inputs for those
-stages are the same. `runs/signoff_1.rst` records all three runs.
+
+The design is signed off at its targets. Run signoff 4, one `make signoff` from a
+fresh clone of commit 30194e3 with an empty build folder, gave **SIGNOFF PASS** with
+27 checks passed in both modes at SS, TT and FF (lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable there), and every own check in it passed:
+the scan shift simulation through all eight chains, the clock report on the tree's
+and the final database at every corner, the floorplan check, the abutment check at
+SS, TT and FF, the SLVT share, utilization and outline, and the four-state and
+three-copy chain tests. Its figures equal those of run signoff 3 in every digit.
+Run again in the project's own checkout on run signoff 3's build, `signoff run`
+also compared the lock and the recorded figures: SIGNOFF PASS with 29 checks
+passed. `runs/signoff_1.rst` records the four runs.
 
 ## Targets and results
 
