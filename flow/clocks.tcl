@@ -39,6 +39,7 @@ proc clock_sink_arrivals {} {
     set found {}
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] eq "NULL"} continue
         lassign [clock_source [$iterm getNet]] port gate
         lappend found [list [get_full_name $pin] $port $gate \
             [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \

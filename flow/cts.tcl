@@ -200,8 +200,11 @@ foreach inst $clock_gates {
         lappend groups [list $inst]
     }
 }
-# A group more than 60 um out gets a second buffer in its middle, since the
-# long wire alone gave its gates 160 ps of clock slew.
+# A group more than 60 um out gets buffers along its wire, at most 70 um
+# apart, the last one in the group's middle. One buffer at the middle alone
+# left wires of up to 190 um, whose far end saw 165 ps of clock slew on the
+# tree's estimate.
+set gate_segment 70.0
 proc new_buffer {name x y input} {
     set buffer [odb::dbInst_create [block] [master BUFx16f_ASAP7_75t_SL] $name]
     $buffer setLocation [dbu $x] [dbu $y]
@@ -212,11 +215,27 @@ proc new_buffer {name x y input} {
     return $net
 }
 
+# A point at a given distance along the path east or west first, then north
+proc along {x0 y0 x1 y1 distance} {
+    set run [expr {abs($x1 - $x0)}]
+    if {$distance <= $run} {
+        return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+    }
+    set rest [expr {$distance - $run}]
+    return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+}
+
 set index 0
 foreach group $groups {
     set net [new_buffer clk_gates_$index $center_x $trunk_y $tap_net]
     lassign [center_of $group] x y
-    if {abs($x - $center_x) + abs($y - $trunk_y) > 60.0} {
+    set length [expr {abs($x - $center_x) + abs($y - $trunk_y)}]
+    if {$length > 60.0} {
+        set count [expr {int(ceil($length / $gate_segment))}]
+        for {set part 1} {$part < $count} {incr part} {
+            lassign [along $center_x $trunk_y $x $y [expr {$length * $part / $count}]] x_step y_step
+            set net [new_buffer clk_gates_${index}_wire$part $x_step $y_step $net]
+        }
         set net [new_buffer clk_gates_${index}_far $x $y $net]
     }
     foreach inst $group {
@@ -227,7 +246,7 @@ foreach group $groups {
     incr index
 }
 foreach net [[block] getNets] {
-    if {[regexp {^clk_gates_[0-9]+_out$} [$net getName]]} {
+    if {[regexp {^clk_gates_[0-9]+(_wire[0-9]+)?_out$} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
@@ -238,77 +257,6 @@ estimate_parasitics -placement
 set file [open $out/reports/4_1_tree.txt w]
 puts $file [sta::redirect_string_begin; report_cts; sta::redirect_string_end]
 close $file
-
-# SRAM clocks on the register tree
-# Each SRAM clock pin (25 fF) gets a buffer of its own below the SRAM, fed
-# from the net one level above the ungated leaf buffer nearest to it. The
-# SRAM is then clocked 20 to 35 ps ahead of the registers' mean, which gives
-# its inputs hold margin and stays within the skew limit.
-proc leaf_buffers {root} {
-    set found {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach pin [$net getITerms] {
-                if {![$pin isInputSignal]} continue
-                set inst [$pin getInst]
-                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-                set output [[$inst findITerm Y] getNet]
-                set registers 0
-                foreach load [$output getITerms] {
-                    if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-                        incr registers
-                    }
-                }
-                if {$registers} {
-                    lappend found $inst
-                }
-                lappend next $output
-            }
-        }
-        set nets $next
-    }
-    return $found
-}
-
-proc driver_input_net {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal] && [regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
-            return [[[$pin getInst] findITerm A] getNet]
-        }
-    }
-    return $net
-}
-
-set leaves [leaf_buffers [lindex $register_roots 0]]
-set index 0
-foreach pin $sram_clocks {
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach buffer $leaves {
-        set box [$buffer getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $buffer]
-        }
-    }
-    set source [driver_input_net [[[lindex $best 1] findITerm A] getNet]]
-    set buffer [odb::dbInst_create [block] [master BUFx12f_ASAP7_75t_SL] clk_sram_$index]
-    set sram_box [[$pin getInst] getBBox]
-    $buffer setLocation [expr {$x - [dbu 1.0]}] [expr {[$sram_box yMin] - [dbu 3.0]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $source
-    set net [new_net clk_sram_$index CLOCK]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    puts "sram clock: [[$pin getInst] getName] from [$source getName]"
-    incr index
-}
-global_connect
-estimate_parasitics -placement
 
 # Branch balance
 # Every branch is brought up to the slowest one, in steps of an SLVT buffer
@@ -363,6 +311,81 @@ for {set round 0} {$round < 2} {incr round} {
     }
     global_connect
     estimate_parasitics -placement
+}
+
+# SRAM clocks
+# Each SRAM gets a branch of its own from the trunk's end: a driver there,
+# buffers at most 70 um apart along its wire as for the gate drivers, and a
+# buffer below the SRAM for its 25 fF clock pin. Small pads ahead of the
+# driver then bring the SRAM to its target, 40 ps ahead of the registers'
+# mean at SS, which the specification derives from the SRAMs' 50 ps input
+# hold time and the skew limit. Fed from a level of the register tree
+# instead, the SRAM buffers' wires slowed the registers below that level by
+# up to 12 ps.
+set sram_advance 40.0
+
+proc register_mean {port} {
+    return [mean [lmap entry [clock_sink_arrivals] {expr {[lindex $entry 1] eq $port && ![lindex $entry 5] ? [lindex $entry 3] : [continue]}}]]
+}
+
+proc sram_arrival {pin} {
+    return [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+}
+
+set sram_target [expr {[register_mean clk] - $sram_advance}]
+set sram_drivers {}
+set index 0
+foreach pin $sram_clocks {
+    set box [$pin getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2 - [dbu 1.0]}]]
+    set y [microns [expr {[[[$pin getInst] getBBox] yMin] - [dbu 3.0]}]]
+    set net [new_buffer clk_sram_${index}_drive $center_x $trunk_y $tap_net]
+    set driver [[block] findInst clk_sram_${index}_drive]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set length [expr {abs($x - $center_x) + abs($y - $trunk_y)}]
+    set count [expr {int(ceil($length / $gate_segment))}]
+    for {set part 1} {$part < $count} {incr part} {
+        lassign [along $center_x $trunk_y $x $y [expr {$length * $part / $count}]] x_step y_step
+        set net [new_buffer clk_sram_${index}_wire$part $x_step $y_step $net]
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    set buffer [odb::dbInst_create [block] [master BUFx12f_ASAP7_75t_SL] clk_sram_$index]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [new_net clk_sram_$index CLOCK]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend sram_drivers [list $pin $driver]
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
+set sram_step 15.0
+for {set round 0} {$round < 3} {incr round} {
+    foreach entry $sram_drivers {
+        lassign $entry pin driver
+        set steps [expr {int(($sram_target - [sram_arrival $pin] + 0.5 * $sram_step) / $sram_step)}]
+        set root [$driver findITerm A]
+        for {set i 0} {$i < $steps} {incr i} {
+            set buffer [odb::dbInst_create [block] [master BUFx4f_ASAP7_75t_SL] clk_pad_$pads]
+            $buffer setLocation {*}[$driver getLocation]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect [$root getNet]
+            set net [new_net clk_pad_$pads CLOCK]
+            [$buffer findITerm Y] connect $net
+            $root disconnect
+            $root connect $net
+            incr pads
+        }
+    }
+    global_connect
+    estimate_parasitics -placement
+}
+foreach entry $sram_drivers {
+    set pin [lindex $entry 0]
+    puts [format "sram clock: %s at %.1f ps, target %.1f ps" [[$pin getInst] getName] [sram_arrival $pin] $sram_target]
 }
 
 source $::env(CZC_FLOW)/scan_en_tree.tcl
