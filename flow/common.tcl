@@ -34,16 +34,36 @@ proc read_timing {} {
     }
 }
 
-# Wire parasitics before routing. Clock wires are estimated on M5, which
-# the tree uses, in place of the platform's 51 ohm/um. The platform gives M8
-# and M9 no resistance, which the grid analysis needs: these are the
-# extraction rules' values.
+# Wire parasitics before routing. The platform's layer values are replaced
+# on M2 to M7 and on the vias by the values that the routed wires of release
+# 1.0 extracted with, since
+# the platform's M2 resistance was 55% high and its M4 and M7 capacitance 18%
+# high and 31% low. The platform gives M8 and M9 no resistance, which the
+# grid analysis needs: these are the extraction rules' values.
 proc set_wire_parasitics {} {
     global platform
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    foreach {layer resistance capacitance} {
+        M2 29.7e-3 0.164
+        M3 31.3e-3 0.162
+        M4 18.0e-3 0.160
+        M5 19.0e-3 0.177
+        M6 11.9e-3 0.176
+        M7 12.5e-3 0.219
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} {V1 17.7e-3 V2 17.7e-3 V3 17.7e-3 V4 12.1e-3 V5 12.1e-3 V6 8.8e-3} {
+        set_layer_rc -via $via -resistance $resistance
+    }
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Clock nets that drive no register route on M6 (horizontal) and M5
+    # (vertical) under the trunk rule. The extractor gives the double-width
+    # M6 wire the single-width resistance, and the double spacing takes
+    # about 40% off the capacitance of a signal wire.
+    set_wire_rc -clock -h_resistance 11.9e-3 -h_capacitance 0.100 -v_resistance 19.0e-3 -v_capacitance 0.115
 }
 
 # The flow times the functional mode. Scan inputs are timed there too, since

@@ -14,16 +14,18 @@ read_constraints
 report_timing_summary 5_1_grt_routed
 report_hold
 
-# Repair on the routed estimate. On this block the extracted routing came
-# out 24 ps worse in setup and 13 ps worse in hold than this estimate, so
-# both are repaired with that much margin.
+# Repair on the routed estimate. Against extraction of the routed wires,
+# the estimate's hold slack is 2.2 ps high on average (standard deviation
+# 3.5 ps), and its setup slack 21 ps low but up to 46 ps high on a few paths.
+# Hold is repaired to the mean plus two deviations, setup to about the
+# 2.5th percentile, and the ECO on extracted wires takes the tail.
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "global route: setup [format %.1f [sta::time_sta_ui $setup]] ps, hold [format %.1f [sta::time_sta_ui $hold]] ps"
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 30 -repair_tns 100
-repair_timing -hold -hold_margin 16 -max_buffer_percent 25
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 
 # A repeater that repair_design drops on a wire over an SRAM may need to go
 # about 90 um to the nearest free row (DPL-0036 with the default reach)
