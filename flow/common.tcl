@@ -35,10 +35,9 @@ proc read_timing {} {
 }
 
 # Wire parasitics before routing. The platform's layer values are replaced
-# on M2 to M7 and on the vias by the values that the routed wires of release
-# 1.0 extracted with, since
-# the platform's M2 resistance was 55% high and its M4 and M7 capacitance 18%
-# high and 31% low. The platform gives M8 and M9 no resistance, which the
+# on M2 to M7 and on the vias by the values that release 1.0's routed wires
+# extracted with, since the platform's M2 resistance was 55% high and its M4
+# and M7 capacitance 18% high and 31% low. The platform gives M8 and M9 no resistance, which the
 # grid analysis needs: these are the extraction rules' values.
 proc set_wire_parasitics {} {
     global platform
