@@ -199,8 +199,10 @@ clock-report: flow/clocks.tcl
 
 # The fault target must fail on a skew limit set to 10 ps, on a routed
 # database whose extracted SPEF is left unread, on a copy of the shift
-# constraints with a clock-path transition limit of 40 ps, and on a copy
-# without that limit.
+# constraints with a clock-path transition limit of 40 ps, on a copy
+# without that limit, and on the tree's database (estimated wires) against a
+# copy of the functional constraints with a limit of 80 ps.
+CLOCK_TREE_ODB ?= $(OUT)/4_2_repair.odb
 clock_fault = CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_ODB) CZC_REPORT_CORNER=ss
 clock-report-fault:
 	@mkdir -p $(OUT)/logs $(OUT)/fault
@@ -224,6 +226,14 @@ clock-report-fault:
 	  -threads $(THREADS) flow/clock_report.tcl > $(OUT)/logs/clock_report_fault_no_slew.log 2>&1
 	grep -q "^FAIL ss shift: no clock-path transition limit on clk" $(OUT)/logs/clock_report_fault_no_slew.log
 	@grep -m 3 "^FAIL" $(OUT)/logs/clock_report_fault_no_slew.log
+	sed -E 's/^(set_max_transition -clock_path) [0-9.]+/\1 80/' constraints/czc_func.sdc > $(OUT)/fault/czc_func_slew80.sdc
+	grep -q "^set_max_transition -clock_path 80 " $(OUT)/fault/czc_func_slew80.sdc
+	! CZC_STAGE=report CZC_REPORT_ODB=$(CLOCK_TREE_ODB) CZC_REPORT_CORNER=ss CZC_REPORT_MODE=func \
+	  CZC_REPORT_SDC=$(OUT)/fault/czc_func_slew80.sdc openroad -no_init -exit -threads $(THREADS) \
+	  flow/clock_report.tcl > $(OUT)/logs/clock_report_fault_tree.log 2>&1
+	grep -q "^clock report: .* estimated wires$$" $(OUT)/logs/clock_report_fault_tree.log
+	grep -q "^FAIL ss func clock slew .* is over 80.0 ps, estimated$$" $(OUT)/logs/clock_report_fault_tree.log
+	@grep -m 3 "^FAIL" $(OUT)/logs/clock_report_fault_tree.log
 
 # Hand-off views: late and early Liberty at SS, TT and FF, one corner a
 # session, written from derated copies of the kit's libraries and of the

@@ -23,6 +23,7 @@ proc fail {message} {
 
 read_db $::env(CZC_REPORT_ODB)
 read_corner $corner
+file mkdir $out/reports
 set_wire_parasitics
 
 # Routed wires are extracted, placed ones estimated. Extraction alone does
@@ -32,7 +33,6 @@ set_wire_parasitics
 if {[grt::have_detailed_route [block]]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    file mkdir $out/reports
     set spef $out/reports/clock_report_${name}_${corner}_$mode.spef
     write_spef $spef
     # CZC_REPORT_DROP_SPEF leaves the SPEF unread: the fault target's bad input
@@ -295,22 +295,17 @@ set limit_text [lmap {clock edges} $limits {
 puts [format "%s %s: clock-tree slew at %d pins (%d register and SRAM clock pins, %d other ends), worst %.1f ps at %s, at the ends %.1f ps, limit %s%s" \
     $corner $mode $checked [dict size $registers] $other_ends $worst $worst_pin $worst_end \
     [expr {[llength $limit_text] ? [join $limit_text ", "] : "none"}] \
-    [expr {$parasitics eq "extracted" ? "" : " (estimated wires, not held to the limit)"}]]
+    [expr {$parasitics eq "extracted" ? "" : " (estimated wires)"}]]
 if {!$checked} {
     fail "$corner $mode: no clock-tree pin was checked"
 }
 
-# The limit is held on extracted wires only. A placed tree's wires are
-# estimated on M5 alone, which reads the long clock-gate feeds some 30% slower
-# than the routed tree, so those pins are listed, not failed.
+# The limit is held on estimated wires too, since the tree is built to meet
+# it on the estimate
 foreach entry [lsort -real -decreasing -index 0 $over] {
     lassign $entry slew edge limit pin_name cell
-    set line [format "%s %s clock slew %.1f ps (%s) at %s (%s) is over %.1f ps" $corner $mode $slew $edge $pin_name $cell $limit]
-    if {$parasitics eq "extracted"} {
-        fail $line
-    } else {
-        puts "$line, estimated"
-    }
+    fail [format "%s %s clock slew %.1f ps (%s) at %s (%s) is over %.1f ps%s" $corner $mode $slew $edge $pin_name $cell $limit \
+        [expr {$parasitics eq "extracted" ? "" : ", estimated"}]]
 }
 
 if {$failures} {
