@@ -594,6 +594,49 @@ the long gate-driver wires room without a repeater every few tens of microns. Th
 tree is built to meet the limit at SS, and the clock report reads the slew at every
 pin of the clock tree on the final layout.
 
+Wire estimate and repair margins
+--------------------------------
+
+Before detailed routing the block is timed on estimated wires, so each repair stage
+repairs with a margin that covers the estimate's error against extraction. The
+estimate takes each layer's and each via's resistance and capacitance from what
+the routed wires extract with (M2 29.7 ohm/um and 0.164 fF/um, for example). Clock
+nets that drive no register are estimated at placement as wires under the trunk
+rule, at 11.9 ohm/um and 0.100 fF/um on M6 and 19.0 ohm/um and 0.115 fF/um on M5,
+so the tree is built to the clock-path transition limit on that estimate, and the
+clock report holds the limit on the tree stage's database too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - clock tree repair
+     - placement estimate
+     - 10
+     - 8
+   * - global route
+     - global route estimate
+     - 20
+     - 10
+   * - ECO
+     - extracted
+     - 10
+     - 8
+
+The global route margins come from comparing that estimate with extraction
+endpoint by endpoint on release 1.0's routed database. Extracted hold slack at FF
+was 2.2 ps lower on average, with a standard deviation of 3.5 ps, so hold is
+repaired to the mean plus two deviations, rounded up to 10 ps. Extracted setup
+slack at SS was 21 ps higher on average, but 21 ps lower at the 2.5th percentile,
+so setup is repaired to 20 ps. The remaining error is mostly the clock network's,
+since the global route estimate gives the trunk-rule wires a signal wire's
+capacitance. The ECO stage repairs what is left on extracted wires, and keeps its
+margins for the reroute that follows it. The clock tree repair stage's hold margin
+only moves hold cells between it and the global route stage, which repairs again.
+
 Implementation units
 --------------------
 
