@@ -342,8 +342,8 @@ Power and IR drop
 Sign-off measured the power on the testbench's sustained workload (one pixel per
 cycle) on the final netlist, in the functional mode at TT. The activity comes from a
 run without cell delays, so glitch power is left out. The SRAMs' power is what
-their Liberty and the requirements' estimate (3 mW per 256x256 macro, 1.5 mW per
-smaller one) give, so the SRAM share and the total are estimates.
+their Liberty and the requirements' estimate (3 mW per 256 x 256 macro, 1.5 mW
+per smaller one) give, so the SRAM share and the total are estimates.
 
 .. list-table:: Power of run signoff 5 at TT (mW)
    :header-rows: 1

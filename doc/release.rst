@@ -28,8 +28,10 @@ Design
    * - Cells
      - 51,191 as placed, 59,112 final, 10,663 scan flops in eight chains
    * - Memories
-     - five SRAM macros: two line buffers (256x128), zone map and kernel store
-       (256x256), luminance map (64x256)
+     - five SRAM macros, given as words x bits: two line buffers on
+       ``fakeram_256x128`` (256 x 128), the zone map and the luminance map on
+       ``fakeram7_256x256`` (256 x 256), the kernel store on ``fakeram7_64x256``
+       (64 x 256)
    * - Clocks
      - ``clk`` 1.0 GHz, ``hclk`` 400 MHz, both 100 MHz in scan shift
    * - Supply
