@@ -1,14 +1,16 @@
 # scan_en tree
 # Repair left scan_en as a chain of buffers about 25 deep. It is taken down
-# to the port buffer and rebuilt as a tree by count: the loads are halved
-# along the longer side of their box until each group has at most 20, and
-# each group gets a buffer at its center; the buffers are grouped the same
-# way, eight to a group, level by level, until eight or fewer are left for
-# the port buffer. Route 2 built the tree by squares of 12 and 48 um instead:
-# dense register banks put up to 40 loads on one leaf, and the port buffer
-# drove 17 branches over the whole core, so the branch inputs saw 1.14 ns of
-# slew. Long wires between levels are then left to repair_design, with
-# scan_en released from its constant for that step.
+# to the port buffer and rebuilt as a tree by count: the loads are split
+# along the longer side of their box into groups of at most 80 loads and
+# 40 um of box half-perimeter, each with a BUFx8 at its center, and the
+# buffers are grouped the same way, 12 to a group and then 6, until six or
+# fewer are left for the port buffer. An 80-load group gives about 160 ps of
+# slew at SS, half the kit's limit. Long wires between levels are then left
+# to repair_design, with scan_en released from its constant for that step.
+#
+# Each split is made in proportion to the groups that each side needs.
+# Halving until a group fitted, as release 1.0 did with groups of 20, gave
+# 962 leaves of about 11 loads.
 proc fanout_loads {root} {
     set loads {}
     set buffers {}
@@ -37,25 +39,30 @@ proc pin_center {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Groups of at most limit pins, by halving along the longer side of their box
-proc bisect {entries limit} {
-    if {[llength $entries] <= $limit} {
-        return [list $entries]
-    }
+# Groups of at most limit pins and at most span (dbu) of box half-perimeter,
+# as few as will hold them, by splitting along the longer side of their box
+# in proportion to the groups on each side
+proc bisect {entries limit span} {
+    set count [llength $entries]
     set xs [lmap entry $entries {lindex $entry 1}]
     set ys [lmap entry $entries {lindex $entry 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $entries]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set groups [expr {max(($count + $limit - 1) / $limit, $width + $height > $span ? 2 : 1)}]
+    if {$groups <= 1 || $count < 2} {
+        return [list $entries]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+    set split [expr {($count * ($groups / 2) + $groups / 2) / $groups}]
+    return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $limit $span] [bisect [lrange $sorted $split end] $limit $span]]
 }
 
-# One buffer for each group of at most limit pins; returns the buffers' inputs
-proc buffer_groups {loads limit cell prefix} {
+# One buffer for each group; returns the buffers' inputs
+proc buffer_groups {loads limit span cell prefix} {
     set entries [lmap pin $loads {concat [list $pin] [pin_center $pin]}]
     set inputs {}
     set index 0
-    foreach group [bisect $entries $limit] {
+    foreach group [bisect $entries $limit $span] {
         set sum_x 0
         set sum_y 0
         foreach entry $group {
@@ -91,11 +98,17 @@ foreach inst $scan_buffers {
     }
     odb::dbNet_destroy $net
 }
-set inputs [buffer_groups $scan_loads 20 BUFx4f_ASAP7_75t_L scan_en_leaf]
+# The 40 um bound splits groups in sparse register areas, whose wire
+# resistance would otherwise add up to 60 ps to the slew.
+set inputs [buffer_groups $scan_loads 80 [dbu 40] BUFx8_ASAP7_75t_L scan_en_leaf]
 set counts [llength $inputs]
 set level 0
-while {[llength $inputs] > 8} {
-    set inputs [buffer_groups $inputs 8 [expr {$level ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}] scan_en_level${level}]
+while {[llength $inputs] > 6} {
+    if {$level == 0} {
+        set inputs [buffer_groups $inputs 12 [dbu 1000] BUFx8_ASAP7_75t_L scan_en_level0]
+    } else {
+        set inputs [buffer_groups $inputs 6 [dbu 1000] BUFx16f_ASAP7_75t_L scan_en_level$level]
+    }
     lappend counts [llength $inputs]
     incr level
 }
