@@ -535,6 +535,113 @@ registers are not gated. A gate's enable includes the reset wherever the group h
 registers with a reset, so they see it. The command holding registers and staging
 register have no reset and are loaded only by a command.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives 10,690 loads, the SE pins of the scan flops and of the clock
+gates. It is held at 1 through shift and at 0 in functional operation, so no mode
+times it, and its tree is sized by slew. The kit's limit is 320 ps on every pin at
+SS, and no constraint tightens it for data pins. The flow repairs to 256 ps (a 20%
+margin), and the ECO stage buffers any load whose extracted slew is over 272 ps. We
+build every leaf group to 160 ps at SS on the placement estimate, half the limit.
+
+Delay is not what limits the tree. A change of ``scan_en`` between shift and
+capture is made in a shift cycle, with both clocks at 100 MHz, and the port's
+shift budget is 4 ns from the mean clock arrival. That leaves the tree the rest of
+the 10 ns period less the 30 ps uncertainty and the SE setup time (at most 75 ps at
+SS), about 5.9 ns, against the 0.4 ns that it takes.
+
+A load is the SE pin (1.05 fF on SDFHx1 to x3 at SS) and its share of the group's
+wire. The 10,690 loads stand on the 22,158 um2 of core outside the macros, 2.07 um2
+each, so a group of N loads covers 2.07 N um2. A Steiner tree over N points spread
+on an area A is about 0.75 (N A)^0.5 long, which is 0.75 x 1.44 = 1.08 um of wire
+per load, or 0.19 fF at the estimate's 0.173 fF/um. Release 1.0's leaves came out
+at 0.166 fF per load on the estimate. A load is therefore 1.24 fF, and the Liberty
+tables give the largest group within 160 ps (output slew at an input slew of
+100 ps):
+
+.. list-table:: Leaf groups at 160 ps, SS
+   :header-rows: 1
+
+   * - Cell
+     - Largest load
+     - Loads
+     - Leaves
+     - Leaf area
+     - Wire Elmore to the far load
+   * - BUFx4f
+     - 53 fF
+     - 42
+     - 255
+     - 29.7 um2
+     - 8 ps
+   * - BUFx6f
+     - 79 fF
+     - 63
+     - 170
+     - 24.8 um2
+     - 15 ps
+   * - BUFx8
+     - 101 fF
+     - 81
+     - 132
+     - 23.1 um2
+     - 21 ps
+   * - BUFx12f
+     - 145 fF
+     - 116
+     - 93
+     - 24.4 um2
+     - 36 ps
+   * - BUFx16f
+     - 182 fF
+     - 146
+     - 74
+     - 23.7 um2
+     - 51 ps
+
+The Elmore delay is the wire's resistance (32.3 ohm/um) over the group's side, with
+half the group's load. Larger cells save no area and let the wire resistance eat
+the margin, so a leaf is a BUFx8 with at most 80 loads. Its input (0.82 fF) is also
+the lightest of the five. Registers are not spread evenly, and a group of 80 in a
+sparse area spanned up to 47 x 27 um in trial scan_en_1, where the wire added
+63 ps. A group is therefore also split when its box is more than 40 um in
+half-perimeter.
+
+Each level above drives the inputs of the one below, 0.82 fF each, and the wire to
+a child group (0.75 x 12.9 um, 1.7 fF), so 2.5 fF a child. A BUFx8 with 12 children
+sees 30 fF over a 45 um span, about 70 ps. The next level groups these by 6 on
+BUFx16f, over about 12,000 um2, and the port buffer drives what is left. The port
+is on the south edge near the west end, so repair places repeaters on the root's
+long wires.
+
+.. list-table:: The tree as built (trial scan_en_3)
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Fanout
+     - Buffers
+   * - leaf
+     - BUFx8
+     - at most 80 loads, 40 um
+     - 153
+   * - 1
+     - BUFx8
+     - 12
+     - 13
+   * - 2
+     - BUFx16f
+     - 6
+     - 3
+
+That is 169 buffers for 10,690 loads, 69.9 loads a leaf. On the tree stage's
+estimate the worst leaf slew is 184.6 ps at SS and the insertion delay from the
+port to the latest SE pin 408.6 ps at SS and 294.7 ps at FF. On release 1.0's
+leaves the routed wire came out at or below the estimate on 95% of them and at
+most 11% more load on any, so the leaves keep about 50 ps below the repair's
+256 ps after routing.
+
 Floorplan and clock tree
 ------------------------
 
