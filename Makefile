@@ -124,7 +124,7 @@ check-place-fault:
 	@grep "^FAIL" $(OUT)/logs/check_place_fault.log
 
 # The floorplan check must fail on a copy with a turned SRAM, a moved pin, a
-# signal wire on M8 and a die wider than the frozen outline
+# signal wire on M8, a missing M9 strap and a die wider than the frozen outline
 check-floorplan-fault:
 	CZC_STAGE=check CZC_CHECK_ODB=$(CHECK_ODB) CZC_FAULT_ODB=$(OUT)/fault_floorplan.odb \
 	  openroad -no_init -exit flow/fault_floorplan.tcl > $(OUT)/logs/fault_floorplan.log 2>&1
@@ -133,6 +133,7 @@ check-floorplan-fault:
 	grep -q "^FAIL line1 is R0, planned MX" $(OUT)/logs/check_floorplan_fault.log
 	grep -q "^FAIL each chain_in pin has its chain_out twin" $(OUT)/logs/check_floorplan_fault.log
 	grep -q "^FAIL no signal wire above M7" $(OUT)/logs/check_floorplan_fault.log
+	grep -q "^FAIL VDD has 24 M9 straps inside the die" $(OUT)/logs/check_floorplan_fault.log
 	grep -q "^FAIL die .* is the frozen 270.000 x 122.040 um" $(OUT)/logs/check_floorplan_fault.log
 	@grep "^FAIL" $(OUT)/logs/check_floorplan_fault.log
 

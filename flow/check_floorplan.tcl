@@ -67,6 +67,55 @@ foreach layer {M5 M7 M9} {
     set pitch [expr {[llength $lefts] > 1 ? [lindex $lefts 1] - [lindex $lefts 0] : 0}]
     check {$pitch > 0 && [$die dx] % $pitch == 0} "$layer VDD straps at [um $pitch] um pitch divide the die width"
 }
+# M9 straps: 25 a net inside the die at the 10.8 um pitch, so that a twin
+# abutted on either side continues the pattern at the same pitch
+set strap_pitch [dbu 10.8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set seam_boxes {}
+foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[[block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m9 && [$wire getDY] > [$wire getDX]} {
+                lappend straps [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 -unique $straps]
+    set inside 0
+    foreach strap $straps {
+        if {[lindex $strap 0] >= [$die xMin] && [lindex $strap 1] <= [$die xMax]} { incr inside }
+    }
+    check {$inside == 25 && [llength $straps] == 25} "$net has $inside M9 straps inside the die ([llength $straps] in all), 25 planned"
+    set pitches [lsort -unique [lmap left [lrange $straps 1 end] right [lrange $straps 0 end-1] {expr {[lindex $left 0] - [lindex $right 0]}}]]
+    check {$pitches eq [list $strap_pitch]} "$net M9 straps stand at [join [lmap pitch $pitches {um $pitch}] {, }] um, exactly 10.800 planned"
+    set first [lindex $straps 0 0]
+    set last [lindex $straps end 0]
+    check {[llength $straps] && $last + $strap_pitch == $first + [$die dx]} "$net M9 runs on across a seam: last strap [um $last] + 10.800 um lands on the twin's first at [um $first] + [um [$die dx]]"
+    foreach shift [list [expr {-[$die dx]}] 0 [$die dx]] {
+        foreach strap $straps {
+            lappend seam_boxes [list [expr {[lindex $strap 0] + $shift}] [expr {[lindex $strap 1] + $shift}] $net]
+        }
+    }
+}
+
+# A copy and its twins side by side: the 1.6 um straps need the wide-metal
+# spacing of M9, which the LEF gives for long parallel runs
+set seam_boxes [lsort -integer -index 0 $seam_boxes]
+set spacing [$m9 getSpacing [dbu 1.6] [$die dy]]
+set gap_ok 1
+set seam_gap ""
+set seam_text none
+foreach left [lrange $seam_boxes 0 end-1] right [lrange $seam_boxes 1 end] {
+    set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+    if {$gap < $spacing} { set gap_ok 0 }
+    if {[lindex $left 1] <= [$die xMax] && [lindex $right 0] >= [$die xMax]} {
+        set seam_gap $gap
+        set seam_text "[um $gap] um"
+    }
+}
+check {$gap_ok && $seam_gap ne "" && $seam_gap >= $spacing} "M9 straps of a copy and its twins stand at least [um $spacing] um apart, $seam_text across the east seam"
+
 foreach layer {M8 M9} {
     set found 0
     foreach bpin [[[block] findBTerm VDD] getBPins] {

@@ -1,7 +1,8 @@
-# A copy of a placed database with four floorplan faults planted, for
+# A copy of a placed database with five floorplan faults planted, for
 # showing that check_floorplan fails: LB1 turned to R0, so that its pins face
 # the east edge, chain_out_sync moved one M4 track up, a wire on M8 on the
-# net of rst_n, and a die one site wider than the frozen outline
+# net of rst_n, the easternmost M9 VDD strap left out, and a die one site
+# wider than the frozen outline
 source $::env(CZC_FLOW)/common.tcl
 read_db $::env(CZC_CHECK_ODB)
 
@@ -26,6 +27,17 @@ $encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
 $encoder addPoint [dbu 10.0] [dbu 20.0]
 $encoder addPoint [dbu 40.0] [dbu 20.0]
 $encoder end
+
+set m9 [[ord::get_db_tech] findLayer M9]
+set east ""
+foreach swire [[[block] findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $m9 && ($east eq "" || [$wire xMin] > [$east xMin])} {
+            set east $wire
+        }
+    }
+}
+odb::dbSBox_destroy $east
 
 set die [[block] getDieArea]
 set wider [odb::Rect]
