@@ -40,13 +40,18 @@ the site grid and the straps of one copy continue in phase in the next. The two
 from the west edge to the east edge at the same heights in all copies (11 of each,
 1.6 um wide, the lowest ``VSS`` strap at ``y = 2.28`` um and the lowest ``VDD``
 strap at ``y = 5.48`` um), so they join the neighbour's straps at the seam. The M9
-straps run from the south edge to the north edge (24 ``VDD`` straps from ``x =
-9.48`` um, 25 ``VSS`` straps from ``x = 6.28`` um), where the engine's grid lands on
-them. The ``VDD`` strap that
-would cross the die edge is left out, so at a seam two ``VDD`` straps stand 21.6 um
-apart instead of 10.8 um. The abstract obstructs all metal layers over the whole
-die, so the top routes nothing across a copy. Nothing of the block reaches beyond
-its die.
+straps run from the south edge to the north edge, where the engine's grid lands on
+them: 25 of each net, 1.6 um wide at a 10.8 um pitch, the first ``VSS`` strap at
+``x = 3.00`` um and the first ``VDD`` strap at ``x = 6.20`` um. The last ``VDD``
+strap ends at ``x = 267.00`` um, 3.0 um inside the east edge, so across a seam the
+next copy's first ``VSS`` strap follows 6.0 um later, the same gap as between the
+pairs inside a copy, and the pattern runs on at exactly 10.8 um from copy to copy.
+The floorplan check holds the 25 straps, the pitch and the continuation on both
+nets. Release 1.0's hand-off set (run signoff 6) still has the earlier pattern, 24
+``VDD`` straps from ``x = 9.48`` um and 25 ``VSS`` straps from ``x = 6.28`` um, with
+21.6 um between two ``VDD`` straps at each seam. The abstract obstructs all metal
+layers over the whole die, so the top routes nothing across a copy. Nothing of the
+block reaches beyond its die.
 
 Pins
 ~~~~

@@ -137,7 +137,10 @@ Nothing is pending in the sign-off configuration. These limitations stand:
   scan ports, and ``rst_n`` must be held through shift (integration notes).
 - The models of ``pix_in_valid`` and ``pix_in_sor`` differ most from flat timing,
   by up to 7.3 ps.
-- One M9 ``VDD`` strap is missing at each seam between copies.
+- One M9 ``VDD`` strap is missing at each seam between copies. This is closed
+  after the release: the power grid of commit 88cbded places 25 M9 straps of
+  each net at the 10.8 um pitch, continued across a seam, and the floorplan check
+  of commit b3323b9 holds that on both nets.
 - Hold repair uses ``BUFx2`` only. Usable delay cells would save about a fifth of
   the 5,396 hold cells and a hold margin of 8 ps at global route up to about 1,200
   of them, by estimate, and the two overlap.

@@ -162,6 +162,10 @@ cells added after placement.
   7.3 ps), since their long input nets are characterized at one slew.
 - The clock report on the tree's database reads up to 164.6 ps of clock-path
   transition with estimated wires, and holds the limit only on routed databases.
-- The SRAM macros have no layout in the GDS (the kit's views are abstracts only),
-  and one M9 `VDD` strap is missing at each seam between copies (the integration
-  notes give the figures).
+- The SRAM macros have no layout in the GDS (the kit's views are abstracts only).
+
+Release 1.0 leaves out one M9 `VDD` strap at each seam between copies. That is
+closed after the release: the power grid (commit 88cbded) now places 25 M9 straps
+of each net at the 10.8 um pitch, so the pattern runs on across a seam, and the
+floorplan check (commit b3323b9) holds it on both nets (the integration notes give
+the positions). No sign-off run has been made on that grid yet.
