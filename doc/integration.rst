@@ -373,7 +373,10 @@ and 0.96% (6.69 mV) on ``VSS`` at 45.5 mW. The analysis feeds each rail at ideal
 supplies over all of the block's M9 straps, since the engine's bump positions are
 not known here. The engine's grid must therefore keep its drop to the straps
 within the remaining 1.2% on ``VDD`` and 1.0% on ``VSS``, and a feed through fewer
-or distant points will raise the block's share.
+or distant points will raise the block's share. Both worst points lie at the end of a rail
+beside an SRAM halo, under buffers of the clock tree, so they depend little on the
+M9 straps: the M9 pattern above moved the ``VSS`` figure by 0.1 mV on the same
+database (run record of the M9 straps across a seam).
 
 Hand-off set
 ------------

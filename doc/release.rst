@@ -124,8 +124,10 @@ Nothing is pending in the sign-off configuration. These limitations stand:
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, an
   estimate at SS and FF. The SRAMs have no layout in the GDS.
 - The static IR figure is fed over every top strap, not over the engine's bumps,
-  whose positions are not known here. It rose from 0.80% in run signoff 4 to 0.96%,
-  and the cause was not traced.
+  whose positions are not known here. It rose from 0.80% in run signoff 4 to 0.96%.
+  Traced after the release, the rise comes from the register clock tree's buffers,
+  which the new placement put on rail ends fed from one side at the zone map's
+  south-east corner (run record of the M9 straps across a seam).
 - Three mutants survive the bench. The mutation record gives the reasoning by which
   each changes no behaviour at the ports; it is not a proof.
 - Only ``TAPS = 9`` is laid out and verified. ``TAPS = 6`` and ``12`` elaborate and

@@ -157,6 +157,40 @@ empty until global and detailed routing have run.
      - 0
      - 8,714
      - ``signoff_6.rst``
+   * - trial signoff4_tree
+     - 30194e3
+     - tree stage, run signoff 4's design rebuilt in an empty folder (figures of
+       its detailed placement, as in run place 1)
+     - 51,343
+     - +25.0
+     - 0
+     -
+     -
+     -
+     - 7,931
+     - ``m9_straps.rst``
+   * - trial m9_1
+     - 88cbded
+     - scan stitching, from release 1.0's build folder, new M9 straps
+     -
+     - +25.4
+     - 0
+     -
+     -
+     -
+     -
+     - ``m9_straps.rst``
+   * - trial m9_2
+     - 88cbded
+     - IR check only, the new grid on release 1.0's final database
+     - 59,112
+     -
+     -
+     -
+     -
+     -
+     - 8,714
+     - ``m9_straps.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2

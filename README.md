@@ -142,8 +142,10 @@ cells added after placement.
   is an estimate at SS and FF.
 - The static IR figure (0.96% at 45.5 mW in run signoff 6) is fed over every top
   strap, since the engine's bump positions are not known here. A feed from the
-  bumps alone would read higher. It rose from 0.80% in run signoff 4 to 0.96%, and
-  the cause was not traced.
+  bumps alone would read higher. It rose from 0.80% in run signoff 4 to 0.96%
+  because the register clock tree's buffers landed on rail ends fed from one side,
+  at the zone map's south-east corner (traced after the release, record of the M9
+  straps across a seam).
 - Only `TAPS = 9` is laid out and verified by the testbench. `TAPS = 6` and `12`
   only elaborate and synthesize, and at `TAPS = 12` the host cannot reach the
   second kernel-store macro, which holds kernel bits 323:256.
