@@ -125,14 +125,16 @@ one input of global placement that changed between the runs besides a clock-path
 transition limit in the constraints. Stitching the chains by clock gate runs after
 global placement and moves no register (every flop of release 1.0 stands at the
 same place before and after it), and the buffers at this corner stand in the final
-database where the tree stage put them (one moved 0.1 um). What was not run: run signoff 4's design was not routed or
-signed off again, so its drop at this corner is inferred from the table above and
-not measured. The routing stages took 84 minutes at 8 threads in run signoff 6, and
-with the power and IR checks a rebuild would not fit in an hour at 4 threads.
+database where the tree stage put them (one moved 0.1 um).
+
+What was not run: run signoff 4's design was not routed or signed off again, so its
+drop at this corner is inferred from the table above and not measured. The flow
+took 84 minutes from synthesis to the final database at 8 threads in run signoff 6,
+and with the power and IR checks a rebuild would not fit in an hour at 4 threads.
 
 Fixing the drop itself is left open, since it stays under the 1% that the block's
 grid is sized for. An M5 pair at each SRAM halo edge, or keeping clock buffers off
-the last few microns of a rail end, would remove it.
+the last few microns of a rail end, are the candidates. Neither was tried.
 
 .. list-table:: Before and after
    :header-rows: 1
