@@ -126,8 +126,10 @@ Nothing is pending in the sign-off configuration. These limitations stand:
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, an
   estimate at SS and FF. The SRAMs have no layout in the GDS.
 - The static IR figure is fed over every top strap, not over the engine's bumps,
-  whose positions are not known here. It rose from 0.80% in run signoff 4 to 0.96%,
-  and the cause was not traced.
+  whose positions are not known here. It rose from 0.80% in run signoff 4 to 0.96%.
+  Traced after the release, the rise comes from the register clock tree's buffers,
+  which the new placement put on rail ends fed from one side at the zone map's
+  south-east corner (run record of the M9 straps across a seam).
 - Three mutants survive the bench. The mutation record gives the reasoning by which
   each changes no behaviour at the ports; it is not a proof.
 - Only ``TAPS = 9`` is laid out and verified. ``TAPS = 6`` and ``12`` elaborate and
@@ -139,7 +141,10 @@ Nothing is pending in the sign-off configuration. These limitations stand:
   scan ports, and ``rst_n`` must be held through shift (integration notes).
 - The models of ``pix_in_valid`` and ``pix_in_sor`` differ most from flat timing,
   by up to 7.3 ps.
-- One M9 ``VDD`` strap is missing at each seam between copies.
+- One M9 ``VDD`` strap is missing at each seam between copies. This is closed
+  after the release: the power grid of commit 88cbded places 25 M9 straps of
+  each net at the 10.8 um pitch, continued across a seam, and the floorplan check
+  of commit b3323b9 holds that on both nets.
 - Hold repair uses ``BUFx2`` only. Usable delay cells would save about a fifth of
   the 5,396 hold cells and a hold margin of 8 ps at global route up to about 1,200
   of them, by estimate, and the two overlap.

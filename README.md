@@ -142,8 +142,10 @@ cells added after placement.
   is an estimate at SS and FF.
 - The static IR figure (0.96% at 45.5 mW in run signoff 6) is fed over every top
   strap, since the engine's bump positions are not known here. A feed from the
-  bumps alone would read higher. It rose from 0.80% in run signoff 4 to 0.96%, and
-  the cause was not traced.
+  bumps alone would read higher. It rose from 0.80% in run signoff 4 to 0.96%
+  because the register clock tree's buffers landed on rail ends fed from one side,
+  at the zone map's south-east corner (traced after the release, record of the M9
+  straps across a seam).
 - Only `TAPS = 9` is laid out and verified by the testbench. `TAPS = 6` and `12`
   only elaborate and synthesize, and at `TAPS = 12` the host cannot reach the
   second kernel-store macro, which holds kernel bits 323:256.
@@ -162,6 +164,10 @@ cells added after placement.
   7.3 ps), since their long input nets are characterized at one slew.
 - The clock report on the tree's database reads up to 164.6 ps of clock-path
   transition with estimated wires, and holds the limit only on routed databases.
-- The SRAM macros have no layout in the GDS (the kit's views are abstracts only),
-  and one M9 `VDD` strap is missing at each seam between copies (the integration
-  notes give the figures).
+- The SRAM macros have no layout in the GDS (the kit's views are abstracts only).
+
+Release 1.0 leaves out one M9 `VDD` strap at each seam between copies. That is
+closed after the release: the power grid (commit 88cbded) now places 25 M9 straps
+of each net at the 10.8 um pitch, so the pattern runs on across a seam, and the
+floorplan check (commit b3323b9) holds it on both nets (the integration notes give
+the positions). No sign-off run has been made on that grid yet.
