@@ -435,3 +435,35 @@ growth-fault:
 	  CZC_GROWTH_REPORT=$(OUT)/reports/growth_fault.txt $(growth_run) > $(OUT)/logs/growth_fault.log 2>&1
 	grep -q "^FAIL in no class: unnamed_0 " $(OUT)/logs/growth_fault.log
 	@grep "^FAIL" $(OUT)/logs/growth_fault.log
+
+# Power by class on a database and its SPEF, with the activity, SRAM views and
+# port loads of a sign-off run (POWER_SIGNOFF, the folder of its report.json)
+# and the specification's SRAM estimate. The run fails when a cell falls in
+# no class, the classes do not add up to the design's total, or the total
+# differs from the sign-off run's.
+POWER_ODB ?= $(OUT)/6_final.odb
+POWER_SPEF ?= $(basename $(POWER_ODB)).spef
+POWER_SIGNOFF ?= build/signoff/czc
+power_run = CZC_STAGE=report CZC_POWER_ODB=$(POWER_ODB) CZC_POWER_SPEF=$(POWER_SPEF) CZC_POWER_SIGNOFF=$(POWER_SIGNOFF) \
+  CZC_POWER_LIMITS=signoff/czc.limits.toml openroad -no_init -exit -threads 4 flow/report_power.tcl
+
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	CZC_POWER_REPORT=$(OUT)/reports/power_$(basename $(notdir $(POWER_ODB))).txt $(power_run) \
+	  > $(OUT)/logs/power_breakdown.log 2>&1 || { grep -E "^(FAIL|Error)" $(OUT)/logs/power_breakdown.log; exit 1; }
+	@cat $(OUT)/reports/power_$(basename $(notdir $(POWER_ODB))).txt
+
+# The fault target renames a leaf clock buffer to a name that no step uses,
+# and then leaves the SPEF unread; each run must fail
+power-breakdown-fault:
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	! CZC_POWER_FAULT=unnamed CZC_POWER_REPORT=$(OUT)/reports/power_fault_unnamed.txt $(power_run) \
+	  > $(OUT)/logs/power_fault_unnamed.log 2>&1
+	grep -q "^FAIL in no class: unnamed_0 " $(OUT)/logs/power_fault_unnamed.log
+	grep -q "^FAIL classes add up to " $(OUT)/logs/power_fault_unnamed.log
+	@grep "^FAIL" $(OUT)/logs/power_fault_unnamed.log
+	! CZC_POWER_FAULT=spef CZC_POWER_REPORT=$(OUT)/reports/power_fault_spef.txt $(power_run) \
+	  > $(OUT)/logs/power_fault_spef.log 2>&1
+	grep -q "^FAIL total .* differs from the sign-off's " $(OUT)/logs/power_fault_spef.log
+	@grep "^FAIL" $(OUT)/logs/power_fault_spef.log
