@@ -137,6 +137,8 @@ foreach row $rows {
     dict set power $key {0.0 0.0 0.0 0.0}
 }
 set gate_of [dict create]
+set branches [dict create]
+set enable_rate [dict create]
 set unclassed {}
 set clock_drives {}
 
@@ -198,6 +200,28 @@ foreach inst [sta::network_leaf_instances] {
     set values [sta::instance_power $inst [sta::cmd_scene]]
     add_power "$class $kind" $values
     dict incr cells "$class $kind"
+
+    # Branch of a register, CTS buffer or clock gate: the gate whose clock
+    # it carries, or its port's ungated tree
+    if {$class eq "registers" || ($class eq "clock" && $kind in {leaf upper gates})} {
+        set net [expr {$class eq "registers" ? [[$db_inst findITerm CLK] getNet] : [[$db_inst findITerm [expr {$kind eq "gates" ? "GCLK" : "Y"}]] getNet]}]
+        lassign [clock_source $net] port gate
+        set branch [expr {$gate eq "" ? "ungated $port" : $gate}]
+        if {![dict exists $branches $branch]} {
+            dict set branches $branch {0 0 0.0 0.0}
+        }
+        set entry [dict get $branches $branch]
+        set column [expr {$class eq "registers" ? 0 : 1}]
+        lset entry $column [expr {[lindex $entry $column] + 1}]
+        lset entry [expr {$column + 2}] [expr {[lindex $entry [expr {$column + 2}]] + [lindex $values 3] * 1e3}]
+        dict set branches $branch $entry
+    }
+    if {$class eq "clock" && $kind eq "gates"} {
+        foreach pin [get_pins -of_objects $inst] {
+            set density([get_property $pin lib_pin_name]) [lindex [get_property $pin activity] 0]
+        }
+        dict set enable_rate $name [expr {$density(CLK) > 0 ? 100.0 * $density(GCLK) / $density(CLK) : 0.0}]
+    }
     if {$class eq "clock"} {
         set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
         set wire [$net wire_capacitance [sta::cmd_scene] max]
@@ -308,6 +332,18 @@ foreach row $rows {
     }
     out [format "  %-10s %6d %10.1f %10.1f %8.3f %8.3f" $kind [llength $entries] {*}$sums]
 }
+out ""
+out "clock branches (mW): registers, CTS buffers, clock enabled, registers' power, tree's power, both"
+set ordered {}
+dict for {branch entry} $branches {
+    lappend ordered [list $branch {*}$entry]
+}
+foreach entry [lsort -real -decreasing -index end [lmap entry $ordered {list {*}$entry [expr {[lindex $entry 3] + [lindex $entry 4]}]}]] {
+    lassign $entry branch registers buffers register_power tree_power both
+    set enabled [expr {[dict exists $enable_rate $branch] ? [dict get $enable_rate $branch] : 100.0}]
+    out [format "  %-52s %6d %5d %6.1f%% %8.3f %8.3f %8.3f" $branch $registers $buffers $enabled $register_power $tree_power $both]
+}
+
 out ""
 out [format "total: %.3f mW (Liberty %.3f mW, SRAM estimate %.3f mW); sign-off %.3f mW" $total $liberty_total $estimate $signoff_total]
 out [format "total with the SRAMs at the estimate alone: %.3f mW" [expr {$total - $sram_liberty}]]
