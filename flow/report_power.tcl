@@ -138,6 +138,8 @@ foreach row $rows {
 }
 set gate_of [dict create]
 set branches [dict create]
+set clock_nets [dict create]
+set srams [dict create]
 set enable_rate [dict create]
 set unclassed {}
 set clock_drives {}
@@ -260,6 +262,9 @@ foreach inst [sta::network_leaf_instances] {
         }
     }
 }
+if {!$pins} {
+    error "no pin of a Liberty cell is on a net"
+}
 set annotated [expr {100.0 * ($pins - $unannotated) / $pins}]
 puts [format "activity: %d of %d pins annotated (%.2f%%)" [expr {$pins - $unannotated}] $pins $annotated]
 if {$annotated < 95.0} {
@@ -267,6 +272,9 @@ if {$annotated < 95.0} {
 }
 
 # Totals
+if {[dict size $srams] != 5} {
+    fail "found [dict size $srams] SRAMs, the design has five"
+}
 set design [lmap value [lrange [sta::design_power [sta::cmd_scene]] 0 3] {expr {$value * 1e3}}]
 set liberty_total [lindex $design 3]
 set classes_total 0.0
