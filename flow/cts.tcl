@@ -175,6 +175,9 @@ clock_tree_synthesis \
     -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 50 \
+    -sink_clustering_buffer BUFx4f_ASAP7_75t_SL \
     -apply_ndr none \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -204,7 +207,7 @@ foreach inst $clock_gates {
 # apart, the last one in the group's middle. One buffer at the middle alone
 # left wires of up to 190 um, whose far end saw 165 ps of clock slew on the
 # tree's estimate.
-set gate_segment 70.0
+set gate_segment 120.0
 proc new_buffer {name x y input} {
     set buffer [odb::dbInst_create [block] [master BUFx16f_ASAP7_75t_SL] $name]
     $buffer setLocation [dbu $x] [dbu $y]
@@ -259,11 +262,13 @@ puts $file [sta::redirect_string_begin; report_cts; sta::redirect_string_end]
 close $file
 
 # Branch balance
-# Every branch is brought up to the slowest one, in steps of an SLVT buffer
-# ahead of its clock gate or register root (about 17 ps at SS), in two
+# Every branch is brought up to the slowest one, in steps of a small SLVT
+# buffer ahead of its clock gate or register root (about 15 ps at SS), in two
 # rounds, the second one to correct the first. Each round stops short of the
-# target, so that the slowest branch stays the slowest.
-set step 17.0
+# target, so that the slowest branch stays the slowest. The pads switch at
+# the full clock rate, and BUFx16f pads took about four times a BUFx4f's
+# power for the same delay.
+set step 15.0
 proc branch_root {port gate} {
     global register_roots
     if {$gate ne ""} {
@@ -295,7 +300,7 @@ for {set round 0} {$round < 2} {incr round} {
             set root [branch_root $port $gate]
             set location [[$root getInst] getLocation]
             for {set i 0} {$i < $steps} {incr i} {
-                set buffer [odb::dbInst_create [block] [master BUFx16f_ASAP7_75t_SL] clk_pad_$pads]
+                set buffer [odb::dbInst_create [block] [master BUFx4f_ASAP7_75t_SL] clk_pad_$pads]
                 $buffer setLocation {*}$location
                 $buffer setPlacementStatus PLACED
                 [$buffer findITerm A] connect [$root getNet]
@@ -362,11 +367,10 @@ foreach pin $sram_clocks {
 global_connect
 estimate_parasitics -placement
 
-set sram_step 15.0
 for {set round 0} {$round < 3} {incr round} {
     foreach entry $sram_drivers {
         lassign $entry pin driver
-        set steps [expr {int(($sram_target - [sram_arrival $pin] + 0.5 * $sram_step) / $sram_step)}]
+        set steps [expr {int(($sram_target - [sram_arrival $pin] + 0.5 * $step) / $step)}]
         set root [$driver findITerm A]
         for {set i 0} {$i < $steps} {incr i} {
             set buffer [odb::dbInst_create [block] [master BUFx4f_ASAP7_75t_SL] clk_pad_$pads]
