@@ -393,6 +393,8 @@ signoff: $(OUT)/6_final.gds views
 	$(MAKE) abutment || status=1; \
 	$(MAKE) model-check || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) power-breakdown || status=1; \
+	$(MAKE) growth || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/chain/run.sh || status=1; \
 	exit $$status

@@ -699,7 +699,37 @@ edge costs skew under the 5% derate, since the derate scales each stage's delay 
 a slow edge lengthens the stage that it drives. A tenth of the period still leaves
 the long gate-driver wires room without a repeater every few tens of microns. The
 tree is built to meet the limit at SS, and the clock report reads the slew at every
-pin of the clock tree on the final layout.
+pin of the clock tree on the tree stage's database and on the final layout.
+
+Each clock gate, and the ungated registers behind a root buffer of their own, get a
+tree of their own. Leaf buffers (BUFx4f) drive clusters of at most 20 registers
+within 50 um. A leaf buffer costs about the same energy each cycle whatever its
+load, so large clusters on a small buffer save clock power. Release 1.0 let the
+builder cluster by capacitance alone, which gave 6 to 9 registers on a BUFx8.
+Branches are balanced by pads of BUFx4f (about 15 ps each at SS) ahead of their
+gate or root.
+
+The gate drivers sit at the trunk's end, and a group of gates more than 60 um away
+gets a buffer in its middle and buffers along the wire at most 120 um apart. On
+the trunk-rule estimate a BUFx16f reads about 60 ps at the far end of 150 um at SS
+(59.3 ps at 149 um and 85.6 ps at 191 um on release 1.0's tree), and routed wires
+that detour read up to 16 ps more, so 120 um keeps each segment well under the
+limit.
+
+The SRAM clock pins have an arrival target of their own, 40 ps ahead of the
+registers' mean at SS. The SRAMs' typical views give a hold time of 50 ps on every
+input, and the shortest paths into them (the line buffers' write data and
+addresses) are a register's clock-to-output and a short wire. On release 1.0's
+tree, with the line buffers clocked 5 to 7 ps ahead of the mean at SS, those
+inputs missed hold by up to 19.2 ps at FF before repair, and hold repair later put
+714 cells on SRAM inputs. Moving an SRAM's clock earlier takes time from the paths
+into it, whose setup slack was at least 230 ps at SS, and gives it to the read
+paths (at least 650 ps), so neither bounds the target. The skew limit does, since
+it spans the SRAM clock pins as well. The registers spread about 22 ps each side
+of their mean, so an SRAM at 40 ps ahead keeps the skew near 62 ps and leaves
+18 ps for routing. At FF the same target is about 24 ps. Each SRAM gets a branch
+of its own from the trunk's end (driver, buffers along the wire, a BUFx12f below
+the macro), and BUFx4f pads ahead of the driver bring it to the target.
 
 Wire estimate and repair margins
 --------------------------------
