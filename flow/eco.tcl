@@ -42,6 +42,16 @@ read_spef -corner ff $out/5_3_before.spef
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 
+# The resizer's count of hold buffers starts again from zero each time it
+# takes one back out, so its log line can fall short. The database counts.
+set hold_cells 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]] && ![dict exists $insts_before [$inst getName]]} {
+        incr hold_cells
+    }
+}
+puts "eco: $hold_cells hold cells added"
+
 # Long nets near the slew limit
 # repair_design judges slew on its own wire estimate, which put one net at
 # 208 ps where extraction gave 316 ps (run route 3). Every load whose
