@@ -157,6 +157,18 @@ empty until global and detailed routing have run.
      - 0
      - 8,714
      - ``signoff_6.rst``
+   * - delay trial (delay_1)
+     - 48beec9
+     - detailed route from run signoff 6's tree database, hold repair with the
+       ``HB*xp67`` delay cells (not adopted)
+     - 57,796
+     - +12.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 8,737
+     - ``delay_cells.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2

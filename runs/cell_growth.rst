@@ -90,7 +90,10 @@ so it is the class to reduce. Three stages repair hold:
      - 250
 
 The ECO log reports 221 inserted hold buffers, but the database gains 250 cells
-named ``hold*`` in that stage. We have not found where the other 29 come from.
+named ``hold*`` in that stage. The resizer's count starts again from zero each time
+it backs a buffer out, so the log leaves out the buffers kept before the last
+back-out, here 29. Run signoff 6 shows it on its own ECO stage (5 reported, 6
+added), which ``delay_cells.rst`` traces.
 
 Scan links make most of the count. 8,610 hold cells (7,287 on SI pins alone and
 1,323 shared with other endpoints) sit on the links between scan flops. The chains
@@ -251,5 +254,8 @@ The other two options stay open, with the figures above: the global route's 16 p
 hold margin (up to about 1,200 cells, with more hold work left to the ECO on
 extracted wires) and delay cells that hold repair can use (about a fifth of the
 remaining hold cells, for about 0.4% more cell area). The repair stages no longer
-free the delay cells by command, since the kit copy's Liberty overrode that. Hold
-cells are now 9% of the final cells, and the clock and ``scan_en`` trees another 4.6%.
+free the delay cells by command, since the kit copy's Liberty overrode that. A
+routed trial on run signoff 6's tree database (``delay_cells.rst``) then found that
+the delay cells route clean and save power but add cell area, so the flow keeps
+``BUFx2``. Hold cells are now 9% of the final cells, and the clock and ``scan_en``
+trees another 4.6%.
