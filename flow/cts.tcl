@@ -182,6 +182,37 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Leaf upsizing
+# Sign-off holds the registers' clock pins to 60 ps of slew at TT on the
+# routed tree. Routed leaves read 0.73 of the SS estimate at TT on average,
+# but leaves beside the kernel store detour around it and read up to 1.15
+# (run signoff 7, 69.8 ps against 60.6 ps). Leaves over 45 ps at SS on the
+# estimate are therefore upsized, a step at a time.
+proc leaf_slew {inst} {
+    set worst 0.0
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$pin isInputSignal]} {
+            set slew [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+set upsized 0
+foreach {from to} {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f} {
+    estimate_parasitics -placement
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq "${from}_ASAP7_75t_SL" && [regexp {^clkbuf_leaf_} [$inst getName]]
+                && [leaf_slew $inst] > 45.0} {
+            $inst swapMaster [master ${to}_ASAP7_75t_SL]
+            incr upsized
+        }
+    }
+}
+estimate_parasitics -placement
+puts "leaf buffers upsized: $upsized steps"
+
 # Gate drivers
 # The builder has moved each gate to the middle of its registers. Gates
 # within 12 um of each other form a group, and each group gets a buffer of
