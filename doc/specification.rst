@@ -689,9 +689,11 @@ trunk of two SLVT buffers (BUFx24) runs east along the south strip to the middle
 the core, and a balanced tree fans out from its end. The insertion limit is 350 ps
 and the skew limit 80 ps. The trunk and every other clock net that drives no
 register (tree levels, the clock-gate drivers' long wires) are routed on M5 to M7.
-The trunk and the gate drivers' wires have a rule of double width on M6 and M7
-(0.064 um) and double spacing on M5 to M7. M5 keeps its single width of 0.024 um,
-since wide M5 jogs break its rectangle-only rule.
+The trunk and the gate and SRAM drivers' wires have a rule of double spacing on M5
+to M7 at single width. Release 1.0 also doubled their width on M6 and M7, but a
+double-width jog across a layer's direction breaks the kit's rule against even
+multiples of the minimum width, and the wide wires extracted with no lower
+resistance.
 
 Clock-path transition is limited to 100 ps in both modes, a tenth of the core
 period. At the register clock pins the tree gives about 45 ps at SS, and a slower

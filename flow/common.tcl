@@ -59,9 +59,8 @@ proc set_wire_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 
     # Clock nets that drive no register route on M6 (horizontal) and M5
-    # (vertical) under the trunk rule. The extractor gives the double-width
-    # M6 wire the single-width resistance, and the double spacing takes
-    # about 40% off the capacitance of a signal wire.
+    # (vertical) under the trunk rule. They have a signal wire's resistance,
+    # and the rule's double spacing takes about 40% off its capacitance.
     set_wire_rc -clock -h_resistance 11.9e-3 -h_capacitance 0.100 -v_resistance 19.0e-3 -v_capacitance 0.115
 }
 

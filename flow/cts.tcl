@@ -90,12 +90,14 @@ foreach pin $clock_sinks {
 set tap_net $net
 global_connect
 
-# Double width on M6 and M7 and double spacing on M5 to M7 for the trunk,
-# which the routing stages keep on M5 to M7 with every clock net that drives
-# no register. The gate drivers' long wires below get the same rule. M5 keeps
-# its single width: the router's short wide M5 jogs broke its rectangle-only
-# rule (120 violations left after eleven passes).
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+# Double spacing on M5 to M7 for the trunk, which the routing stages keep on
+# M5 to M7 with every clock net that drives no register. The gate drivers' and
+# SRAM drivers' long wires below get the same rule. The wires keep their
+# single width: a double-width jog across a layer's direction breaks the
+# kit's rule against even multiples of the minimum width (run signoff 7 had
+# two M7 markers at the trunk), and the extraction gave the wide M6 wires no
+# lower resistance.
+create_ndr -name clock_trunk -spacing {M5 *2 M6 *2 M7 *2}
 foreach net [lrange $trunk_nets 1 end] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
