@@ -106,8 +106,8 @@ where the engine's spine taps each copy. Inside the block a trunk of two SLVT
 buffers (BUFx24) runs east along the south strip to the middle of the core, and a
 balanced tree fans out from its end to the registers, the clock gates and the five
 SRAMs. The trunk and the other clock nets that drive no register are routed on M5
-to M7. The trunk and the clock-gate drivers' wires have double spacing on M5 to M7
-and double width on M6 and M7. The specification, section Floorplan and clock
+to M7. The trunk and the clock-gate and SRAM drivers' wires have double spacing on
+M5 to M7. The specification, section Floorplan and clock
 tree, limits insertion to 350 ps, skew to 80 ps and the clock-path transition to
 100 ps in both modes. ``hclk`` enters on the north edge at ``x = 36.444`` um and
 has a separate tree.

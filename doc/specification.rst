@@ -708,6 +708,10 @@ tree of their own. Leaf buffers (BUFx4f) drive clusters of at most 20 registers
 within 50 um. A leaf buffer costs about the same energy each cycle whatever its
 load, so large clusters on a small buffer save clock power. Release 1.0 let the
 builder cluster by capacitance alone, which gave 6 to 9 registers on a BUFx8.
+Sign-off also limits the slew at the registers' clock pins to 60 ps at TT. Routed
+leaves read about 0.73 of their SS estimate at TT, but leaves beside the kernel
+store detour around it and read up to 1.15 of it (run signoff 7), so every leaf
+estimated above 45 ps at SS is upsized a step at a time (BUFx6f, BUFx8, BUFx12f).
 Branches are balanced by pads of BUFx4f (about 15 ps each at SS) ahead of their
 gate or root.
 
@@ -775,6 +779,36 @@ since the global route estimate gives the trunk-rule wires a signal wire's
 capacitance. The ECO stage repairs what is left on extracted wires, and keeps its
 margins for the reroute that follows it. The clock tree repair stage's hold margin
 only moves hold cells between it and the global route stage, which repairs again.
+
+Release 1.1 targets
+-------------------
+
+Release 1.1 keeps the frozen RTL, the pins and the outline of release 1.0 and
+recovers area and power from the implementation. Its own targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - Release 1.1
+   * - Hold buffers
+     - 5,396
+     - at most 2,698 (half)
+   * - Final cells, without fill, taps and SRAMs
+     - 59,112
+     - fewer
+   * - Cell area
+     - 8,714 um2
+     - less
+   * - Sign-off power at TT
+     - 45.53 mW
+     - less
+   * - Every other target of this specification
+     - met
+     - still met, with SIGNOFF PASS and every own check passing
+
+No figure of release 1.0 may get worse without a written cause.
 
 Implementation units
 --------------------
