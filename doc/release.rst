@@ -1,5 +1,105 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power from release 1.0's implementation. The RTL
+(frozen at commit 1dad0a3), the pins and the outline are those of release 1.0, and
+the bench and its cases pass unchanged. The hand-off set has the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - Release commit
+     - @RELCOMMIT@
+   * - Release run
+     - run signoff 9 (``runs/signoff_9.rst``): ``make signoff``, ``make handoff``
+       and ``signoff run --release`` from a fresh clone with an empty build
+       folder
+   * - Figures below
+     - run signoff 8 at commit dbc1171, the same design and flow
+   * - Cells
+     - @PLACED@ as placed, @FINAL@ final
+   * - Memories, clocks, outline
+     - as release 1.0
+
+What changed
+~~~~~~~~~~~~
+
+- The M9 straps of both nets now number 25 inside the die at the 10.8 um pitch,
+  and the pattern runs on across an abutted twin (the first ``VSS`` strap starts
+  at ``x = 3.00`` um). Release 1.0 left one ``VDD`` strap out at each seam. The
+  floorplan check holds the pattern on both nets.
+- The wire estimate takes each layer's and via's values from what release 1.0's
+  routed wires extracted with, and clock nets that drive no register are
+  estimated as trunk-rule wires. The global route stage repairs hold to 10 ps in
+  place of 16 and setup to 20 ps in place of 30 (run record of the wire estimate
+  against extraction).
+- The clock tree has leaf clusters of up to 20 registers on BUFx4f, upsized where
+  the estimate reads more than 45 ps of clock slew at SS, BUFx4f pads, and buffers
+  along the gate drivers' wires every 120 um. The trunk rule keeps double spacing
+  and drops the double width.
+- Each SRAM clock has a branch of its own, brought to a target 40 ps ahead of the
+  registers' mean at SS, which gives the SRAM inputs hold margin.
+- The ``scan_en`` tree is built from leaves of up to 80 loads on BUFx8, derived
+  from the slew limit (169 buffers in place of 1,108).
+- The ECO stage counts the hold cells that it adds in the database, since the
+  resizer's own count restarts when it takes a buffer back out.
+- The tree stage's database is held to the clock-path transition limit on its
+  own estimate, as the final one is.
+- ``make signoff`` also runs the power breakdown by class and the cell growth
+  record.
+
+Delay cells were tried as hold cells and not adopted (run record of the delay
+cells). ``HB4xp67``, which the resizer picks, routed clean and saved 0.18 mW but
+added 26.9 um2 of cell area, so hold repair keeps ``BUFx2``.
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0 (run signoff 6)
+     - Release 1.1 (run signoff 8)
+   * - Hold buffers at most 2,698
+     - 5,396
+     - @HOLD@
+   * - Final cells below release 1.0's
+     - 59,112
+     - @FINAL@
+   * - Cell area below release 1.0's
+     - 8,714 um2
+     - @AREA@ um2
+   * - Sign-off power below release 1.0's
+     - 45.53 mW
+     - @POWER@ mW
+   * - Every specification target met, SIGNOFF PASS, every own check passing
+     - met
+     - @VERDICT@
+
+@FIGURES@
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off set has release 1.0's files. The abstract differs in its supply
+pins: 25 ``VDD`` straps on M9 (75 pin shapes) in place of 24, and every M9 strap
+of both nets 3.28 um further west. The signal pins are unchanged. The Liberty
+models keep their arcs, and their figures follow the new clock tree and
+placement (@LIBERTY@).
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+@OPEN@
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands the CZC to chip integration as one hardened ASAP7 macro at
 1.0 GHz (SS, 0.63 V, 100 C) with its views, its constraints and the checks that
@@ -8,7 +108,7 @@ on a book fold. The integration notes explain how to place, clock, reset and tim
 them.
 
 Design
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +138,7 @@ Design
      - ``VDD`` and ``VSS`` on M8 and M9 straps
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The figures are those of run signoff 6, the release run (``runs/signoff_6.rst``),
 and equal those of run signoff 5 (``runs/signoff_5.rst``). Paths through the
@@ -92,7 +192,7 @@ and FF.
      - within 7.3 ps of flat timing at every port
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff``, run after ``make signoff``, writes the set into
 ``build/czc/handoff``. Nothing of it is committed. ``MANIFEST.txt`` gives each
@@ -119,7 +219,7 @@ file's sha256, the stage that wrote it and the commit.
      - the constraints of both modes as the block was timed at SS
 
 Open items and limitations
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing is pending in the sign-off configuration. These limitations stand:
 

@@ -203,6 +203,30 @@ empty until global and detailed routing have run.
      - 0
      - 8,737
      - ``delay_cells.rst``
+   * - signoff 7
+     - 1c51a2f
+     - GDS, whole sign-off of the release 1.1 flow (FAIL: clock-pin slew at TT,
+       one M7 width marker; the record check saw the gains); stopped during the
+       own checks
+     - 53,464
+     - +37.4
+     - 0
+     - +5.9
+     - 0
+     - 2
+     - 8,129
+     - ``signoff_7.rst``
+   * - signoff 8
+     - dbc1171
+     - GDS, whole sign-off (@R8_STAGE@)
+     - @R8_FINAL@
+     - @R8_WNS@
+     - 0
+     - @R8_HOLD_FF@
+     - 0
+     - @R8_DRC@
+     - @R8_AREA@
+     - ``hold_and_clock.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2

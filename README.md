@@ -11,27 +11,32 @@ luminance map.
 
 ![Routed layout, cells colored by unit](runs/czc_routed.png)
 
-The picture is the routed design of run signoff 5, which the release run (run
-signoff 6) drew again byte for byte (runs/README.rst has the colors).
+The picture is the routed design of run signoff 8, which the release run (run
+signoff 9) drew again (runs/README.rst has the colors).
 
-Release 1.0 is commit 241a1c7 (doc/release.rst). Its release run, run signoff 6
-(runs/signoff_6.rst), ran `make signoff SIGNOFF_ARGS=--record`, `make handoff`
-and `signoff run signoff/czc.toml --release` from a fresh clone of that commit
-with an empty build folder. Both `signoff run`s gave SIGNOFF PASS, the `--release`
-one with 28 checks passed (lock, frozen, antenna, rebuilt, levels and faults do not
-apply to this block), and it renewed the recorded figures in runs/signoff.csv. In
-a checkout where the locked limits can be compared, `signoff run --release` on the
-same build passed 29 checks, the lock among them.
-Every own check in `make signoff` passed: the scan shift simulation through all
-eight chains, the clock report on the tree's and the final database at every
-corner and in both modes, with the clock-path transition, the floorplan check, the
-abutment check and the model check at SS, TT and FF, the SLVT share, utilization
-and outline, and the four-state and three-copy chain tests. `make handoff` wrote
-the hand-off set. Every sign-off figure equals run signoff 5's (commit 5688627, the
-same design and flow).
+Release 1.1 is commit @RELCOMMIT@ (doc/release.rst). It recovers area and power from
+release 1.0's implementation with the same RTL, pins and outline: @HOLD@ hold
+buffers in place of 5,396, @FINAL@ final cells in place of 59,112, @AREA@ um2 of
+cell area in place of 8,714 and @POWER@ mW at sign-off in place of 45.53, with M9
+straps that run on across a seam. Its release run, run signoff 9
+(runs/signoff_9.rst), ran `make signoff SIGNOFF_ARGS=--record`, `make handoff` and
+`signoff run signoff/czc.toml --release` from a fresh clone of that commit with an
+empty build folder. @RELVERDICT@ Every own check in `make signoff` passed: the scan
+shift simulation through all eight chains, the clock report on the tree's and the
+final database at every corner and in both modes, the floorplan check, the abutment
+check and the model check at SS, TT and FF, the SLVT share, utilization and
+outline, the power breakdown, the cell growth record, and the four-state and
+three-copy chain tests. The figures below are run signoff 8's (commit dbc1171, the
+same design and flow), which the release run repeated.
+
+Release 1.0 is commit 241a1c7, and it is built from its own commit: in a fresh clone,
+`git checkout 241a1c7`, then `make signoff` and `make handoff` with an empty build
+folder, as its release run (run signoff 6, runs/signoff_6.rst) did. Its records and
+notes are in doc/release.rst.
 
 Closed: every target in the table below is met at sign-off (timing through the
-SRAMs as an estimate, see below), and `signoff/pending` lists nothing. Open: the limitations listed under Open items.
+SRAMs as an estimate), the targets of release 1.1 are met, and `signoff/pending`
+lists nothing. Open: the limitations listed under Open items.
 
 ## Targets and results
 
