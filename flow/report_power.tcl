@@ -74,7 +74,11 @@ if {$fault ne "spef"} {
     read_spef $::env(CZC_POWER_SPEF)
 }
 if {$fault eq "unnamed"} {
-    [[block] findInst clkbuf_leaf_0_clk_registers_out] rename unnamed_0
+    set leaves [lsort [lmap inst [[block] getInsts] {expr {[regexp {^clkbuf_leaf_} [$inst getName]] ? [$inst getName] : [continue]}}]]
+    if {![llength $leaves]} {
+        error "no leaf clock buffer to rename"
+    }
+    [[block] findInst [lindex $leaves 0]] rename unnamed_0
 }
 
 # The check reads the ports' drivers and loads without the clocks. Defined
@@ -111,6 +115,19 @@ while {[llength $nets]} {
     set nets $next
 }
 
+# Pads ahead of an SRAM branch's driver, found by following each pad's
+# output through further pads
+proc feeds_sram {inst} {
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$pin isInputSignal]} continue
+        set name [[$pin getInst] getName]
+        if {[regexp {^clk_sram_} $name] || ([regexp {^clk_pad_} $name] && [feeds_sram [$pin getInst]])} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Classes and kinds, in the order of the table
 set rows {
     {clock "clock tree" trunk "trunk (clk_trunk_*)"}
@@ -120,6 +137,7 @@ set rows {
     {clock "" drivers "gate drivers (clk_gates_*)"}
     {clock "" pads "branch-balance pads (clk_pad_*)"}
     {clock "" sram "SRAM clock buffers (clk_sram_*)"}
+    {clock "" sram_pads "SRAM branch pads (clk_pad_*)"}
     {clock "" gates "clock gates (ICG)"}
     {registers "registers" gated "on a clock gate's branch"}
     {registers "" ungated "ungated"}
@@ -139,6 +157,7 @@ foreach row $rows {
 set gate_of [dict create]
 set branches [dict create]
 set clock_nets [dict create]
+set clock_masters [dict create]
 set srams [dict create]
 set enable_rate [dict create]
 set unclassed {}
@@ -175,6 +194,9 @@ foreach inst [sta::network_leaf_instances] {
         set class clock
         set kind [dict get {clk_trunk_ trunk clk_registers roots hclk_registers roots hclk_port roots clkbuf_leaf_ leaf
             clkbuf_ upper clk_gates_ drivers clk_pad_ pads clk_sram_ sram} $prefix]
+        if {$kind eq "pads" && [feeds_sram $db_inst]} {
+            set kind sram_pads
+        }
     } elseif {[regexp {^hold[0-9]+$} $name]} {
         set class hold
         set kind all
@@ -202,6 +224,10 @@ foreach inst [sta::network_leaf_instances] {
     set values [sta::instance_power $inst [sta::cmd_scene]]
     add_power "$class $kind" $values
     dict incr cells "$class $kind"
+    if {$class eq "clock"} {
+        set count [expr {[dict exists $clock_masters $kind $cell] ? [dict get $clock_masters $kind $cell] : 0}]
+        dict set clock_masters $kind $cell [incr count]
+    }
 
     # Branch of a register, CTS buffer or clock gate: the gate whose clock
     # it carries, or its port's ungated tree
@@ -339,6 +365,14 @@ foreach row $rows {
         set sums [lmap sum $sums value $entry {expr {$sum + $value}}]
     }
     out [format "  %-10s %6d %10.1f %10.1f %8.3f %8.3f" $kind [llength $entries] {*}$sums]
+}
+out ""
+out "clock tree cells by master"
+foreach row $rows {
+    lassign $row class title kind label
+    if {$class ne "clock" || ![dict exists $clock_masters $kind]} continue
+    set counts [dict get $clock_masters $kind]
+    out [format "  %-10s %s" $kind [join [lmap master [lsort [dict keys $counts]] {format "%s %d" $master [dict get $counts $master]}] ", "]]
 }
 out ""
 out "clock branches (mW): registers, CTS buffers, clock enabled, registers' power, tree's power, both"
