@@ -399,17 +399,19 @@ Either change would need:
 What was run and what was not
 -----------------------------
 
-``make power-breakdown`` ran with the script of this commit on copies of the final
-database, SPEF and sign-off folder of runs signoff 6, 7 and 8. On run signoff 6 it
-gave run power 1's figures again, with the SRAM branch pads' row (empty there) and
-the counts by master added. ``make power-breakdown-fault`` ran on run signoff 7's
-copy. The register clock-pin slews at TT were read in a separate session on the
-same inputs, and run signoff 8's hold cells were classed with ``make growth`` on
-copies of its placed and final databases. Run signoff 8 itself ended in SIGNOFF
-FAIL on two register clock pins at 60.354 ps against the 60 ps limit and on the
-record check, whose misses are three gains and a setup slack at SS of 12.7 ps
-against 40.5 ps. Its power check passed. The enables and toggle rates of
-the ungated registers and the SRAM enables come from run power 1 and were not read
-again on release 1.1. The 0.4 uW between run power 1's total and the sign-off's
-was not traced (the check reads the kit's RVT libraries as well, which no cell
-uses). The savings of the RTL changes are estimates.
+``make power-breakdown`` ran with the script of commit 5f24e45 on copies of the
+final database, SPEF and sign-off folder of runs signoff 6, 7 and 8. On run signoff
+6 it gave run power 1's figures again, with the SRAM branch pads' row (empty there)
+and the counts by master added. Run signoff 8's own ``make power-breakdown``, with
+the script of commit dbc1171, gave run power 3's figures with all 69 pads in one
+row. ``make power-breakdown-fault`` ran on run signoff 7's copy. The register
+clock-pin slews at TT were read in a separate session on the same inputs, and run
+signoff 8's hold cells were classed with ``make growth`` on copies of its placed and
+final databases. Run signoff 8 itself ended in SIGNOFF FAIL on two register clock
+pins at 60.354 ps against the 60 ps limit and on the record check, whose misses are
+three gains and a setup slack at SS of 12.7 ps against 40.5 ps. Its power check
+passed. The enables and toggle rates of the ungated registers and the SRAM enables
+come from run power 1 and were not read again on release 1.1. The 0.4 uW between run
+power 1's total and the sign-off's was not traced (the check reads the kit's RVT
+libraries as well, which no cell uses). The savings of the RTL changes are
+estimates.
