@@ -16,11 +16,11 @@ the bench and its cases pass unchanged. The hand-off set has the same files.
    * - Release commit
      - @RELCOMMIT@
    * - Release run
-     - run signoff 9 (``runs/signoff_9.rst``): ``make signoff``, ``make handoff``
+     - run signoff 10 (``runs/signoff_10.rst``): ``make signoff``, ``make handoff``
        and ``signoff run --release`` from a fresh clone with an empty build
        folder
    * - Figures below
-     - run signoff 8 at commit dbc1171, the same design and flow
+     - run signoff 9 at commit c47b9ae, the same design and flow
    * - Cells
      - @PLACED@ as placed, @FINAL@ final
    * - Memories, clocks, outline
@@ -65,7 +65,7 @@ Targets of release 1.1
 
    * - Target
      - Release 1.0 (run signoff 6)
-     - Release 1.1 (run signoff 8)
+     - Release 1.1 (run signoff 9)
    * - Hold buffers at most 2,698
      - 5,396
      - @HOLD@

@@ -24,33 +24,6 @@ foreach inst [[block] getInsts] {
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 
-# Clock leaves near the clock-pin slew limit
-# Sign-off holds register clock pins to 60 ps at TT, which is about 68 ps at SS
-# on the same extracted wire. A leaf whose registers see more than 62 ps at SS
-# is upsized a step at a time. Run signoff 8 routed one leaf beside the kernel
-# store to 60.4 ps at TT after the tree stage had upsized it on its estimate.
-proc leaf_slew {inst} {
-    set worst 0.0
-    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$pin isInputSignal]} {
-            set slew [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max]
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    return $worst
-}
-
-set leaves_upsized 0
-foreach {from to} {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f} {
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] eq "${from}_ASAP7_75t_SL" && [regexp {^clkbuf_leaf_} [$inst getName]]
-                && [leaf_slew $inst] > 62.0} {
-            $inst swapMaster [[ord::get_db] findMaster ${to}_ASAP7_75t_SL]
-            incr leaves_upsized
-        }
-    }
-}
-puts "eco: $leaves_upsized clock leaf upsizing steps"
 
 # scan_en and scan_mode are constant in the functional constraints, which
 # would hide the scan_en tree from repair_design; they are released for
@@ -79,6 +52,36 @@ foreach inst [[block] getInsts] {
     }
 }
 puts "eco: $hold_cells hold cells added"
+
+# Clock leaves near the clock-pin slew limit
+# Sign-off holds register clock pins to 60 ps at TT, which is about 68 ps at SS
+# on the same extracted wire. A leaf whose registers see more than 62 ps at SS
+# is upsized a step at a time. Run signoff 8 routed one leaf beside the kernel
+# store to 60.4 ps at TT after the tree stage had upsized it on its estimate.
+# The swap comes after the timing repairs, since repair_design refuses a
+# design whose extracted parasitics no longer match its cells (EST-0104).
+proc leaf_slew {inst} {
+    set worst 0.0
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$pin isInputSignal]} {
+            set slew [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+set leaves_upsized 0
+foreach {from to} {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f} {
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq "${from}_ASAP7_75t_SL" && [regexp {^clkbuf_leaf_} [$inst getName]]
+                && [leaf_slew $inst] > 62.0} {
+            $inst swapMaster [[ord::get_db] findMaster ${to}_ASAP7_75t_SL]
+            incr leaves_upsized
+        }
+    }
+}
+puts "eco: $leaves_upsized clock leaf upsizing steps"
 
 # Long nets near the slew limit
 # repair_design judges slew on its own wire estimate, which put one net at

@@ -11,23 +11,23 @@ luminance map.
 
 ![Routed layout, cells colored by unit](runs/czc_routed.png)
 
-The picture is the routed design of run signoff 8, which the release run (run
-signoff 9) drew again (runs/README.rst has the colors).
+The picture is the routed design of run signoff 9, which the release run (run
+signoff 10) drew again (runs/README.rst has the colors).
 
 Release 1.1 is commit @RELCOMMIT@ (doc/release.rst). It recovers area and power from
 release 1.0's implementation with the same RTL, pins and outline: @HOLD@ hold
 buffers in place of 5,396, @FINAL@ final cells in place of 59,112, @AREA@ um2 of
 cell area in place of 8,714 and @POWER@ mW at sign-off in place of 45.53, with M9
-straps that run on across a seam. Its release run, run signoff 9
-(runs/signoff_9.rst), ran `make signoff SIGNOFF_ARGS=--record`, `make handoff` and
+straps that run on across a seam. Its release run, run signoff 10
+(runs/signoff_10.rst), ran `make signoff SIGNOFF_ARGS=--record`, `make handoff` and
 `signoff run signoff/czc.toml --release` from a fresh clone of that commit with an
 empty build folder. @RELVERDICT@ Every own check in `make signoff` passed: the scan
 shift simulation through all eight chains, the clock report on the tree's and the
 final database at every corner and in both modes, the floorplan check, the abutment
 check and the model check at SS, TT and FF, the SLVT share, utilization and
 outline, the power breakdown, the cell growth record, and the four-state and
-three-copy chain tests. The figures below are run signoff 8's (commit dbc1171, the
-same design and flow), which the release run repeated.
+three-copy chain tests. The figures below are run signoff 9's (commit c47b9ae, the same
+design and flow), which the release run repeated.
 
 Release 1.0 is commit 241a1c7, and it is built from its own commit: in a fresh clone,
 `git checkout 241a1c7`, then `make signoff` and `make handoff` with an empty build
