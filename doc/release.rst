@@ -20,7 +20,7 @@ the bench and its cases pass unchanged. The hand-off set has the same files.
        and ``signoff run --release`` from a fresh clone with an empty build
        folder
    * - Figures below
-     - run signoff 9 at commit c47b9ae, the same design and flow
+     - run signoff 9 (flow of commit c8977f3), the same design and flow
    * - Cells
      - @PLACED@ as placed, @FINAL@ final
    * - Memories, clocks, outline

@@ -26,7 +26,7 @@ shift simulation through all eight chains, the clock report on the tree's and th
 final database at every corner and in both modes, the floorplan check, the abutment
 check and the model check at SS, TT and FF, the SLVT share, utilization and
 outline, the power breakdown, the cell growth record, and the four-state and
-three-copy chain tests. The figures below are run signoff 9's (commit c47b9ae, the same
+three-copy chain tests. The figures below are run signoff 9's (flow of commit c8977f3, the same
 design and flow), which the release run repeated.
 
 Release 1.0 is commit 241a1c7, and it is built from its own commit: in a fresh clone,
