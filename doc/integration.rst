@@ -6,9 +6,14 @@ to east: three on a tri-fold panel, two on a book fold. The copies share the
 engine's clock spine and pass the frame chain from each copy's east edge into its
 neighbour's west edge without routing. Each copy has separate pixel streams, an
 AHB-Lite slave and resets. These notes are for the engineer who places the
-copies in the image engine and connects them. Figures are from run signoff 5
-(``make signoff`` at commit 5688627) unless another run is named. The release run,
-run signoff 6 at commit 241a1c7, gave the same figures and the hand-off set.
+copies in the image engine and connects them.
+
+The notes describe release 1.1. Its figures come from run signoff 8 (``make
+signoff`` at commit dbc1171) unless another run is named. Release 1.1 keeps
+release 1.0's RTL, pins and outline and changes the implementation, so release
+1.0's hand-off set (commit 241a1c7, run signoff 6) differs from release 1.1's in
+the M9 straps, the Liberty figures and the power, as the section Release 1.0's
+hand-off set lists.
 
 Placing the copies
 ------------------
@@ -47,11 +52,11 @@ strap ends at ``x = 267.00`` um, 3.0 um inside the east edge, so across a seam t
 next copy's first ``VSS`` strap follows 6.0 um later, the same gap as between the
 pairs inside a copy, and the pattern runs on at exactly 10.8 um from copy to copy.
 The floorplan check holds the 25 straps, the pitch and the continuation on both
-nets. Release 1.0's hand-off set (run signoff 6) still has the earlier pattern, 24
-``VDD`` straps from ``x = 9.48`` um and 25 ``VSS`` straps from ``x = 6.28`` um, with
-21.6 um between two ``VDD`` straps at each seam. The abstract obstructs all metal
-layers over the whole die, so the top routes nothing across a copy. Nothing of the
-block reaches beyond its die.
+nets, and run signoff 8's abstract has 25 ``VDD`` and 25 ``VSS`` straps on M9 at
+these positions. Release 1.0's abstract has another pattern (section Release 1.0's
+hand-off set), so a top built on it must move its M9 landing points. The abstract
+obstructs all metal layers over the whole die, so the top routes nothing across a
+copy. Nothing of the block reaches beyond its die.
 
 Pins
 ~~~~
@@ -60,7 +65,7 @@ The west and east edges carry the 15 frame-chain bits and the M8 straps, and not
 else. Each ``chain_in_*`` pin has its ``chain_out_*`` twin on the east edge at the
 same height on M4, at a 0.96 um pitch in the south strip, so abutted copies connect
 without routing. Positions are along the edge from the die's southwest corner, from
-run signoff 5's abstract.
+run signoff 8's abstract. Every signal pin stands where it stands in release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +108,16 @@ Clock
 
 ``clk`` enters at the southwest corner, on M5 at ``x = 1.500`` um of the south edge,
 where the engine's spine taps each copy. Inside the block a trunk of two SLVT
-buffers (BUFx24) runs east along the south strip to the middle of the core, and a
-balanced tree fans out from its end to the registers, the clock gates and the five
-SRAMs. The trunk and the other clock nets that drive no register are routed on M5
-to M7. The trunk and the clock-gate and SRAM drivers' wires have double spacing on
-M5 to M7. The specification, section Floorplan and clock
-tree, limits insertion to 350 ps, skew to 80 ps and the clock-path transition to
-100 ps in both modes. ``hclk`` enters on the north edge at ``x = 36.444`` um and
+buffers (BUFx24) runs east along the south strip to the middle of the core. From
+its end each clock gate, the ungated registers and each of the five SRAMs get a
+branch of their own. Leaf buffers (BUFx4f, a size larger where the edge at their
+registers would be slow) drive clusters of at most 20 registers, and BUFx4f pads
+balance the branches. The trunk and the other clock nets that drive no register
+are routed on M5 to M7, and the trunk and the clock-gate and SRAM drivers' wires
+have double spacing there at single width. The drivers' wires get a buffer at
+least every 120 um. The specification, section Floorplan and clock tree, limits
+insertion to 350 ps, skew to 80 ps and the clock-path transition to 100 ps in both
+modes. ``hclk`` enters on the north edge at ``x = 36.444`` um and
 has a separate tree.
 
 The clock report (``make clock-report``) reads all register and SRAM clock pins
@@ -118,7 +126,7 @@ its early and late arrival, so that the derates cancel. Insertion is the latest 
 arrival, skew the latest minus the earliest, and the mean is the arrival that the
 port budgets count from.
 
-.. list-table:: Clock tree of run signoff 5, final database (ps)
+.. list-table:: Clock tree of run signoff 8, final database (ps)
    :header-rows: 1
 
    * - Corner
@@ -129,39 +137,97 @@ port budgets count from.
      - ``hclk`` skew
      - ``hclk`` mean
    * - SS
-     - 281.8
-     - 59.7
-     - 255.4
-     - 134.5
-     - 10.7
-     - 129.2
+     - 280.3
+     - 62.5
+     - 257.8
+     - 140.1
+     - 14.9
+     - 133.5
    * - TT
-     - 226.3
-     - 45.9
-     - 203.6
-     - 108.3
-     - 10.8
-     - 102.7
+     - 224.1
+     - 51.6
+     - 204.6
+     - 113.3
+     - 15.1
+     - 105.9
    * - FF
-     - 198.0
-     - 39.5
-     - 176.7
-     - 96.9
-     - 13.0
-     - 89.3
+     - 195.1
+     - 46.7
+     - 176.8
+     - 102.1
+     - 18.1
+     - 91.7
+
+Release 1.0 (run signoff 6) had 281.8 ps of insertion, 59.7 ps of skew and a mean
+of 255.4 ps on ``clk`` at SS. The skew is now 2.8 ps larger at SS (5.7 ps at TT and
+7.2 ps at FF), because the skew spans the SRAM clock pins as well and these are now
+built to arrive well ahead of the registers (see below). The registers themselves
+spread less than before (31.5 ps at the tree stage, against 62.7 ps in release
+1.0). ``hclk`` has 5.6 ps more insertion and 4.2 ps more skew at SS than release
+1.0's 134.5 and 10.7 ps, since its trees are built with the same leaves of up to 20
+registers on BUFx4f (13 leaves in place of 30 on ``u_command.rdata_clk``, 17 in place
+of 41 on ``u_fabric.hold_clk``). ``hclk`` runs at 2.5 ns, and its port registers stay
+within 8.3 ps of its mean at SS.
+
+The SRAM clock pins are built to arrive 40 ps ahead of the registers' mean at SS,
+which the specification derives from the SRAMs' 50 ps input hold time. On the
+final database they arrive as follows (ps ahead of the ``clk`` mean):
+
+.. list-table:: SRAM clock arrivals of run signoff 8 (ps)
+   :header-rows: 1
+
+   * - SRAM
+     - Arrival at SS
+     - Ahead at SS
+     - Ahead at TT
+     - Ahead at FF
+   * - Line buffer 0 (``u_line_buffers.u_line_ram0``)
+     - 223.2
+     - 34.6
+     - 27.6
+     - 24.5
+   * - Line buffer 1 (``u_line_buffers.second.u_line_ram1``)
+     - 228.6
+     - 29.2
+     - 22.1
+     - 18.8
+   * - Zone map (``u_zone_unit.u_zone_ram``)
+     - 223.9
+     - 33.9
+     - 26.5
+     - 23.1
+   * - Kernel store (``u_kernel_unit.u_kernel_ram``)
+     - 217.8
+     - 40.0
+     - 32.0
+     - 28.5
+   * - Luminance map (``u_gain_builder.u_lum_ram``)
+     - 232.3
+     - 25.5
+     - 18.6
+     - 15.4
+
+In release 1.0 the SRAM clocks arrived 2.1 to 9.6 ps ahead of the mean at SS. The
+kernel store's clock, the earliest at 217.8 ps, now sets the early end of the
+``clk`` skew at SS, against the latest register at 280.3 ps.
 
 Sign-off holds the clock pins of the ``clk`` port registers within 50 ps of the
-mean, and run signoff 5 had them within 30.5 ps at SS. The worst clock-path
-transition was 85.5 ps at SS, at the input of the far driver of one clock-gate
-group, against the 100 ps limit. At the register and SRAM clock pins it was 44.3 ps.
+mean, and run signoff 8 had them within 21.4 ps at SS. The worst clock-path
+transition was 64.9 ps at SS, against the 100 ps limit, at the clock pin of a
+register beside the kernel store (``u_kernel_unit.row_next[229]``), whose leaf wire
+detours around the macro. Release 1.0's worst was 85.5 ps, at a clock-gate driver's
+far buffer. On the tree stage's database, with estimated wires, the worst was
+51.2 ps at SS, so the tree meets the limit before routing as well. Sign-off also
+limits the register clock pins to 60 ps at TT and read 60.35 ps at that register
+and one more, so run signoff 8 did not sign off (see Known limitations).
 
 The engine's spine must deliver two things:
 
 - The same arrival at the ``clk`` pins of all copies, within a tolerance that the
   chain paths set. The arrival at copy ``m+1`` may trail that of copy ``m`` by less
-  than the chain's hold slack (70.80 ps at FF, the smallest of the three corners,
+  than the chain's hold slack (72.00 ps at FF, the smallest of the three corners,
   see Frame chain) and may come earlier by less than the chain's setup slack
-  (454.71 ps at SS). Any variation on the spine itself counts against these
+  (414.28 ps at SS). Any variation on the spine itself counts against these
   margins.
 - An edge at each ``clk`` and ``hclk`` pin comparable to a ``BUFx4_ASAP7_75t_L``
   driving the pin (4.1 fF at ``clk``), about 21 ps at SS by the kit's table. The
@@ -186,7 +252,7 @@ layer and touches no pin of another name. It then times the 15 chain paths from 
 west copy's registers into the east copy's at SS, TT and FF, flat (both final
 netlists, a SPEF for each copy) and on the models, with the same ideal arrival at
 both ``clk`` pins, and fails where the two differ by more than 10 ps in setup or
-hold. The pin check found 34 edge pins (30 chain, 4 supply) and all 17 pairs meet.
+hold. The pin check found 34 edge pins (30 chain, 4 supply), and all 17 pairs meet.
 
 .. list-table:: Worst chain-path slack into the east copy (ps)
    :header-rows: 1
@@ -198,23 +264,23 @@ hold. The pin check found 34 edge pins (30 chain, 4 supply) and all 17 pairs mee
      - Hold, models
      - Largest difference
    * - SS
-     - 454.71
-     - 453.23
-     - 149.42
-     - 148.63
-     - 1.98
+     - 414.28
+     - 413.49
+     - 147.72
+     - 148.29
+     - 1.91
    * - TT
-     - 590.50
-     - 589.30
-     - 101.50
-     - 101.04
-     - 1.68
+     - 574.06
+     - 573.53
+     - 99.89
+     - 100.68
+     - 1.67
    * - FF
-     - 661.95
-     - 660.78
-     - 70.80
-     - 70.52
-     - 1.40
+     - 655.39
+     - 654.17
+     - 72.00
+     - 72.54
+     - 1.53
 
 Port budgets
 ------------
@@ -257,10 +323,10 @@ on the outputs and 2 fF on ``chain_out_*`` (a twin's input).
      - asynchronous
      - wire to the synchronizer at most 1.0 ns, no hold check
 
-For example, the mean ``clk`` arrival at SS was 255.4 ps in run signoff 5. The
-400 ps budget of ``pix_in_*`` then means that the data must reach its pins within
-655 ps after the clock edge reaches the ``clk`` pin, and must not change before
-255 ps after that edge.
+For example, the mean ``clk`` arrival at SS was 257.8 ps in run signoff 8 (2.4 ps
+later than release 1.0's 255.4 ps). The 400 ps budget of ``pix_in_*`` then means
+that the data must reach its pins within 658 ps after the clock edge reaches the
+``clk`` pin, and must not change before 258 ps after that edge.
 
 In scan shift both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are held
 at 1, and all other ports, ``rst_n`` included, have 4 ns max and 0 min from the mean
@@ -273,8 +339,8 @@ the clock pins with the engine's ``BUFx4_ASAP7_75t_L`` and ``chain_in_*`` with a
 twin's chain output buffer (``BUFx2_ASAP7_75t_L``). Under it each slack moves by
 about the block's mean insertion, since the block's clock latency is now inside
 the path. Inputs gain it in setup and lose it in hold, and outputs the reverse. At
-SS in run signoff 5, ``pix_out_valid`` shows a flat setup slack of -100.53 ps and
-``pix_in_data`` a hold slack of -170.17 ps, although the block meets both budgets.
+SS in run signoff 8, ``pix_out_valid`` shows a flat setup slack of -180.86 ps and
+``pix_in_data`` a hold slack of -186.40 ps, although the block meets both budgets.
 In the engine these budgets are replaced by the launching and capturing registers
 on the other side, with the spine's arrival at both.
 
@@ -346,37 +412,64 @@ Power and IR drop
 
 Sign-off measured the power on the testbench's sustained workload (one pixel per
 cycle) on the final netlist, in the functional mode at TT. The activity comes from a
-run without cell delays, so glitch power is left out. The SRAMs' power is what
-their Liberty and the requirements' estimate (3 mW per 256 x 256 macro, 1.5 mW
-per smaller one) give, so the SRAM share and the total are estimates.
+run without cell delays, so glitch power is left out. ``make power-breakdown``
+repeats the same sum by class. The SRAM figure holds two stand-ins for the same
+memories: the macros' own Liberty power, whose views charge every clock edge
+whether the macro is accessed or not, and the requirements' estimate (3 mW per
+256 x 256 macro, 1.5 mW per smaller one) added to it. The SRAM share and the total
+are therefore estimates.
 
-.. list-table:: Power of run signoff 5 at TT (mW)
+.. list-table:: Power at TT (mW)
    :header-rows: 1
 
-   * - Group
-     - Power
+   * - Class
+     - Release 1.0 (run signoff 6)
+     - Release 1.1 (run signoff 8)
    * - Clock tree
-     - 7.91
+     - 7.909
+     - 4.942
    * - Registers
-     - 7.80
-   * - Combinational logic
-     - 5.12
-   * - SRAMs (estimate)
-     - 24.71
-   * - Total
-     - 45.53
+     - 7.801
+     - 7.857
+   * - Combinational logic, with repair and port buffers
+     - 4.663
+     - 4.669
+   * - Hold buffers
+     - 0.451
+     - 0.141
+   * - ``scan_en`` tree (leakage only, static in functional mode)
+     - 0.004
+     - 0.001
+   * - SRAMs, Liberty
+     - 14.207
+     - 14.210
+   * - SRAMs, the requirements' estimate
+     - 10.500
+     - 10.500
+   * - Total (sign-off figure)
+     - 45.535
+     - 42.320
+   * - Total with the SRAMs at the estimate alone
+     - 31.328
+     - 28.110
+
+Release 1.1 takes 3.22 mW less than release 1.0 at TT. The clock tree gives
+2.97 mW of it, since a leaf buffer now drives up to 20 registers (495 leaves in
+place of 1,193), and the hold buffers 0.31 mW.
 
 The requirements allow 2% static IR drop per rail. The block's drop and the
 engine's grid drop add, so the two share the 2%, and the block's grid was sized to
-take at most 1% of it. Run signoff 5 measured 0.77% (5.42 mV of 0.70 V) on ``VDD``
-and 0.96% (6.69 mV) on ``VSS`` at 45.5 mW. The analysis feeds each rail at ideal
+take at most 1% of it. Run signoff 8 measured 0.70% (4.93 mV of 0.70 V) on ``VDD``
+and 0.63% (4.40 mV) on ``VSS`` at 42.3 mW. The analysis feeds each rail at ideal
 supplies over all of the block's M9 straps, since the engine's bump positions are
 not known here. The engine's grid must therefore keep its drop to the straps
-within the remaining 1.2% on ``VDD`` and 1.0% on ``VSS``, and a feed through fewer
-or distant points will raise the block's share. Both worst points lie at the end of a rail
-beside an SRAM halo, under buffers of the clock tree, so they depend little on the
-M9 straps: the M9 pattern above moved the ``VSS`` figure by 0.1 mV on the same
-database (run record of the M9 straps across a seam).
+within the remaining 1.3% on ``VDD`` and 1.4% on ``VSS``, and a feed through fewer
+or distant points will raise the block's share. Both worst points lie under the
+clock-gate drivers at the trunk's end (``clk_gates_12`` and ``clk_gates_1``, near
+``x = 135`` um at the south edge). Release 1.0's drop was 0.96%, at the end of a rail
+beside the zone map's halo, under a cluster of the register tree's buffers. The M9
+pattern itself moved that figure by only 0.1 mV on the same database (run record M9
+straps across a seam).
 
 Hand-off set
 ------------
@@ -450,7 +543,7 @@ load, so the loads at the top apply.
 
 ``rst_n`` has a setup arc only. Its value is the path delay plus setup time, as the
 block's ``set_max_delay 1000 -ignore_clock_latency`` bound reads it, so it matches
-that bound at the top (163.35 ps rising and 182.61 ps falling at SS). Under an
+that bound at the top (153.35 ps rising and 176.97 ps falling at SS). Under an
 ordinary setup check against ``clk`` it is pessimistic by the insertion delay.
 ``scan_en``, ``scan_mode`` and ``ahb_htrans[0]`` have no arcs at all, the first two
 because each mode holds them by case analysis and the last because only
@@ -468,29 +561,31 @@ above 10 ps. It passed at all three corners.
      - Largest on any other port
      - Largest on the scan ports
    * - SS
-     - 7.13 (``pix_in_valid`` setup)
-     - 5.18 (``ahb_hwdata[4]`` setup)
-     - 1.44
+     - 9.66 (``pix_in_valid`` setup)
+     - 3.32 (``chain_in_angle[6]`` setup)
+     - 1.41
    * - TT
-     - 7.33 (``pix_in_valid`` setup)
-     - 4.75 (``ahb_hwdata[4]`` setup)
-     - 1.66
+     - 8.09 (``pix_in_valid`` setup)
+     - 2.64 (``ahb_hwdata[10]`` setup)
+     - 1.64
    * - FF
-     - 6.21 (``pix_in_valid`` setup)
-     - 4.34 (``ahb_hwdata[4]`` setup)
-     - 1.30
+     - 7.46 (``pix_in_valid`` setup)
+     - 2.26 (``ahb_hwdata[10]`` setup)
+     - 2.17
 
 ``pix_in_valid`` and ``pix_in_sor`` each reach their first buffer over a long wire
-inside the block (13 to 14 fF at the pin). The top counts its driver into the whole
-net as well, so the models are pessimistic for setup there (up to 7.33 ps) and
-optimistic for hold by up to 4.93 ps. A top with little hold margin on these two
-inputs should time them flat. ``ahb_hwdata[4]`` (11 fF) shows the same effect to a
-lesser degree.
+inside the block (15.6 and 13.9 fF in the SPEF, against 11.8 and 12.4 fF in release
+1.0). The top counts its driver into the whole net as well, so the models are
+pessimistic for setup there (up to 9.66 ps, at SS) and optimistic for hold by up to
+7.15 ps. That is the largest difference at every corner, within 0.34 ps of the
+check's 10 ps at SS, and larger than release 1.0's 7.33 ps because the
+``pix_in_valid`` net came out 3.8 fF longer in this layout. A top with little hold
+margin on these two inputs should time them flat.
 
 Scan shift
 ----------
 
-The block has eight scan chains, stitched by the flow. In run signoff 5 they were:
+The block has eight scan chains, stitched by the flow. In run signoff 8 they were:
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +609,7 @@ holes. The functional models serve for shift as well, because the scan ports' ar
 are the same in both modes. The kit's setup and hold at ``SI`` come out the same
 for either value of ``SE``, ``scan_out`` comes from the last flop's ``QN``, and the
 delay of the clock path through a gate does not depend on ``SE``. The functional
-models matched flat timing within 1.7 ps on the scan ports (see Reading the views).
+models matched flat timing within 2.2 ps on the scan ports (see Reading the views).
 The top times shift with the functional models and its own shift constraints (both
 clocks at 100 MHz, ``scan_en`` and ``scan_mode`` held at 1).
 
@@ -525,9 +620,68 @@ keep it within the block's shift budgets (4 ns max and 0 min from the mean clock
 arrival). Because no mode times ``scan_en`` or ``scan_mode`` themselves, they should
 change only while the clocks are stopped, or the top times the change flat.
 
+Release 1.0's hand-off set
+--------------------------
+
+Release 1.0 (commit 241a1c7, run signoff 6) has the same RTL, pins, outline and
+port budgets, but every view was written from another layout, so its set must not
+be mixed with release 1.1's. The differences that a top sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (run signoff 6)
+     - Release 1.1 (run signoff 8)
+   * - M9 ``VDD`` straps (LEF pins)
+     - 24, first at ``x = 9.48`` um
+     - 25, first at ``x = 6.20`` um
+   * - M9 ``VSS`` straps (LEF pins)
+     - 25, first at ``x = 6.28`` um
+     - 25, first at ``x = 3.00`` um
+   * - ``VDD`` M9 pitch across a seam
+     - 21.6 um
+     - 10.8 um
+   * - ``clk`` insertion in the models at SS, late, rise / fall (``max_clock_tree_path``)
+     - 297.1 / 319.9 ps
+     - 296.2 / 316.5 ps
+   * - ``clk`` insertion in the models at SS, early (``min_clock_tree_path``)
+     - 198.7 / 213.3 ps
+     - 197.1 / 212.3 ps
+   * - ``hclk`` insertion in the models at SS, late
+     - 142.2 / 152.0 ps
+     - 148.6 / 158.8 ps
+   * - ``rst_n`` setup at SS, rise / fall
+     - 163.35 / 182.61 ps
+     - 153.35 / 176.97 ps
+   * - Port arcs, late models
+     - 322 a model
+     - the same 322 arcs with new values: setup and hold up to 67 ps apart at SS
+       (40 ps at FF), clock-to-output tables up to 122 ps (53 ps)
+   * - Mean ``clk`` arrival at SS, which the port budgets count from
+     - 255.4 ps
+     - 257.8 ps
+   * - Sign-off power at TT
+     - 45.53 mW
+     - 42.32 mW
+   * - Static IR drop, worst rail
+     - 0.96% (``VSS``)
+     - 0.70% (``VDD``)
+
+The GDS, the netlist and the SPEF differ as well, since the layout was built
+again from the power grid on.
+
 Known limitations
 -----------------
 
+- Run signoff 8 gave SIGNOFF FAIL on two register clock pins beside the kernel
+  store, whose slew at TT is 60.35 ps against sign-off's 60 ps, and on the record
+  check, which compares with release 1.0's figures. Besides the intended gains in
+  cell area, power and wire length, that check flags the setup slack at SS, now
+  12.7 ps against 40.5 ps (a ``u_zone_unit`` path). The fitted wire estimate no
+  longer over-repairs setup before routing, so the ECO stage repairs the last paths
+  on extracted wires to its 10 ps margin (-6.4 ps before it, against +30.8 ps in
+  release 1.0).
 - SRAM timing rests on the SRAMs' typical-only timing views, so each path through
   an SRAM is an estimate at SS and FF, with a 10% derate.
 - The IR-drop figure is for a feed over all of the block's M9 straps, not from the
@@ -538,7 +692,7 @@ Known limitations
   passes six address bits, so every host write and read reaches the lower macro.
   The upper macro holds kernel bits 323:256 (the top five bits of blue tap 4 and
   blue taps 5 to 11), which the host can neither load nor read back.
-- The models are up to 7.33 ps pessimistic for setup and 4.93 ps optimistic for
+- The models are up to 9.66 ps pessimistic for setup and 7.15 ps optimistic for
   hold at ``pix_in_valid`` and ``pix_in_sor``.
 - The views are characterized at the input slews given above. A much slower or
   faster driver moves the setup and hold values.
