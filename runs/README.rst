@@ -212,7 +212,7 @@ routed tree without its wires, as ``route_3.rst`` explains.
 Mutation runs of the testbench are recorded in ``mutants_1.rst``.
 
 Cell growth after placement, by class, is recorded in ``cell_growth.rst`` (runs
-signoff 4 and 5).
+signoff 4 and 5, and release 1.1's runs signoff 7 and 8).
 
 ``czc_placed.png`` is the placed layout of run place 1, and ``czc_routed.png`` the
 routed one of run signoff 5 (fill cells left out), which run signoff 6 drew

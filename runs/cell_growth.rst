@@ -259,3 +259,139 @@ routed trial on run signoff 6's tree database (``delay_cells.rst``) then found t
 the delay cells route clean and save power but add cell area, so the flow keeps
 ``BUFx2``. Hold cells are now 9% of the final cells, and the clock and ``scan_en``
 trees another 4.6%.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the netlist, the pins and the outline, and changes how the trees
+and hold repair are built. Run signoff 8 (``make signoff`` at commit dbc1171) built
+it from the floorplan on, on the synthesized netlist of the frozen RTL, and its
+``make growth`` read the placed and final databases. Run signoff 7 (commit 1c51a2f)
+had the same flow before the leaf upsizing and the trunk rule's single width. Every
+added cell again fell in a class, and every hold cell is still a ``BUFx2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run signoff 6 (release 1.0)
+     - Run signoff 7
+     - Run signoff 8
+   * - cells as placed
+     - 51,191
+     - 51,193
+     - 51,193
+   * - clock tree
+     - 1,593
+     - 851
+     - 852
+   * - ``scan_en`` tree
+     - 1,108
+     - 171
+     - 171
+   * - hold repair, SRAM inputs
+     - 714
+     - 158
+     - 174
+   * - hold repair, scan inputs (SI)
+     - 2,342
+     - 265
+     - 264
+   * - hold repair, other data pins
+     - 1,521
+     - 931
+     - 952
+   * - hold repair, more than one group
+     - 819
+     - 54
+     - 36
+   * - hold repair, all
+     - 5,396
+     - 1,408
+     - 1,426
+   * - setup, slew and capacitance repair
+     - 55
+     - 70
+     - 76
+   * - removed (the placement's ``scan_en`` chain)
+     - -231
+     - -229
+     - -229
+   * - final cells
+     - 59,112
+     - 53,464
+     - 53,489
+   * - growth after placement
+     - +7,921 (15.5%)
+     - +2,271 (4.4%)
+     - +2,296 (4.5%)
+
+Hold cells fell from 5,396 to 1,426 (2.7% of the final cells, against 9.1%), below
+half of release 1.0's, and the final cells from 59,112 to 53,489. The growth after
+placement fell from 15.5% to 4.5%. By stage:
+
+.. list-table:: Hold repair by stage
+   :header-rows: 1
+
+   * - Stage
+     - Hold margin (ps), 1.0 / 1.1
+     - Endpoints under the margin, run signoff 6 / 8
+     - Hold cells added, run signoff 6 / 8
+   * - clock tree repair
+     - 8 / 8
+     - 814 / 601
+     - 1,327 / 647
+   * - global route
+     - 16 / 10
+     - 3,948 / 673
+     - 4,063 / 677
+   * - ECO
+     - 8 / 8
+     - 7 / 111
+     - 6 / 102
+
+The ECO log reports 26 inserted hold buffers and the database gains 102, the
+resizer's count having restarted on its back-outs (the ECO stage now prints the
+database's count).
+
+Hold margin. The global route stage repaired hold to 16 ps in release 1.0, since
+extraction had come out about 13 ps worse than its estimate. With each layer's and
+via's values set to what the routed wires extract with (run record Wire estimate
+against extraction), it repairs to 10 ps. It found 673 endpoints under that margin
+in place of 3,948 and added 677 cells in place of 4,063. Part of that work now
+falls to the ECO stage on extracted wires, which added 102 cells in place of 6
+(hold at FF +0.4 ps before it, against +4.5 ps), as the options above expected.
+The margin is the largest single cause: the two routing stages together added 779
+cells in place of 4,069.
+
+SRAM target. The SRAM clocks now arrive 25.5 to 40.0 ps ahead of the registers'
+mean at SS on the final database (15.4 to 28.5 ps at FF), where release 1.0's
+arrived 2.1 to 9.6 ps ahead. Hold cells on paths that reach only SRAM inputs fell
+from 714 to 174, cells shared between SRAM and other inputs from 429 to 13, and
+SRAM pins driven by a hold cell of their own from 156 to 12. We take the 174 that
+remain to come from FF, where the SRAM clocks are only 15.4 to 28.5 ps ahead while
+the typical-only views keep the 50 ps input hold time at every corner. Their paths
+were not read one by one, so that reason is not checked.
+
+Skew. The leaf clusters and the BUFx4f pads in 15 ps steps narrowed the registers'
+spread at the tree stage from 62.7 ps to 31.5 ps (branch report of the tree stage,
+SS, estimated wires). Hold cells on scan inputs fell from 2,342 to 264 and those on
+more than one group from 819 to 36. The cells on other data pins fell less, from
+1,521 to 952. The clock report's skew on the final database (62.5 ps at SS, against
+59.7 ps) spans the SRAM clock pins as well, which the target now places ahead of the
+registers, so it no longer shows the registers' spread.
+
+``scan_en`` tree. The tree is built from leaves of up to 80 loads on BUFx8 and
+levels of 12 and 6 (specification, Scan enable tree). On this placement the tree
+stage built 3 + 13 + 155 buffers, 171 in place of 1,108, and slew repair added 5
+cells on it in place of 1.
+
+Clock tree. The clock trees took 852 cells in place of 1,593: 732 CTS buffers in
+place of 1,508, with 495 leaves of up to 20 registers, 69 branch pads in place of
+42, 35 gate drivers and buffers along their wires in place of 33, and 11 SRAM clock
+buffers on branches of their own in place of 5. The leaf upsizing of the tree stage
+(151 steps on this placement) changes masters, not the count, so runs signoff 7 and
+8 differ by one pad.
+
+Setup, slew and capacitance repair rose from 55 to 76 cells. The delay cells stay
+unused (run record Delay cells and the ECO stage's hold count).
