@@ -108,18 +108,19 @@ self-checking testbench; own tests are listed in the README.
        395 ps against the 350 ps limit.
      - high
      - Trunk on M7 with a double-width rule, SLVT clock cells counted in the SLVT
-       share, and an insertion target of 330 ps.
-     - clock report on the tree's and the final database (run signoff 5: 281.8 ps
+       share, and an insertion target of 330 ps. The rule is now double spacing on
+       M5 to M7 at single width, since double-width jogs broke the kit's width rule.
+     - clock report on the tree's and the final database (run signoff 8: 280.3 ps
        at SS); the trunk and the other clock nets that drive no register run on M5
-       to M7, at double width on M6 and M7
+       to M7, at double spacing
    * - B3
      - With an own trunk and ``-clk_nets`` the gated branches are not balanced: 72
        gates gave 84 ps of skew.
      - high
      - About 20 coarse gates, one level deep, port registers ungated, and the tree
        script balancing gated and ungated branches.
-     - clock report (run signoff 5: 59.7 ps of skew at SS) and sign-off's
-       port-register skew (30.5 ps)
+     - clock report (run signoff 8: 62.5 ps of skew at SS, set by the SRAM clocks'
+       target ahead of the registers) and sign-off's port-register skew (21.4 ps)
    * - B4
      - M6 and M8 are both horizontal and never cross, so the M8 and M9 pins are open
        from the rails.

@@ -696,9 +696,10 @@ multiples of the minimum width, and the wide wires extracted with no lower
 resistance.
 
 Clock-path transition is limited to 100 ps in both modes, a tenth of the core
-period. At the register clock pins the tree gives about 45 ps at SS, and a slower
-edge costs skew under the 5% derate, since the derate scales each stage's delay and
-a slow edge lengthens the stage that it drives. A tenth of the period still leaves
+period. At the register clock pins the tree is built to about 45 ps at SS on its
+estimate (64.9 ps at worst once routed in run signoff 8), and a slower edge costs
+skew under the 5% derate, since the derate scales each stage's delay and a slow
+edge lengthens the stage that it drives. A tenth of the period still leaves
 the long gate-driver wires room without a repeater every few tens of microns. The
 tree is built to meet the limit at SS, and the clock report reads the slew at every
 pin of the clock tree on the tree stage's database and on the final layout.

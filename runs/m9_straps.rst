@@ -160,6 +160,6 @@ the last few microns of a rail end, are the candidates. Neither was tried.
    * - Static IR drop, ``VSS`` / ``VDD``, on release 1.0's final database
      - 0.96% (6.69 mV) / 0.77% (5.42 mV)
      - 0.94% (6.59 mV) / 0.76% (5.33 mV) (trial m9_2)
-   * - Static IR drop of release 1.1, from its own sign-off run
+   * - Static IR drop of release 1.1, ``VSS`` / ``VDD``, from its own sign-off run
      -
-     - not yet run
+     - 0.63% (4.40 mV) / 0.70% (4.93 mV) at 42.3 mW (run signoff 8, commit dbc1171)
