@@ -96,7 +96,46 @@ placement (@LIBERTY@).
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@OPEN@
+Nothing is pending in the sign-off configuration. These limitations stand:
+
+- Timing through the SRAMs rests on their typical-only views with a 10% derate, an
+  estimate at SS and FF. The SRAMs have no layout in the GDS.
+- @R9_SRAM_HOLD@ hold cells remain on SRAM inputs, on the line buffers' write data.
+  A larger clock advance for the SRAMs would take the skew over its 80 ps limit.
+- Setup slack is @R9_WNS@ ps at SS against release 1.0's +40.5 ps. The worst path
+  runs in the zone unit, the tail of the wire estimate's error, and the global route
+  stage now repairs setup to 20 ps in place of 30 (run record of run signoff 8).
+- The registers' clock pins see more slew than in release 1.0, since leaves drive
+  up to 20 registers. The worst is @R9_CLKSLEW_TT@ ps at TT against sign-off's 60 ps,
+  beside the kernel store, which the ECO stage holds by upsizing its leaf.
+- The static IR figure is fed over every top strap, not over the engine's bumps.
+  Its worst points sit at rail ends next to SRAM halos, where the M5 straps stop.
+- Delay cells were not adopted: ``HB4xp67`` added cell area. ``HB1xp67`` alone,
+  which is smaller than ``BUFx2``, saved 25.6 um2 in a trial of the tree repair
+  stage, but was not tried through routing.
+- Two power reductions need an RTL change and were not made, since the RTL stays at
+  its freeze: clock gates on about 770 rarely enabled registers (about 1.1 to
+  1.3 mW) and a clock gate on each SRAM (about 10.8 mW of the sign-off figure, most
+  of it the SRAM views' charge on every clock edge). The power record gives the
+  figures.
+- Release 1.0's trunk rule doubled the wire width on M6 and M7, which run signoff 7
+  showed can break the kit's width rule at a jog. Release 1.0's DRC sample and a
+  second sample of its GDS (``--seed 2``, 71 more of the 351 windows) found no
+  marker, but the rest of its windows were not checked.
+- ``scan_en`` is timed as a constant in both modes. If it were timed, the shift
+  constraints' 1 ns bound between the clocks would cover its paths to the ``hclk``
+  chain and would need a budget of its own.
+- Three mutants survive the bench. The mutation record gives the reasoning by which
+  each changes no behaviour at the ports; it is not a proof.
+- Only ``TAPS = 9`` is laid out and verified. ``TAPS = 6`` and ``12`` elaborate and
+  synthesize only, and at ``TAPS = 12`` the host cannot reach the second
+  kernel-store macro.
+- The bench run that reaches the gain-row clamp is a second bench, which the netlist
+  simulations and a release do not count.
+- No shift-mode timing models are written. The functional models serve for the
+  scan ports, and ``rst_n`` must be held through shift (integration notes).
+- The models of ``pix_in_valid`` and ``pix_in_sor`` differ most from flat timing,
+  by up to @R9_MODEL@ ps.
 
 Release 1.0
 -----------

@@ -637,10 +637,12 @@ long wires.
 
 That is 169 buffers for 10,690 loads, 69.9 loads a leaf. On the tree stage's
 estimate the worst leaf slew is 184.6 ps at SS and the insertion delay from the
-port to the latest SE pin 408.6 ps at SS and 294.7 ps at FF. On release 1.0's
-leaves the routed wire came out at or below the estimate on 95% of them and at
-most 11% more load on any, so the leaves keep about 50 ps below the repair's
-256 ps after routing.
+port to the latest SE pin 408.6 ps at SS and 294.7 ps at FF. On their own
+placement the whole runs signoff 7 to 9 built 155 leaves and 171 buffers. On
+release 1.0's leaves the routed wire came out at or below the estimate on 95% of
+them, but routing still took a few ``scan_en`` pins past the ECO stage's 272 ps
+(303.1 ps in run signoff 7), and that stage buffers them. After it, the block's
+worst data slew at SS was 279.6 ps in run signoff 8, under the 320 ps limit.
 
 Floorplan and clock tree
 ------------------------

@@ -143,36 +143,45 @@ cells added after placement.
 
 `signoff/pending` lists nothing. These limitations stand, with their figures:
 
-- Timing through the SRAMs rests on their typical-only views, derated by 10%, so it
-  is an estimate at SS and FF.
-- The static IR figure (0.96% at 45.5 mW in run signoff 6) is fed over every top
-  strap, since the engine's bump positions are not known here. A feed from the
-  bumps alone would read higher. It rose from 0.80% in run signoff 4 to 0.96%
-  because the register clock tree's buffers landed on rail ends fed from one side,
-  at the zone map's south-east corner (traced after the release, record of the M9
-  straps across a seam).
-- Only `TAPS = 9` is laid out and verified by the testbench. `TAPS = 6` and `12`
-  only elaborate and synthesize, and at `TAPS = 12` the host cannot reach the
-  second kernel-store macro, which holds kernel bits 323:256.
-- The `gain_clamp` run, the only one that reaches gain rows of 2,560 and more, is a
-  second bench of the same top (the main bench holds the twelve runs that sign-off
-  allows), so the netlist simulations and a release do not count it.
-- Hold repair uses `BUFx2` only, since the kit copy's Liberty bars the delay cells.
-  Usable delay cells would save about a fifth of the 5,396 hold cells for about
-  0.4% more cell area, and a global route hold margin of 8 ps in place of 16 up to
-  about 1,200 cells (runs/cell_growth.rst).
-- Three mutants survive the bench (96.7% of mutants and 90% of control mutants
-  killed in run signoff 6). runs/mutants_1.rst gives, for each, the reasoning by
-  which it changes no behaviour at the ports. That reasoning is not a proof, and no
-  test kills them.
-- The models of `pix_in_valid` and `pix_in_sor` differ most from flat timing (up to
-  7.3 ps), since their long input nets are characterized at one slew.
-- The clock report on the tree's database reads up to 164.6 ps of clock-path
-  transition with estimated wires, and holds the limit only on routed databases.
-- The SRAM macros have no layout in the GDS (the kit's views are abstracts only).
+- Timing through the SRAMs rests on their typical-only views with a 10% derate, an
+  estimate at SS and FF. The SRAMs have no layout in the GDS.
+- @R9_SRAM_HOLD@ hold cells remain on SRAM inputs, on the line buffers' write data.
+  A larger clock advance for the SRAMs would take the skew over its 80 ps limit.
+- Setup slack is @R9_WNS@ ps at SS against release 1.0's +40.5 ps. The worst path
+  runs in the zone unit, the tail of the wire estimate's error, and the global route
+  stage now repairs setup to 20 ps in place of 30 (runs/signoff_8.rst).
+- The registers' clock pins see more slew than in release 1.0, since leaves drive
+  up to 20 registers. The worst is @R9_CLKSLEW_TT@ ps at TT against sign-off's 60 ps,
+  beside the kernel store, which the ECO stage holds by upsizing its leaf.
+- The static IR figure is fed over every top strap, not over the engine's bumps.
+  Its worst points sit at rail ends next to SRAM halos, where the M5 straps stop.
+- Delay cells were not adopted: `HB4xp67` added cell area. `HB1xp67` alone,
+  which is smaller than `BUFx2`, saved 25.6 um2 in a trial of the tree repair
+  stage, but was not tried through routing.
+- Two power reductions need an RTL change and were not made, since the RTL stays at
+  its freeze: clock gates on about 770 rarely enabled registers (about 1.1 to
+  1.3 mW) and a clock gate on each SRAM (about 10.8 mW of the sign-off figure, most
+  of it the SRAM views' charge on every clock edge). runs/power.rst gives the
+  figures.
+- Release 1.0's trunk rule doubled the wire width on M6 and M7, which run signoff 7
+  showed can break the kit's width rule at a jog. Release 1.0's DRC sample and a
+  second sample of its GDS (`--seed 2`, 71 more of the 351 windows) found no
+  marker, but the rest of its windows were not checked.
+- `scan_en` is timed as a constant in both modes. If it were timed, the shift
+  constraints' 1 ns bound between the clocks would cover its paths to the `hclk`
+  chain and would need a budget of its own.
+- Three mutants survive the bench. runs/mutants_1.rst gives the reasoning by which
+  each changes no behaviour at the ports; it is not a proof.
+- Only `TAPS = 9` is laid out and verified. `TAPS = 6` and `12` elaborate and
+  synthesize only, and at `TAPS = 12` the host cannot reach the second
+  kernel-store macro.
+- The bench run that reaches the gain-row clamp is a second bench, which the netlist
+  simulations and a release do not count.
+- No shift-mode timing models are written. The functional models serve for the
+  scan ports, and `rst_n` must be held through shift (integration notes).
+- The models of `pix_in_valid` and `pix_in_sor` differ most from flat timing,
+  by up to @R9_MODEL@ ps.
 
-Release 1.0 leaves out one M9 `VDD` strap at each seam between copies. That is
-closed after the release: the power grid (commit 88cbded) now places 25 M9 straps
-of each net at the 10.8 um pitch, so the pattern runs on across a seam, and the
-floorplan check (commit b3323b9) holds it on both nets (the integration notes give
-the positions). No sign-off run has been made on that grid yet.
+Release 1.0 left out one M9 `VDD` strap at each seam between copies, and its clock
+report on the tree's database read up to 164.6 ps of clock-path transition. Both are
+closed in release 1.1.
