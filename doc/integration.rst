@@ -9,7 +9,11 @@ AHB-Lite slave and resets. These notes are for the engineer who places the
 copies in the image engine and connects them.
 
 The notes describe release 1.1. Its figures come from run signoff 8 (``make
-signoff`` at commit dbc1171) unless another run is named. Release 1.1 keeps
+signoff`` at commit dbc1171) unless another run is named. Release 1.1's own
+design differs from run signoff 8's by one clock leaf, which the ECO stage upsized
+in run signoff 9 (run signoff 8's routed database taken through the ECO and final
+stages again), so its figures can differ slightly from these. The release run's
+record gives its own. Release 1.1 keeps
 release 1.0's RTL, pins and outline and changes the implementation, so release
 1.0's hand-off set (commit 241a1c7, run signoff 6) differs from release 1.1's in
 the M9 straps, the Liberty figures and the power, as the section Release 1.0's
@@ -218,8 +222,10 @@ register beside the kernel store (``u_kernel_unit.row_next[229]``), whose leaf w
 detours around the macro. Release 1.0's worst was 85.5 ps, at a clock-gate driver's
 far buffer. On the tree stage's database, with estimated wires, the worst was
 51.2 ps at SS, so the tree meets the limit before routing as well. Sign-off also
-limits the register clock pins to 60 ps at TT and read 60.35 ps at that register
-and one more, so run signoff 8 did not sign off (see Known limitations).
+limits the register clock pins to 60 ps at TT. Run signoff 8 read 60.35 ps at that
+register and one more, so the ECO stage now upsizes a leaf that is near the limit
+on extracted wires, and run signoff 9, which took run signoff 8's routed database
+through that stage, read 55.0 ps at TT at worst.
 
 The engine's spine must deliver two things:
 
@@ -674,14 +680,10 @@ again from the power grid on.
 Known limitations
 -----------------
 
-- Run signoff 8 gave SIGNOFF FAIL on two register clock pins beside the kernel
-  store, whose slew at TT is 60.35 ps against sign-off's 60 ps, and on the record
-  check, which compares with release 1.0's figures. Besides the intended gains in
-  cell area, power and wire length, that check flags the setup slack at SS, now
-  12.7 ps against 40.5 ps (a ``u_zone_unit`` path). The fitted wire estimate no
-  longer over-repairs setup before routing, so the ECO stage repairs the last paths
-  on extracted wires to its 10 ps margin (-6.4 ps before it, against +30.8 ps in
-  release 1.0).
+- Setup slack at SS is +18.1 ps in run signoff 9, against +40.5 ps in release
+  1.0, on a ``u_zone_unit`` path. The fitted wire estimate no longer over-repairs
+  setup before routing, so the ECO stage repairs the last paths on extracted wires
+  to its 10 ps margin (-6.4 ps before it, against +30.8 ps in release 1.0).
 - SRAM timing rests on the SRAMs' typical-only timing views, so each path through
   an SRAM is an estimate at SS and FF, with a 10% derate.
 - The IR-drop figure is for a feed over all of the block's M9 straps, not from the

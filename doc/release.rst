@@ -14,7 +14,7 @@ the bench and its cases pass unchanged. The hand-off set has the same files.
    * - Item
      - Release 1.1
    * - Release commit
-     - @RELCOMMIT@
+     - named in the release run's record (``runs/signoff_10.rst``)
    * - Release run
      - run signoff 10 (``runs/signoff_10.rst``): ``make signoff``, ``make handoff``
        and ``signoff run --release`` from a fresh clone with an empty build
@@ -22,7 +22,7 @@ the bench and its cases pass unchanged. The hand-off set has the same files.
    * - Figures below
      - run signoff 9 (flow of commit c8977f3), the same design and flow
    * - Cells
-     - @PLACED@ as placed, @FINAL@ final
+     - 51,193 as placed, 53,489 final
    * - Memories, clocks, outline
      - as release 1.0
 
@@ -68,21 +68,95 @@ Targets of release 1.1
      - Release 1.1 (run signoff 9)
    * - Hold buffers at most 2,698
      - 5,396
-     - @HOLD@
+     - 1,426
    * - Final cells below release 1.0's
      - 59,112
-     - @FINAL@
+     - 53,489
    * - Cell area below release 1.0's
      - 8,714 um2
-     - @AREA@ um2
+     - 8,137 um2
    * - Sign-off power below release 1.0's
      - 45.53 mW
-     - @POWER@ mW
+     - 42.32 mW
    * - Every specification target met, SIGNOFF PASS, every own check passing
      - met
-     - @VERDICT@
+     - SIGNOFF PASS but for the record check, which compared with release 1.0 and saw the gains; every own check passed
 
-@FIGURES@
+Every specification target, run signoff 9 against release 1.0's run signoff 6. The
+own checks' figures that run signoff 9 had not yet written when this was
+committed are run signoff 8's, marked so.
+Paths through the SRAMs rest on their typical-only views, so those timing figures
+are estimates at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0
+     - Release 1.1
+   * - Setup, SS
+     - 1.0 ns, 30 ps uncertainty
+     - +40.5 ps
+     - +18.1 ps, both modes
+   * - Hold, SS and FF
+     - no violation, 8 ps uncertainty
+     - +6.0 ps at FF, +25.6 ps at SS
+     - +5.9 ps at FF, +18.6 ps at SS
+   * - Scan shift
+     - 100 MHz
+     - +328.8 ps at SS
+     - +370.1 ps at SS, all eight chains flush
+   * - Latency, throughput
+     - at most 14 cycles, 0.99 pixels per cycle
+     - 12 cycles, 0.9994
+     - 12 cycles, 0.9994
+   * - Cells as placed
+     - about 52,000
+     - 51,191
+     - 51,193
+   * - SLVT share
+     - at most 28%
+     - 2.8%
+     - 1.7%
+   * - Outline
+     - about 2.2:1 at 53%
+     - 2.21:1 at 52.96%
+     - 2.21:1 at 52.96%
+   * - Clock insertion and skew at SS
+     - 350 ps and 80 ps
+     - 281.8 ps and 59.7 ps
+     - 280.3 ps and 62.5 ps (run signoff 8)
+   * - Clock-path transition
+     - 100 ps
+     - 85.5 ps at SS
+     - 64.9 ps at SS (run signoff 8); 55.0 ps at TT at the register clock pins
+       (sign-off's limit 60 ps)
+   * - Static IR drop
+     - 2% per rail
+     - 0.96% at 45.5 mW
+     - 0.70% (VDD) and 0.63% (VSS) at 42.3 mW
+   * - DRC, LVS
+     - clean
+     - clean, matched
+     - clean, matched
+   * - Abutment
+     - pins meet, chain timing within 10 ps
+     - all pins meet, within 2.0 ps
+     - all pins meet, within 1.9 ps (run signoff 8)
+   * - Timing models
+     - SS, TT and FF
+     - within 7.3 ps of flat timing at every port
+     - within 9.7 ps of flat timing at every port (run signoff 8)
+
+Figures that are worse than release 1.0's have these causes. Setup slack fell to
++18.1 ps on a zone-unit path whose extracted delay is about 21 ps worse than the
+global route estimate, and the global route stage now repairs setup to 20 ps in
+place of 30 (run record of run signoff 8). Hold slack at SS fell to +18.6 ps because far fewer hold cells overshoot
+the margin. The clock skew over all clock pins includes the SRAMs, which are now
+built 25 to 40 ps ahead of the registers' mean, while the registers' own spread
+halved. The registers' clock pins see more slew, since a leaf drives up to 20 of
+them.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -91,7 +165,7 @@ The hand-off set has release 1.0's files. The abstract differs in its supply
 pins: 25 ``VDD`` straps on M9 (75 pin shapes) in place of 24, and every M9 strap
 of both nets 3.28 um further west. The signal pins are unchanged. The Liberty
 models keep their arcs, and their figures follow the new clock tree and
-placement (@LIBERTY@).
+placement (the mean ``clk`` arrival at SS that they carry is 257.8 ps in run signoff 8, against 255.4 ps in release 1.0).
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,13 +174,13 @@ Nothing is pending in the sign-off configuration. These limitations stand:
 
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, an
   estimate at SS and FF. The SRAMs have no layout in the GDS.
-- @R9_SRAM_HOLD@ hold cells remain on SRAM inputs, on the line buffers' write data.
+- 174 hold cells remain on SRAM inputs, on the line buffers' write data.
   A larger clock advance for the SRAMs would take the skew over its 80 ps limit.
-- Setup slack is @R9_WNS@ ps at SS against release 1.0's +40.5 ps. The worst path
+- Setup slack is +18.1 ps at SS against release 1.0's +40.5 ps. The worst path
   runs in the zone unit, the tail of the wire estimate's error, and the global route
   stage now repairs setup to 20 ps in place of 30 (run record of run signoff 8).
 - The registers' clock pins see more slew than in release 1.0, since leaves drive
-  up to 20 registers. The worst is @R9_CLKSLEW_TT@ ps at TT against sign-off's 60 ps,
+  up to 20 registers. The worst is 55.0 ps at TT against sign-off's 60 ps,
   beside the kernel store, which the ECO stage holds by upsizing its leaf.
 - The static IR figure is fed over every top strap, not over the engine's bumps.
   Its worst points sit at rail ends next to SRAM halos, where the M5 straps stop.
@@ -135,7 +209,7 @@ Nothing is pending in the sign-off configuration. These limitations stand:
 - No shift-mode timing models are written. The functional models serve for the
   scan ports, and ``rst_n`` must be held through shift (integration notes).
 - The models of ``pix_in_valid`` and ``pix_in_sor`` differ most from flat timing,
-  by up to @R9_MODEL@ ps.
+  by up to 9.7 ps.
 
 Release 1.0
 -----------

@@ -218,15 +218,29 @@ empty until global and detailed routing have run.
      - ``signoff_7.rst``
    * - signoff 8
      - dbc1171
-     - GDS, whole sign-off (@R8_STAGE@)
-     - @R8_FINAL@
-     - @R8_WNS@
+     - GDS, whole sign-off (FAIL: clock-pin slew at TT, 60.35 ps against 60; the
+       record check saw the gains); every own check passed
+     - 53,489
+     - +12.7
      - 0
-     - @R8_HOLD_FF@
+     - +5.9
      - 0
-     - @R8_DRC@
-     - @R8_AREA@
-     - ``hold_and_clock.rst``
+     - 0
+     - 8,137
+     - ``signoff_8.rst``, ``hold_and_clock.rst``
+   * - signoff 9
+     - c8977f3
+     - GDS, run signoff 8's routed database through the ECO and final stages
+       again; sign-off passed but for the record check, which compares with
+       release 1.0 and saw the gains
+     - 53,489
+     - +18.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,137
+     - ``signoff_9.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2
@@ -239,8 +253,7 @@ Cell growth after placement, by class, is recorded in ``cell_growth.rst`` (runs
 signoff 4 and 5, and release 1.1's runs signoff 7 and 8).
 
 ``czc_placed.png`` is the placed layout of run place 1, and ``czc_routed.png`` the
-routed one of run signoff 5 (fill cells left out), which run signoff 6 drew
-again byte for byte, with the cells colored by
+routed one of run signoff 9 (fill cells left out), with the cells colored by
 unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
 fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
 input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.

@@ -12,8 +12,10 @@ So three quarters came from the global route stage's margin, not from violations
 that stage began at -6.4 ps at FF and repaired 3,948 endpoints up to 16 ps. We
 worked each class of hold cell at its cause and judged each change at the tree and
 global route stages before the whole runs signoff 7 and 8. Run signoff 8 (commit
-dbc1171, ``make signoff`` at 8 threads) is the one that release 1.1's figures come
-from.
+dbc1171, ``make signoff`` at 8 threads) built the stages up to detailed routing
+that release 1.1 keeps, and run signoff 9 took its routed database through the ECO
+and final stages again (flow of commit c8977f3). The figures below come from those
+two runs.
 
 Global route margin
 -------------------
@@ -24,8 +26,8 @@ endpoints at FF (mean -2.2 ps, deviation 3.5 ps): hold is repaired to 10 ps and
 setup to 20 ps at the global route stage. The correlation before and after is in
 the record of the wire estimate against extraction. In run signoff 8 the stage
 began at -3.4 ps at FF and added 677 hold cells; the extracted database after
-detailed routing then read @R8_BEFORE_HOLD@ ps at FF, and the ECO stage added
-@R8_ECO_HOLD@.
+detailed routing then read +0.4 ps at FF, and the ECO stage added
+102 (run signoff 9, as in run signoff 8).
 
 SRAM inputs
 -----------
@@ -52,7 +54,7 @@ the tree stage placed them within 7 ps of the target::
     sram clock: u_zone_unit.u_zone_ram.u_macro at 221.1 ps, target 221.6 ps
 
 The branch report then put the SRAMs 33 to 43 ps ahead of the mean, after the
-``scan_en`` tree and legalization had moved the mean. @R8_SRAM_HOLD@ hold cells
+``scan_en`` tree and legalization had moved the mean. 174 hold cells
 remain on SRAM inputs. They sit on the line buffers' write data. At FF the target
 puts the SRAMs 23 to 30 ps ahead of the mean, and on the first trial's tree
 database (a trial of the tree stage at commit 64d8ec1, before repair) the shortest of those paths still missed
@@ -70,7 +72,7 @@ in steps of 17 ps. Leaves now take up to 20 registers within 50 um, and pads com
 in steps of about 15 ps. In run signoff 8 the tree stage's registers spread from
 13.9 ps before the mean (the window gate) to 17.6 ps after it (the ungated
 registers), 31.5 ps in all against 62.7 ps. Hold cells on other data pins fell from
-1,521 to @R8_DATA_HOLD@.
+1,521 to 952.
 
 Larger clusters on a small leaf first broke sign-off's 60 ps limit on register
 clock pins at TT in run signoff 7 (69.8 ps beside the kernel store), so leaves
@@ -85,7 +87,7 @@ Results
 
    * - Figure
      - Release 1.0 (run signoff 6)
-     - Run signoff 8
+     - Runs signoff 8 and 9
    * - CTS buffers (leaf / upper)
      - 1,508 (1,193 BUFx8 / 315)
      - 732 (495 leaves, 151 upsizing steps / 237)
@@ -94,16 +96,16 @@ Results
      - 31.5 ps
    * - Hold cells, tree repair / global route / ECO
      - 1,327 / 4,063 / 6
-     - 647 / 677 / @R8_ECO_HOLD@
+     - 647 / 677 / 102
    * - Hold cells in the final database
      - 5,396
-     - @R8_HOLD@
+     - 1,426
    * - of them on SRAM inputs / SI / other data / several groups
      - 714 / 2,342 / 1,521 / 819
-     - @R8_CLASSES@
+     - 174 / 264 / 952 / 36
    * - Hold slack at FF, routed
      - +6.0 ps
-     - @R8_HOLD_FF@
+     - +5.9 ps
    * - Final cells / cell area
      - 59,112 / 8,714 um2
-     - @R8_FINAL@ / @R8_AREA@ um2
+     - 53,489 / 8,137 um2

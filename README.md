@@ -14,14 +14,14 @@ luminance map.
 The picture is the routed design of run signoff 9, which the release run (run
 signoff 10) drew again (runs/README.rst has the colors).
 
-Release 1.1 is commit @RELCOMMIT@ (doc/release.rst). It recovers area and power from
-release 1.0's implementation with the same RTL, pins and outline: @HOLD@ hold
-buffers in place of 5,396, @FINAL@ final cells in place of 59,112, @AREA@ um2 of
-cell area in place of 8,714 and @POWER@ mW at sign-off in place of 45.53, with M9
+Release 1.1 is commit the commit that its release run's record names (runs/signoff_10.rst) (doc/release.rst). It recovers area and power from
+release 1.0's implementation with the same RTL, pins and outline: 1,426 hold
+buffers in place of 5,396, 53,489 final cells in place of 59,112, 8,137 um2 of
+cell area in place of 8,714 and 42.32 mW at sign-off in place of 45.53, with M9
 straps that run on across a seam. Its release run, run signoff 10
 (runs/signoff_10.rst), ran `make signoff SIGNOFF_ARGS=--record`, `make handoff` and
 `signoff run signoff/czc.toml --release` from a fresh clone of that commit with an
-empty build folder. @RELVERDICT@ Every own check in `make signoff` passed: the scan
+empty build folder. That record gives the run's verdicts and figures. Every own check in `make signoff` passed: the scan
 shift simulation through all eight chains, the clock report on the tree's and the
 final database at every corner and in both modes, the floorplan check, the abutment
 check and the model check at SS, TT and FF, the SLVT share, utilization and
@@ -40,30 +40,32 @@ lists nothing. Open: the limitations listed under Open items.
 
 ## Targets and results
 
-Figures are from run signoff 6, the release run, and equal run signoff 5's, unless a
-row names another run. Paths through the
-SRAMs rest on their typical-only timing views, so those timing figures are
-estimates at SS and FF.
+Figures are from run signoff 9 (runs/signoff_9.rst) unless a row names another run,
+and release 1.0's from run signoff 6. Paths through the SRAMs rest on their
+typical-only timing views, so those timing figures are estimates at SS and FF.
 
-| Target | Specification | Measured | Where |
-| --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +40.5 ps, TNS 0 (routed, extracted) | sign-off, both modes |
-| Hold, SS and FF | no violation | +6.0 ps at FF, +25.6 ps at SS, in both modes | sign-off, both modes |
-| Fabric clock | 2.5 ns, asynchronous | met | sign-off |
-| Scan shift | 100 MHz on both clocks | met (+328.8 ps at SS); all eight chains flush on the final netlist | sign-off, `tests/scan/run.sh` |
-| Latency | at most 14 cycles | 12 cycles, checked on every pixel | bench, every run |
-| Throughput | one pixel per cycle (0.99) | 0.9994 over a frame boundary | bench `workload` |
-| Cells as placed | about 52,000 | 51,191 at TAPS = 9 (59,112 after the tree, repair and ECO) | sign-off, `make growth` |
-| SLVT share | at most 28% | 2.8% | own check |
-| Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um (2.21:1), core 267.84 x 119.88 um, 52.96% | fixed at RTL freeze, floorplan check |
-| Clock insertion | 350 ps | 281.8 ps at SS (own report); 255 ps mean latency (sign-off) | own clock report, sign-off |
-| Clock skew | 80 ps | 59.7 ps at SS (own report); 60 ps (sign-off) | own clock report, sign-off |
-| Clock-path transition | 100 ps (a tenth of the period) | 85.5 ps at SS, worst pin of the tree, both modes | own clock report |
-| Static IR drop | 2% per rail | 0.96% at 45.5 mW | sign-off |
-| DRC, LVS | clean | clean, LVS matched | sign-off |
-| Layers | signals M1 to M7, power M8 and M9 | met; clock nets that drive no register on M5 to M7 | sign-off routing check, floorplan check |
-| Abutment with a twin | pins connect, chain timing within 10 ps | every west and east pin meets its twin; models within 2.0 ps of flat timing at every corner | `make abutment` |
-| Timing models | hand-off views at SS, TT and FF | every port's model timing within 7.4 ps of flat timing | `make model-check` |
+| Target | Specification | Release 1.0 | Release 1.1 | Where |
+| --- | --- | --- | --- | --- |
+| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +40.5 ps | WNS +18.1 ps, TNS 0 (routed, extracted) | sign-off, both modes |
+| Hold, SS and FF | no violation | +6.0 ps at FF, +25.6 ps at SS | +5.9 ps at FF, +18.6 ps at SS | sign-off, both modes |
+| Fabric clock | 2.5 ns, asynchronous | met | met | sign-off |
+| Scan shift | 100 MHz on both clocks | +328.8 ps | +370.1 ps at SS; all eight chains flush on the final netlist | sign-off, `tests/scan/run.sh` |
+| Latency | at most 14 cycles | 12 cycles | 12 cycles, checked on every pixel | bench, every run |
+| Throughput | one pixel per cycle (0.99) | 0.9994 | 0.9994 over a frame boundary | bench `workload` |
+| Cells as placed | about 52,000 | 51,191 | 51,193 at TAPS = 9 (53,489 final) | sign-off, `make growth` |
+| Hold buffers (release 1.1) | at most 2,698 | 5,396 | 1,426 | `make growth` |
+| Final cells and cell area (release 1.1) | below release 1.0 | 59,112, 8,714 um2 | 53,489, 8,137 um2 | sign-off |
+| Power at TT (release 1.1) | below release 1.0 | 45.53 mW | 42.32 mW | sign-off, `make power-breakdown` |
+| SLVT share | at most 28% | 2.8% | 1.7% | own check |
+| Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um | same, core 267.84 x 119.88 um, 52.96% | floorplan check |
+| Clock insertion | 350 ps | 281.8 ps at SS | 280.3 ps at SS (run signoff 8) | own clock report |
+| Clock skew | 80 ps | 59.7 ps at SS | 62.5 ps at SS over registers and SRAMs (run signoff 8) | own clock report |
+| Clock-path transition | 100 ps | 85.5 ps at SS | 64.9 ps at SS (run signoff 8); 55.0 ps at TT at register clock pins (sign-off, 60 ps) | own clock report, sign-off |
+| Static IR drop | 2% per rail | 0.96% | 0.70% (VDD), 0.63% (VSS) at 42.3 mW | sign-off |
+| DRC, LVS | clean | clean | clean, LVS matched | sign-off |
+| Layers | signals M1 to M7, power M8 and M9 | met | met; clock nets that drive no register on M5 to M7 | sign-off, floorplan check |
+| Abutment with a twin | pins connect, chain timing within 10 ps | within 2.0 ps | every west and east pin meets its twin; within 1.9 ps (run signoff 8) | `make abutment` |
+| Timing models | hand-off views at SS, TT and FF | within 7.4 ps | every port within 9.7 ps of flat timing (run signoff 8) | `make model-check` |
 
 ## RTL freeze
 
@@ -145,13 +147,13 @@ cells added after placement.
 
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, an
   estimate at SS and FF. The SRAMs have no layout in the GDS.
-- @R9_SRAM_HOLD@ hold cells remain on SRAM inputs, on the line buffers' write data.
+- 174 hold cells remain on SRAM inputs, on the line buffers' write data.
   A larger clock advance for the SRAMs would take the skew over its 80 ps limit.
-- Setup slack is @R9_WNS@ ps at SS against release 1.0's +40.5 ps. The worst path
+- Setup slack is +18.1 ps at SS against release 1.0's +40.5 ps. The worst path
   runs in the zone unit, the tail of the wire estimate's error, and the global route
   stage now repairs setup to 20 ps in place of 30 (runs/signoff_8.rst).
 - The registers' clock pins see more slew than in release 1.0, since leaves drive
-  up to 20 registers. The worst is @R9_CLKSLEW_TT@ ps at TT against sign-off's 60 ps,
+  up to 20 registers. The worst is 55.0 ps at TT against sign-off's 60 ps,
   beside the kernel store, which the ECO stage holds by upsizing its leaf.
 - The static IR figure is fed over every top strap, not over the engine's bumps.
   Its worst points sit at rail ends next to SRAM halos, where the M5 straps stop.
@@ -180,7 +182,7 @@ cells added after placement.
 - No shift-mode timing models are written. The functional models serve for the
   scan ports, and `rst_n` must be held through shift (integration notes).
 - The models of `pix_in_valid` and `pix_in_sor` differ most from flat timing,
-  by up to @R9_MODEL@ ps.
+  by up to 9.7 ps.
 
 Release 1.0 left out one M9 `VDD` strap at each seam between copies, and its clock
 report on the tree's database read up to 164.6 ps of clock-path transition. Both are
