@@ -80,7 +80,8 @@ Targets of release 1.1
      - 42.32 mW
    * - Every specification target met, SIGNOFF PASS, every own check passing
      - met
-     - SIGNOFF PASS but for the record check, which compared with release 1.0 and saw the gains; every own check passed
+     - SIGNOFF PASS but for the record check, which compared with release 1.0 and
+       saw the gains; every own check passed in run signoff 8
 
 Every specification target, run signoff 9 against release 1.0's run signoff 6. The
 own checks' figures that run signoff 9 had not yet written when this was
