@@ -241,6 +241,18 @@ empty until global and detailed routing have run.
      - 0
      - 8,137
      - ``signoff_9.rst``
+   * - signoff 10
+     - 03af090
+     - GDS, release run of release 1.1 from a fresh clone: ``make signoff`` with
+       ``--record``, ``make handoff``, ``signoff run --release`` (all passed)
+     - 53,489
+     - +18.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,137
+     - ``signoff_10.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2

@@ -268,7 +268,9 @@ and hold repair are built. Run signoff 8 (``make signoff`` at commit dbc1171) bu
 it from the floorplan on, on the synthesized netlist of the frozen RTL, and its
 ``make growth`` read the placed and final databases. Run signoff 7 (commit 1c51a2f)
 had the same flow before the leaf upsizing and the trunk rule's single width. Every
-added cell again fell in a class, and every hold cell is still a ``BUFx2``.
+added cell again fell in a class, and every hold cell is still a ``BUFx2``. The
+release run of release 1.1 (run signoff 10, commit 03af090) gave run signoff 8's
+classes exactly: the ECO stage's one upsized clock leaf adds no cell.
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,19 @@ passes::
 
 The own checks were still running when the release commit was made, so the
 figures of the clock report, the abutment check and the model check that the
-release notes give are run signoff 8's, marked so.
+release notes give are run signoff 8's, marked so. They all passed afterwards, with
+these figures on the final database::
+
+    ss clk: 9954 sinks, insertion 279.7 ps (latest late 302.2), skew 62.2 ps, mean 257.7 ps
+    ss func: clock-tree slew at 12432 pins (10668 register and SRAM clock pins, 0 other ends), worst 60.4 ps at clkbuf_4_15_0_u_line_buffers.u_line_ram0.rdata_clk/A, at the ends 57.3 ps
+    ss chain: worst setup flat 414.51 ps, model 413.75 ps; worst hold flat 148.09 ps, model 148.59 ps; largest difference 1.98 ps
+    ss: 32 port groups, largest difference 9.71 ps
+    total: 42.320 mW (Liberty 31.820 mW, SRAM estimate 10.500 mW); sign-off 42.318 mW
+    growth: every added cell is in a class, and the classes add up to the change
+
+The scan shift simulation, the floorplan check, the SLVT share, utilization and
+outline, and the four-state and three-copy chain tests passed too. The largest
+model difference, 9.71 ps at ``pix_in_valid`` at SS, is near the check's 10 ps.
 
 .. list-table::
    :header-rows: 1
