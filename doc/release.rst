@@ -14,7 +14,7 @@ the bench and its cases pass unchanged. The hand-off set has the same files.
    * - Item
      - Release 1.1
    * - Release commit
-     - named in the release run's record (``runs/signoff_10.rst``)
+     - 03af090
    * - Release run
      - run signoff 10 (``runs/signoff_10.rst``): ``make signoff``, ``make handoff``
        and ``signoff run --release`` from a fresh clone with an empty build
@@ -45,7 +45,7 @@ What changed
 - Each SRAM clock has a branch of its own, brought to a target 40 ps ahead of the
   registers' mean at SS, which gives the SRAM inputs hold margin.
 - The ``scan_en`` tree is built from leaves of up to 80 loads on BUFx8, derived
-  from the slew limit (169 buffers in place of 1,108).
+  from the slew limit (171 buffers in place of 1,108).
 - The ECO stage counts the hold cells that it adds in the database, since the
   resizer's own count restarts when it takes a buffer back out.
 - The tree stage's database is held to the clock-path transition limit on its
@@ -80,12 +80,13 @@ Targets of release 1.1
      - 42.32 mW
    * - Every specification target met, SIGNOFF PASS, every own check passing
      - met
-     - SIGNOFF PASS but for the record check, which compared with release 1.0 and
-       saw the gains; every own check passed in run signoff 8
+     - SIGNOFF PASS in the release run (run signoff 10), every own check passing
 
 Every specification target, run signoff 9 against release 1.0's run signoff 6. The
-own checks' figures that run signoff 9 had not yet written when this was
-committed are run signoff 8's, marked so.
+rows marked run signoff 8 were written before run signoff 9's own checks had
+finished; the release run's figures for them are in ``runs/signoff_10.rst``
+(insertion 279.7 ps, skew 62.2 ps, transition 60.4 ps, abutment within 1.98 ps,
+models within 9.71 ps).
 Paths through the SRAMs rest on their typical-only views, so those timing figures
 are estimates at SS and FF.
 

@@ -11,34 +11,34 @@ luminance map.
 
 ![Routed layout, cells colored by unit](runs/czc_routed.png)
 
-The picture is the routed design of run signoff 9 (runs/README.rst has the
-colors).
+The picture is the routed design of run signoff 9, whose final DEF the release run
+made again byte for byte (runs/README.rst has the colors).
 
-Release 1.1 is the commit that its release run's record names (runs/signoff_10.rst,
-and doc/release.rst). It recovers area and power from release 1.0's implementation
-with the same RTL, pins and outline: 1,426 hold buffers in place of 5,396, 53,489
-final cells in place of 59,112, 8,137 um2 of cell area in place of 8,714 and
-42.32 mW at sign-off in place of 45.53, with M9 straps that run on across a seam.
-Its release run, run signoff 10, runs `make signoff SIGNOFF_ARGS=--record`, `make
-handoff` and `signoff run signoff/czc.toml --release` from a fresh clone of that
-commit with an empty build folder, and its record gives the verdicts and figures.
-The figures below are those of run signoff 9 (flow of commit c8977f3, the same
-design and flow), whose `signoff run` passed every check but the record check,
-which compares with release 1.0's figures and failed on the gains and on the
-setup slack. `make signoff` also runs the own checks: the scan shift simulation
+Release 1.1 is commit 03af090 (doc/release.rst). It recovers area and power from
+release 1.0's implementation with the same RTL, pins and outline: 1,426 hold
+buffers in place of 5,396, 53,489 final cells in place of 59,112, 8,137 um2 of cell
+area in place of 8,714 and 42.32 mW at sign-off in place of 45.53, with M9 straps
+that run on across a seam. Its release run, run signoff 10 (runs/signoff_10.rst),
+ran `make signoff SIGNOFF_ARGS=--record`, `make handoff` and `signoff run
+signoff/czc.toml --release` from a fresh clone of that commit with an empty build
+folder. Both `signoff run`s gave SIGNOFF PASS, the `--release` one with 28 checks
+passed (lock, frozen, antenna, rebuilt, levels and faults do not apply there), and
+in this checkout, with the locked limits compared, `--release` on the same build
+passed 29. Every own check in `make signoff` passed: the scan shift simulation
 through all eight chains, the clock report on the tree's and the final database at
 every corner and in both modes, the floorplan check, the abutment check and the
 model check at SS, TT and FF, the SLVT share, utilization and outline, the power
 breakdown, the cell growth record, and the four-state and three-copy chain tests.
-All of them passed in run signoff 8; run signoff 9's were still running when this
-was written.
+Its figures equal run signoff 9's (runs/signoff_9.rst), which the table below
+gives; the rows marked run signoff 8 are given for the release in
+runs/signoff_10.rst.
 
 Release 1.0 is commit 241a1c7, and it is built from its own commit: in a fresh clone,
 `git checkout 241a1c7`, then `make signoff` and `make handoff` with an empty build
 folder, as its release run (run signoff 6, runs/signoff_6.rst) did. Its records and
 notes are in doc/release.rst.
 
-Closed in run signoff 9: every target in the table below is met (timing through
+Closed in the release run: every target in the table below is met (timing through
 the SRAMs as an estimate), the targets of release 1.1 are met, and
 `signoff/pending` lists nothing. Open: the limitations listed under Open items.
 
