@@ -165,3 +165,66 @@ self-checking testbench; own tests are listed in the README.
        registers without reset when the command starts. They load only on a command,
        never during ``hresetn``, and their gate's enable does not include the reset.
      - bench run ``fabric_reset``
+
+ECO 1: angle range flag
+-----------------------
+
+The change of ECO 1 (the specification's ECO 1 section and the interface's ECO 1
+block) was reviewed against the requirements, the specification and the base RTL
+before its RTL patch was written, by working concrete cases through it edge by
+edge. The cases that passed were a core reset and a fabric reset each alone, a
+clear one edge before, on and after a setting edge, a sync on the accepting edge
+and after it, ``den`` negative with the angle below, above and on each anchor,
+select 3, equal anchors, the extreme angles and anchors in 13-bit arithmetic, and
+the read latency. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The specification said that starts of frame are at least four edges apart,
+       so that every frame is classified. An early start of frame can be accepted
+       on the edge after the previous one (``pix_in_ready`` rises again at once).
+       Frame A with angle 50 against anchors 100 and 200 (select 0), cut on
+       ``E0+1`` or ``E0+2`` by frame B with a sync to angle 150, never reaches the
+       divider's classify state, so the text promised a flag that the planned
+       logic does not raise.
+     - high
+     - The flag is defined by a computed weight, as the change asks. The claim is
+       removed, and the specification and interface state that a frame cut on the
+       first or second edge after its start has no weight, holds at most two
+       pixels, produces no output row and never sets the bit.
+     - second bench run ``angle_range``: frames cut one, two and three or more
+       edges after their start
+   * - E2
+     - The interface said that a frame whose classify edge falls in a core reset
+       does not set the bit. With ``rst_n`` falling between ``E2`` and ``E3`` the
+       synchronizer's output rises on ``E4``, the bit is set on ``E4`` and cleared
+       on ``E5``, so a read can show ``ANGLE_RANGE`` and ``CORE_READY`` together
+       after ``rst_n`` has fallen.
+     - low
+     - The interface gives the boundary in edges of the reset synchronizer: a
+       setting edge on or before the edge on which its output rises sets the bit
+       for one cycle, and a read may show it.
+     - run ``angle_range``: core reset in mid-frame with the bit set, and a reset
+       started in the cycle after an outside frame's start. The sweep of the
+       reset's fall over ``E0`` to ``E5`` was not written.
+   * - E3
+     - The clear-status outcomes could not be set up from the interface, since
+       nothing tied the ``clk`` edge on which a clear is taken to a port event,
+       and a clear taken between ``E0`` and the setting edge had no outcome.
+     - low
+     - The interface gives the take edge (the third or fourth ``clk`` edge after
+       the ``hclk`` edge that ends the ``COMMAND`` write's data phase) and one
+       rule: after a clear the bit is set exactly when a setting edge is on or
+       after the clear's edge.
+     - run ``angle_range``: a sweep of 34 clears around an outside frame's
+       setting edge, judged by that rule. Where the clear and the setting edge
+       may share an edge the bench accepts either value, so the same-edge
+       outcome is reached but not told apart by the bench.

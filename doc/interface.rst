@@ -274,6 +274,80 @@ change shows a few ``hclk`` cycles late. A core reset clears them all. ``STATUS`
 is meaningful once both resets have been applied and released; before that it
 shows the power-up state of the synchronizers.
 
+ECO 1 block
+-----------
+
+Release 1.2 is the ECO 1 block. It differs from release 1.1's block in ``ID``, in
+one more status bit and in the clear-status command. Everything else in this
+description holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - ECO 1 block
+   * - ``ID``
+     - 0x435A4301
+     - 0x435A4302
+   * - ``STATUS`` bits
+     - 4:0
+     - 5:0
+   * - clear status (``COMMAND`` = 3)
+     - clears ``EARLY_SOF``, ``LONG_FRAME`` and ``FRAMING``
+     - also clears ``ANGLE_RANGE``
+
+``STATUS`` bit 5, ``ANGLE_RANGE``, is sticky. It is set by a frame whose fold angle
+lies strictly outside the two anchors that its select names. The frame's angle,
+select and anchors are the values that it uses for its weight: those captured on
+the last chain sync on or before the edge that accepts its start-of-frame pixel.
+A chain sync during a frame therefore counts from the next frame, as it does for
+the weight. With ``A0`` and ``A1`` the anchors of the select (Angle weight in the
+specification), the flag is set when ``A0 != A1`` and the angle is below
+``min(A0, A1)`` or above ``max(A0, A1)``. An angle equal to either anchor, select 3
+and two equal anchors never set it. A frame is judged when its weight is
+computed, which is the case for every frame except one cut short by a start of
+frame accepted on the first or second ``clk`` edge after its own. Such a frame
+holds at most two pixels, produces no output row and never sets the bit.
+
+Counted from the ``clk`` edge that accepts the start-of-frame pixel (``E0``), the
+core sets the bit on the fourth ``clk`` edge (``E4``, the setting edge). A
+``STATUS`` read shows it if its address phase ends on the fourth ``hclk`` edge
+after the setting edge or later. A read whose address phase ends on the third may
+show it, and one that ends earlier does not.
+
+A clear-status command takes effect on the ``clk`` edge on which the core takes
+the command. With no earlier command still finishing, that is the third or fourth
+``clk`` edge after the ``hclk`` edge that ends the ``COMMAND`` write's data phase
+(the request synchronizer's first stage may miss the nearest edge). After a clear,
+``ANGLE_RANGE`` is set exactly when some frame's setting edge is on or after the
+clear's edge, so a clear that meets a set leaves the bit set. A setting edge on
+the fourth ``clk`` edge after that ``hclk`` edge or later therefore always leaves
+the bit set, and one on the second or earlier is always cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - clear status on the same ``clk`` edge as a frame's setting edge
+     - ``ANGLE_RANGE`` stays set; the other sticky bits are cleared as usual
+   * - clear status between a frame's ``E0`` and its setting edge
+     - ``ANGLE_RANGE`` is cleared and then set again by that frame on ``E4``
+   * - clear status after the setting edge
+     - ``ANGLE_RANGE`` is cleared, and set again only by a later frame
+   * - core reset, in a frame or between frames
+     - ``ANGLE_RANGE`` is cleared with the other status bits, on the edge after the
+       reset synchronizer's output rises (Core reset in the specification). A
+       setting edge on or before the edge on which that output rises still sets
+       the bit for that one cycle, so a ``STATUS`` read as the reset begins may
+       show it; a later setting edge does not set it
+   * - fabric reset alone
+     - ``ANGLE_RANGE`` is unchanged; ``STATUS`` shows the core's bit from the first
+       read after the reset
+   * - frame cut short by an early start of frame
+     - the cut frame sets the bit if its angle was outside, and so may the new frame
+
 Requests that meet
 ------------------
 

@@ -813,6 +813,82 @@ recovers area and power from the implementation. Its own targets are:
 
 No figure of release 1.0 may get worse without a written cause.
 
+ECO 1: angle range flag
+-----------------------
+
+Release 1.2 is release 1.1 with one functional change, made as an engineering
+change order (ECO) on release 1.1's routed database. The block reports a frame
+whose fold angle lies outside the two anchors that its select names, because the
+weight then saturates at 0 or 256 and the frame's gains come from one anchor alone.
+
+Flag logic
+~~~~~~~~~~
+
+The angle divider classifies every frame's operands two edges after it starts
+(Angle weight). In that classify state, with ``num`` and ``den`` already
+normalized, it registers a one-cycle pulse ``out_of_range``:
+
+::
+
+    out_of_range = (den != 0) & ((num < 0) | (num > den))
+
+An angle equal to either anchor gives ``num = 0`` or ``num = den`` and no pulse.
+Select 3 and two equal anchors give ``den = 0`` and no pulse. A frame is judged
+only when the divider computes its weight. An early start of frame may be accepted
+one or two edges after the previous one, and its start then takes the divider
+before that frame's classify edge, so the cut frame has no weight and raises no
+pulse. Such a frame holds at most two pixels and produces no output row.
+
+The core keeps the pulse in a sticky bit, ``sticky_angle_range``, beside the other
+status bits:
+
+::
+
+    sticky_angle_range <= out_of_range | (sticky_angle_range & ~clear_status)
+
+A core reset clears it. The clear-status command clears it with ``EARLY_SOF``,
+``LONG_FRAME`` and ``FRAMING``, and a pulse on the clear's edge sets it again. It
+reaches ``STATUS`` bit 5 (``ANGLE_RANGE``) through a sixth bit of the status
+synchronizer. ``ID`` reads 0x435A4302, so that software can tell the ECO 1 block
+from release 1.1's. Nothing else changes: pixels, latency, ports, pins, the other
+registers, the clocks and the port timing are release 1.1's.
+
+The start of frame is accepted on edge ``E0``. The divider starts on ``E1``,
+normalizes on ``E2`` and classifies on ``E3``, when ``out_of_range`` is
+registered, and ``sticky_angle_range`` is set on ``E4``.
+
+ECO rules
+~~~~~~~~~
+
+Release 1.1's RTL, testbench and flow scripts stay as they are, so that make
+still rebuilds release 1.1's database. The RTL, testbench and model changes are
+patches in ``eco/eco1/`` that make applies to a copy under ``build/``. The ECO
+stage reads release 1.1's final database, synthesizes the patched RTL with the
+base synthesis script, copies the cones that changed into the database and
+removes the cells that only the old cones used. The block holds no spare cells,
+so the change uses every layer: new cells go into free sites beside their loads,
+and no release 1.1 cell moves. New flops join the scan chains as the other status
+synchronizers do and hang on an existing clock leaf of their own clock.
+
+ECO 1 targets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ECO 1
+   * - Cells added
+     - at most twice the changed cones' cells in the patched synthesis
+   * - Release 1.1 cells moved
+     - none
+   * - Release 1.1 cells removed
+     - only from a changed cone, each listed with its reason
+   * - Setup and hold slack, every mode and corner
+     - at most 5 ps below release 1.1's, or a written cause
+   * - Every limit of this specification
+     - met, with SIGNOFF PASS and every own check passing
+
 Implementation units
 --------------------
 

@@ -1,4 +1,6 @@
 # Layout picture from instance boxes: klayout -zz -r flow/picture.py -rd boxes=FILE -rd image=OUT.png
+# With -rd marked=FILE (instance names, one a line) those cells are drawn on
+# top in black, grown by 1 um so that a single cell shows.
 import os
 import pya
 
@@ -24,6 +26,11 @@ die_layer = layout.layer(1, 0)
 sram_layer = layout.layer(2, 0)
 logic_layer = layout.layer(3, 0)
 unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
+marked_layer = layout.layer(4, 0)
+marked_names = set()
+if "marked" in globals() and marked:
+    with open(marked) as file:
+        marked_names = set(line.strip() for line in file if line.strip())
 
 with open(boxes) as file:
     for line in file:
@@ -44,6 +51,8 @@ with open(boxes) as file:
                     layer = unit_layers[index]
                     break
         top.shapes(layer).insert(box)
+        if name in marked_names:
+            top.shapes(marked_layer).insert(box.enlarged(1000, 1000))
 
 layout_file = image + ".gds"
 layout.write(layout_file)
@@ -53,8 +62,9 @@ view.set_config("grid-visible", "false")
 view.load_layout(layout_file, True)
 view.max_hier()
 
-# colors by layer number: 1 die, 2 SRAMs, 3 other logic, 10 and up the units
-colors = {1: ("#000000", 1), 2: ("#4a4a8a", 0), 3: ("#c8c8c8", 0)}
+# colors by layer number: 1 die, 2 SRAMs, 3 other logic, 4 marked cells,
+# 10 and up the units
+colors = {1: ("#000000", 1), 2: ("#4a4a8a", 0), 3: ("#c8c8c8", 0), 4: ("#000000", 0)}
 for number, (_, color) in enumerate(units):
     colors[10 + number] = (color, 0)
 view.add_missing_layers()
