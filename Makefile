@@ -143,7 +143,9 @@ $(OUT)/stamps/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(inputs_$*); echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+ifneq ($(OUT),$(ECO1))
 $(foreach stage,1_synth $(stages),$(eval $(OUT)/stamps/$(stage).hash: $(filter $(OUT)/%,$(inputs_$(stage)))))
+endif
 
 # Run-time copy of the kit's Liberty. The smallest cells (x1p*, xp*) crowd
 # the pins and are marked dont_use here, for ABC and OpenROAD alike.
@@ -461,13 +463,15 @@ scan-sim: $(SCAN_ODB)
 
 PICTURE_ODB ?= $(OUT)/3_3_detail.odb
 PICTURE ?= runs/czc_placed.png
+# instance names to mark, one a line, or nothing
+PICTURE_MARKED ?=
 
 .PHONY: picture
 picture:
 	@mkdir -p $(OUT)/logs
 	CZC_PICTURE_ODB=$(PICTURE_ODB) CZC_PICTURE_BOXES=$(OUT)/picture_boxes.txt \
 	  openroad -no_init -exit flow/picture_dump.tcl > $(OUT)/logs/picture.log 2>&1
-	klayout -zz -r flow/picture.py -rd boxes=$(OUT)/picture_boxes.txt -rd image=$(PICTURE)
+	klayout -zz -r flow/picture.py -rd boxes=$(OUT)/picture_boxes.txt -rd image=$(PICTURE) -rd marked=$(PICTURE_MARKED)
 
 # Cell growth between two databases, every added cell classed by the step
 # that made it and checked on its connections. The run fails when a cell

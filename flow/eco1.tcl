@@ -518,16 +518,43 @@ foreach name [lsort $rerouted] {
     puts $file "  net $name"
 }
 close $file
+set file [open $out/reports/eco1_cells.txt w]
+foreach name $new_names {
+    puts $file [[find_inst $name] getName]
+}
+close $file
 puts "eco1: [llength $removed] removed, [llength $rerouted] nets to route again"
 write_db $out/eco1_placed.odb
 
 # Detailed route. Nets that still have their wires keep them.
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that kept its wire, where the kept wires of its neighbours now cover every
+# access point it had. That net's wire is taken up too and the route runs
+# again, up to three times.
 proc route {name} {
-    global out
-    detailed_route \
-        -output_drc $out/reports/${name}_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose 1
+    global out touched
+    for {set attempt 1} {1} {incr attempt} {
+        set command [list detailed_route \
+            -output_drc $out/reports/${name}_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1]
+        set failed [catch {tee -variable text $command} message]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+            error "detailed route: $message"
+        }
+        foreach {- pin} $pins {
+            set at [string last / $pin]
+            set inst [[block] findInst [string range $pin 0 [expr {$at - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$at + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set touched [$net getName] $net
+            puts "eco1: $pin has no access point; net [$net getName] is routed again"
+        }
+    }
     if {![design_is_routed]} {
         error "some nets are not routed"
     }
@@ -611,10 +638,22 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     }
     puts $file "nets routed again for the repair [dict size $repair_nets]"
     close $file
+    set file [open $out/reports/eco1_cells.txt a]
+    foreach inst $repaired {
+        puts $file [$inst getName]
+    }
+    close $file
     puts "eco1: [llength $repaired] cells new or resized by the repair"
     route eco1_repair_route
 }
 check_antennas -report_file $out/reports/eco1_antennas.txt
+
+set file [open $out/reports/eco1_rerouted.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $file $name
+}
+close $file
+puts "eco1: [dict size $touched] nets routed again in all"
 
 # Fill, the final database and DEF, the netlist, then extracted timing, as
 # the final stage writes them

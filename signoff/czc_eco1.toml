@@ -123,8 +123,28 @@ value = "die_width_um / die_height_um"
 [frozen]
 start = "build/czc/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the angle range flag as an all-layer change: new cells go into free sites and no release 1.1 cell moves"
+except = [
+    # The cells of the old cones of ahb_hrdata[0], [1] and [5] (the ID and
+    # STATUS read data) that nothing else used: the ECO stage removes them
+    # when the new cones take those registers' inputs.
+    "_61982_", "_61983_", "_61984_", "_61985_",
+    "_61986_", "_61987_", "_61989_", "_61990_",
+    "_61991_", "_61992_", "_61993_", "_61994_",
+    "_61995_", "_61996_", "_61997_", "_62057_",
+    "_62058_", "_62059_", "_62062_", "_62063_",
+    "_62064_", "_62065_", "_62066_", "_62068_",
+    "_62069_", "_62070_", "_62071_", "_62072_",
+    "_62073_", "_62074_", "_62075_", "_62076_",
+    "_62077_", "_62078_", "_62079_", "_62080_",
+    "_62081_", "_62082_", "_62083_", "_62084_",
+    "_62087_", "_62090_", "_62091_", "_62092_",
+    "_62093_", "_62094_", "_62095_", "_62096_",
+    "_62097_", "_62098_",
+    # The four new registers, each a new sink on an existing clock leaf
+    "event_angle_range$_SDFF_PP0_", "u_command.sticky_angle_range$_SDFF_PP0_",
+    "u_fabric.status[5]$_DFF_P_", "u_fabric.u_status_sync.first_stage[5]$_DFF_P_",
+]
+reason = "ECO 1 adds the angle range flag as an all-layer change: the changed cones are copied in, new cells go into free sites, no release 1.1 cell moves, and only the cells listed here leave or join"
 
 # ECO 1 targets (specification, ECO 1 targets)
 # The changed cones hold 376 cells in the patched synthesis (the ECO stage's
