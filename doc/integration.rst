@@ -17,7 +17,8 @@ record gives its own. Release 1.1 keeps
 release 1.0's RTL, pins and outline and changes the implementation, so release
 1.0's hand-off set (commit 241a1c7, run signoff 6) differs from release 1.1's in
 the M9 straps, the Liberty figures and the power, as the section Release 1.0's
-hand-off set lists.
+hand-off set lists. Release 1.2 is the ECO 1 block, a change on release 1.1's
+routed database, and the section ECO 1 block (release 1.2) gives what differs.
 
 Placing the copies
 ------------------
@@ -676,6 +677,44 @@ be mixed with release 1.1's. The differences that a top sees:
 
 The GDS, the netlist and the SPEF differ as well, since the layout was built
 again from the power grid on.
+
+ECO 1 block (release 1.2)
+-------------------------
+
+Release 1.2 is release 1.1's layout with the change of ECO 1 made on its routed
+database (run eco1 1 and the release run's record). ``make handoff`` gathers its
+set into ``build/eco1/handoff``; ``make handoff HANDOFF_BLOCK=base`` gathers
+release 1.1's into ``build/czc/handoff``. The two sets must not be mixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Registers
+     - ``ID`` reads 0x435A4302; ``STATUS`` bit 5 is ``ANGLE_RANGE``, which the
+       clear-status command also clears (interface, ECO 1 block)
+   * - Ports, pins, pin order, outline
+     - unchanged, held by the sign-off frozen check
+   * - Abstract LEF (``czc.lef``)
+     - unchanged, byte for byte
+   * - Port budgets and constraints
+     - unchanged
+   * - Liberty models
+     - written again from the ECO's database; at SS the setup of
+       ``ahb_hwdata[0]``, ``[1]`` and ``[5]`` grew by up to 179 ps, of
+       ``ahb_haddr`` by up to 74 ps, and ``ahb_hrdata[1]`` and ``[5]`` leave up to
+       52 ps later (the run record gives the rest); every port still meets its
+       budget
+   * - Scan chains
+     - chains 1 and 2 hold 1,422 flops, chain 7 holds 716
+   * - GDS, netlist, SPEF
+     - 191 cells added, 50 removed, 501 nets routed again; no release 1.1 cell
+       moved
+
+The block holds no spare cells. A later change therefore uses every layer, as
+ECO 1 did: new cells go into free sites between the placed ones, and the changed
+nets are routed again around the existing wires.
 
 Known limitations
 -----------------

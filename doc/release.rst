@@ -1,8 +1,124 @@
 Releases
 ========
 
-Release 1.1
+Release 1.2
 -----------
+
+Release 1.2 is the ECO 1 block: release 1.1 (commit 03af090, run signoff 10) with
+a sticky ``ANGLE_RANGE`` bit in ``STATUS`` and ``ID`` 0x435A4302, made as an
+engineering change order on release 1.1's routed database. Release 1.1's RTL,
+testbench and every script that builds its database are those of its own commit,
+so make still builds release 1.1's database, and the ECO is built on top of it.
+Three scripts that only read a database learned of the ECO: the power breakdown
+counts the copied gates as logic, the hand-off manifest names the ECO stage as
+the writer of the netlist and SPEF, and the layout picture can mark cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - Release commit
+     - a4a1b38
+   * - Release run
+     - run signoff 11 (``runs/signoff_11.rst``): ``make signoff`` (release 1.1 and
+       then the ECO), ``make handoff`` and ``signoff run --release`` on both
+       configurations, from a fresh clone with an empty build folder
+   * - Figures below
+     - run eco1 1 (``runs/eco1.rst``), the same flow
+   * - Base
+     - release 1.1's final database, run again from its RTL in the same run
+   * - Sign-off configuration
+     - ``signoff/czc_eco1.toml``, with the same limits and a ``[frozen]`` table
+
+What changed
+~~~~~~~~~~~~
+
+- The angle divider registers a pulse when a frame's weight comes from outside
+  its two anchors; the core keeps it in a sticky bit, which reaches ``STATUS`` bit
+  5 through a sixth synchronizer bit and is cleared by the clear-status command
+  and a core reset (specification, ECO 1; interface, ECO 1 block). ``ID`` reads
+  0x435A4302.
+- The RTL, testbench, model and case changes are patches in ``eco/eco1``, which
+  ``make eco1-src`` applies to a copy in ``build/eco1/src``. The second bench has a
+  run ``angle_range`` with the ECO's cases, and the model has tests of the bit.
+- The ECO stage (``flow/eco_cones.py``, ``flow/eco1.tcl``) synthesizes the patched
+  RTL with the base script, proves all but seven endpoints' cones equal with
+  ABC's ``cec``, copies the seven changed cones into the database (187 gates and 4
+  registers, reusing old nets of equal structure), removes the 50 cells that only
+  the old cones used, places the new cells in free sites with every release 1.1
+  cell locked, hangs the new registers on existing clock leaves and joins them to
+  the scan chains, and routes again only the nets whose pins changed.
+- ``make signoff`` signs off both blocks, ``make handoff`` gathers release 1.2's
+  set, and CI also runs the ECO configuration's lock, design and bench checks.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification, ECO 1 targets)
+     - Bar
+     - Run eco1 1
+   * - Cells added
+     - at most 752, twice the 376 changed-cone cells
+     - 191
+   * - Release 1.1 cells moved
+     - none
+     - 0
+   * - Release 1.1 cells removed
+     - only from a changed cone, each listed
+     - 50, the old read-data cones of ``ahb_hrdata[0]``, ``[1]`` and ``[5]``
+   * - Cells resized, nets routed again
+     - given
+     - 0; 501 (384 taken up, 117 neighbours moved by the router)
+   * - Setup and hold slack, each mode and corner
+     - at most 5 ps below release 1.1's
+     - at most 0.9 ps below; SS setup +18.3 ps, FF hold +5.9 ps
+   * - Every other target of this specification
+     - met
+     - met; 53,630 final cells, 8,151.3 um2, 42.318 mW, IR 0.70%, DRC and LVS
+       clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off set has release 1.1's files. The LEF abstract is release 1.1's byte
+for byte, and the pins, pin order, outline, port constraints and budgets are
+unchanged. The GDS, netlist and SPEF hold the change. The Liberty models were
+written again: the AHB ports that the copied read-data cones touch moved by up to
+179 ps of setup at SS (``ahb_hwdata[5]``) and 52 ps of clock-to-output
+(``ahb_hrdata[5]``), inside their budgets, and the integration notes list them.
+The scan chains 1, 2 and 7 are one, one and two flops longer.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is pending in either sign-off configuration. Release 1.1's open items
+stand, and these come with the ECO:
+
+- The block holds no spare cells, so this change and any later one use every
+  layer.
+- The copied gates are placed at the mean of their pins, which lie far apart, so
+  the read-data paths through them are slower than the old cones (above). Setup
+  slack on them is at least 757 ps at SS.
+- The bench reaches a clear and a set on the same ``clk`` edge, but accepts either
+  outcome there, since the interface gives the clear's edge to within one edge
+  (design review, E3). The outcome rests on the RTL's form and the equivalence
+  checks, not on a test.
+- The sweep of a core reset's fall over a frame's first edges (design review, E2)
+  was not written. The bench has a reset in mid-frame and one in the cycle after
+  an outside frame's start.
+- The model judges every accepted frame. A frame cut on the first or second edge
+  after its start is not judged by the RTL; the bench alone decides those cases.
+- The ECO's cases run in the second bench, which the netlist simulations and a
+  release do not count. The final netlist is proved equivalent to the patched
+  RTL.
+- The detailed route stopped once on a pin that had lost its access points
+  (DRT-1231), and the stage routes such a net again. The repair branch of the
+  stage, for a setup or hold miss after routing, has not run.
+
 
 Release 1.1 recovers area and power from release 1.0's implementation. The RTL
 (frozen at commit 1dad0a3), the pins and the outline are those of release 1.0, and

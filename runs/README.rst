@@ -253,6 +253,19 @@ empty until global and detailed routing have run.
      - 0
      - 8,137
      - ``signoff_10.rst``
+   * - eco1 1
+     - a4a1b38
+     - ECO 1 on run signoff 10's final database, ``make signoff-eco1`` (all passed
+       but the record check, which had no row for the ECO yet, and the frozen
+       check before its ``except`` list)
+     - 53,630
+     - +18.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,151
+     - ``eco1.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2
@@ -269,3 +282,6 @@ routed one of run signoff 9 (fill cells left out), with the cells colored by
 unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
 fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
 input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.
+
+``eco1_routed.png`` is the routed layout of run eco1 1 in the same colors, with
+the ECO's 191 new cells drawn in black and grown by 1 um so that each shows.
