@@ -266,6 +266,19 @@ empty until global and detailed routing have run.
      - 0
      - 8,151
      - ``eco1.rst``
+   * - signoff 11
+     - a4a1b38
+     - release run of release 1.2 from a fresh clone: ``make signoff
+       SIGNOFF_ARGS=--record`` (release 1.1, then the ECO block), ``make
+       handoff``, ``signoff run --release`` on both configurations (all passed)
+     - 53,630
+     - +18.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,151
+     - ``signoff_11.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2

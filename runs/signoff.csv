@@ -14,3 +14,18 @@ czc,setup_slack_ns,0.018111
 czc,synth_cells,51503
 czc,timed_endpoints,45017
 czc,wire_length_um,348713
+czc_eco1,bench_pixels_per_cycle,0.9994
+czc_eco1,cell_area_um2,8151.27
+czc_eco1,core_area_um2,32108.7
+czc_eco1,die_area_um2,32950.8
+czc_eco1,die_aspect,2.21239
+czc_eco1,excepted_endpoints,5600
+czc_eco1,exceptions,14
+czc_eco1,hold_slack_ns,0.005877
+czc_eco1,max_delays_ns,1
+czc_eco1,period_ns,1
+czc_eco1,power_mw,42.3183
+czc_eco1,setup_slack_ns,0.018268
+czc_eco1,synth_cells,51630
+czc_eco1,timed_endpoints,45033
+czc_eco1,wire_length_um,351299
