@@ -339,14 +339,15 @@ the bit set, and one on the second or earlier is always cleared.
    * - core reset, in a frame or between frames
      - ``ANGLE_RANGE`` is cleared with the other status bits, on the edge after the
        reset synchronizer's output rises (Core reset in the specification). A
-       setting edge on or before the edge on which that output rises still sets
-       the bit for that one cycle, so a ``STATUS`` read as the reset begins may
-       show it; a later setting edge does not set it
+       frame whose setting edge comes on or before the edge on which that output
+       rises sets the bit until then, so a ``STATUS`` read as the reset begins may
+       show it; a frame whose setting edge would come later does not set it
    * - fabric reset alone
      - ``ANGLE_RANGE`` is unchanged; ``STATUS`` shows the core's bit from the first
        read after the reset
    * - frame cut short by an early start of frame
-     - the cut frame sets the bit if its angle was outside, and so may the new frame
+     - the cut frame sets the bit if its angle was outside, unless it was cut on
+       the first or second edge after its start (above), and so may the new frame
 
 Requests that meet
 ------------------

@@ -23,9 +23,12 @@ the writer of the netlist and SPEF, and the layout picture can mark cells.
    * - Release run
      - run signoff 11 (``runs/signoff_11.rst``): ``make signoff`` (release 1.1 and
        then the ECO), ``make handoff`` and ``signoff run --release`` on both
-       configurations, from a fresh clone with an empty build folder
+       configurations, from a fresh clone with an empty build folder; SIGNOFF
+       PASS with ``--release`` on both (28 and 29 checks, 29 and 30 with the
+       locked limits compared), every own check passed on both blocks
    * - Figures below
-     - run eco1 1 (``runs/eco1.rst``), the same flow
+     - run eco1 1 (``runs/eco1.rst``), whose final DEF the release run made again
+       byte for byte
    * - Base
      - release 1.1's final database, run again from its RTL in the same run
    * - Sign-off configuration
@@ -118,6 +121,10 @@ stand, and these come with the ECO:
 - The detailed route stopped once on a pin that had lost its access points
   (DRT-1231), and the stage routes such a net again. The repair branch of the
   stage, for a setup or hold miss after routing, has not run.
+- Three further draws of mutants on the patched RTL (``--seed`` 2, 3 and 4,
+  outside the configured draw) passed their bars but left 17 survivors, all in
+  release 1.1's logic: the zone unit, the pixel input, the kernel unit and the
+  line buffers. They were not examined, and no test answers them yet.
 
 
 Release 1.1 recovers area and power from release 1.0's implementation. The RTL

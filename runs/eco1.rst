@@ -46,6 +46,11 @@ cells that nothing else used, and the stage removed them.
 Placement, clock and scan
 -------------------------
 
+``eco1_routed.png`` shows the routed block with the 191 new cells in black: the
+read-data cones beside the fabric interface on the west side, the divider's pulse
+in the gain builder and the sticky bit between the gain builder and the pixel
+input.
+
 Each new cell started at the mean of the pins it connects to and was legalized
 into free sites with every release 1.1 cell locked. The largest move in
 legalization was 9.0 um. The fill was taken out and placed again, and it is the

@@ -21,9 +21,15 @@ The change was made as an engineering change order on release 1.1's routed
 database: the RTL, testbench and model changes are patches in `eco/eco1`, and the
 ECO stage copied the seven changed cones in (191 cells added, 50 removed, no
 release 1.1 cell moved, 501 nets routed again), with pins, outline and LEF
-unchanged. Its release run is run signoff 11 (runs/signoff_11.rst), which builds
-release 1.1 from its RTL and then the ECO, from a fresh clone with an empty build
-folder. The figures below for release 1.2 are from run eco1 1 (runs/eco1.rst).
+unchanged. Its release run, run signoff 11 (runs/signoff_11.rst), built release 1.1
+from its RTL and then the ECO from a fresh clone of that commit with an empty
+build folder, and ran `make signoff SIGNOFF_ARGS=--record`, `make handoff` and
+`signoff run --release` on both configurations. Both `--release` runs gave
+SIGNOFF PASS (28 checks for release 1.1 and 29 for the ECO block; 29 and 30 in
+this checkout with the locked limits compared), and every own check passed on
+both blocks. Both final DEFs equal those of runs signoff 10 and eco1 1 byte for
+byte, so the figures below for release 1.2, from run eco1 1 (runs/eco1.rst), are
+the release's.
 
 Release 1.1, commit 03af090, is the base of release 1.2. It recovered area and
 power from release 1.0's implementation with the same RTL, pins and outline: 1,426
@@ -38,9 +44,9 @@ Release 1.0 is commit 241a1c7, and it is built from its own commit: in a fresh c
 folder, as its release run (run signoff 6, runs/signoff_6.rst) did. Its records and
 notes are in doc/release.rst.
 
-Closed: the ECO 1 targets and every target in the table below are met in run eco1
-1 (timing through the SRAMs as an estimate), and `signoff/pending` lists nothing.
-Open: the limitations listed under Open items.
+Closed in the release run: release 1.2 is signed off, the ECO 1 targets and every
+target in the table below are met (timing through the SRAMs as an estimate), and
+`signoff/pending` lists nothing. Open: the limitations listed under Open items.
 
 ## Targets and results
 
@@ -177,6 +183,10 @@ Those of ECO 1 come first:
 - The ECO stage's repair branch, for a miss after routing, has not run, and its
   detailed route stopped once on a pin without access points (DRT-1231) before it
   routed that net again.
+- Three further draws of mutants on the patched RTL (`--seed` 2, 3 and 4, outside
+  the configured draw) passed their bars but left 17 survivors, all in release
+  1.1's logic (zone unit, pixel input, kernel unit, line buffers). They were not
+  examined.
 
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, an
   estimate at SS and FF. The SRAMs have no layout in the GDS.
