@@ -18,7 +18,6 @@ OUT ?= build/czc
 PARAMS ?= TAPS 9
 CLOCK_PS ?= 1000
 THREADS ?= 8
-ECO1 ?= build/eco1
 
 export FLOW_HOME ?= /opt/orfs/flow
 platform := $(FLOW_HOME)/platforms/asap7
@@ -143,9 +142,7 @@ $(OUT)/stamps/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(inputs_$*); echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-ifneq ($(OUT),$(ECO1))
 $(foreach stage,1_synth $(stages),$(eval $(OUT)/stamps/$(stage).hash: $(filter $(OUT)/%,$(inputs_$(stage)))))
-endif
 
 # Run-time copy of the kit's Liberty. The smallest cells (x1p*, xp*) crowd
 # the pins and are marked dont_use here, for ABC and OpenROAD alike.
@@ -160,8 +157,6 @@ kit_mark := sed -E 's/^( *cell \(\w*x(1)?p[0-9]+\w*\) *\{)/\1\n    dont_use : tr
 	cp $(platform)/lib/NLDM/{fakeram_256x128,fakeram7_256x256,fakeram7_64x256}.lib $(@D)
 	touch $@
 
-# The ECO's folder has its own synthesis and final stage, at the end
-ifneq ($(OUT),$(ECO1))
 $(OUT)/1_synth.v $(OUT)/1_synth.roles &: $(OUT)/stamps/1_synth.hash $(OUT)/kit/.done
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	yosys -c flow/synth.tcl > $(OUT)/logs/1_synth.log 2>&1 || { tail -20 $(OUT)/logs/1_synth.log; exit 1; }
@@ -173,7 +168,6 @@ $(OUT)/%.odb:
 	CZC_STAGE=$* openroad -no_init -exit -threads $(THREADS) flow/$(script_$*).tcl > $(OUT)/logs/$*.log 2>&1 \
 	  || { tail -30 $(OUT)/logs/$*.log; exit 1; }
 	@grep -hE "^(scan swap|cells|[0-9_a-z]+: WNS)" $(OUT)/logs/$*.log || true
-endif
 
 # GDS: the final DEF streamed by KLayout with the platform's layer map, and
 # the cells' layouts merged in. The .lyt names its LEFs relative to the DEF's
@@ -335,23 +329,10 @@ model-check-fault:
 # them into one folder with a manifest. It runs after make signoff's stages
 # and views, and fails on a file that is missing, empty or older than the
 # final database.
-# HANDOFF_BLOCK picks the block: eco1, release 1.2 (the default), or base,
-# release 1.1 in $(OUT).
-HANDOFF_BLOCK ?= eco1
 HANDOFF := $(OUT)/handoff
 export CZC_HANDOFF := $(HANDOFF)
-.PHONY: handoff-set
-ifeq ($(HANDOFF_BLOCK),base)
-handoff: handoff-set
-else ifeq ($(HANDOFF_BLOCK),eco1)
-handoff:
-	$(MAKE) handoff-set OUT=$(ECO1) CZC_FINAL_WRITER="ECO 1 stage (flow/eco1.tcl)"
-else
-handoff:
-	@echo "HANDOFF_BLOCK is eco1 or base, not '$(HANDOFF_BLOCK)'"; exit 1
-endif
-
-handoff-set: $(OUT)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+.PHONY: handoff
+handoff: $(OUT)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(OUT)/logs
 	for mode in func shift; do \
@@ -368,10 +349,10 @@ handoff-set: $(OUT)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci test model-test bench bench-eco1 early chain fourstate unit scan-sim
+.PHONY: ci test model-test bench early chain fourstate unit scan-sim
 
 # the README's test command, run by CI on a clean clone
-ci: model-test bench bench-eco1 chain fourstate ci-place early
+ci: model-test bench chain fourstate ci-place early
 
 test: ci
 
@@ -380,10 +361,6 @@ model-test:
 
 bench:
 	signoff run signoff/czc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
-
-bench-eco1: eco1-src
-	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider model/
-	signoff run signoff/czc_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco1
 
 early: $(OUT)/3_2_stitch.odb
 	signoff run signoff/czc.toml --early $(OUT)/3_2_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -421,27 +398,6 @@ signoff: $(OUT)/6_final.gds views
 	$(MAKE) growth || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/chain/run.sh || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	exit $$status
-
-# ECO 1 on the base's final database: the signoff command on its own
-# configuration, and the own checks that apply to a change on a frozen
-# layout. The clock tree's database, the floorplan's start and the cell
-# growth from placement are the base's, checked above.
-.PHONY: signoff-eco1
-signoff-eco1: eco1-src
-	$(MAKE) gds views OUT=$(ECO1)
-	status=0; \
-	signoff run signoff/czc_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/czc_eco1 $(SIGNOFF_ARGS) || status=1; \
-	tests/scan/run.sh $(ECO1)/6_final.odb || status=1; \
-	$(MAKE) clock-report OUT=$(ECO1) CLOCK_ODB=$(ECO1)/6_final.odb || status=1; \
-	$(MAKE) check-floorplan OUT=$(ECO1) CHECK_ODB=$(ECO1)/6_final.odb || status=1; \
-	$(MAKE) abutment OUT=$(ECO1) || status=1; \
-	$(MAKE) model-check OUT=$(ECO1) || status=1; \
-	$(MAKE) targets OUT=$(ECO1) || status=1; \
-	$(MAKE) power-breakdown OUT=$(ECO1) POWER_SIGNOFF=build/signoff/czc_eco1 || status=1; \
-	$(ECO1_SRC)/tests/fourstate/run.sh || status=1; \
-	$(ECO1_SRC)/tests/chain/run.sh || status=1; \
 	exit $$status
 
 # SLVT share, starting utilization and outline
@@ -527,76 +483,3 @@ power-breakdown-fault:
 	  > $(OUT)/logs/power_fault_spef.log 2>&1
 	grep -q "^FAIL total .* differs from the sign-off's " $(OUT)/logs/power_fault_spef.log
 	@grep "^FAIL" $(OUT)/logs/power_fault_spef.log
-
-# ---------------------------------------------------------------------------
-# ECO 1: the angle range flag, on release 1.1's final database
-#
-# The patches in eco/eco1 are applied to a copy of the sources under
-# $(ECO1_SRC), never to rtl/ or tb/. The copy's folder is fixed, because the
-# patched testbench reads its cases from there.
-# ---------------------------------------------------------------------------
-
-ECO1_SRC := build/eco1/src
-eco1_patches := $(sort $(wildcard eco/eco1/*.patch))
-eco1_inputs := $(eco1_patches) eco/eco1/copy_design.py design.json $(rtl) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py \
-  $(wildcard tests/models/* tests/fourstate/* tests/chain/*)
-
-.PHONY: eco1-src
-eco1-src: $(ECO1_SRC)/design.json
-
-$(ECO1_SRC)/stamp.hash: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(eco1_inputs) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1_SRC)/design.json: $(ECO1_SRC)/stamp.hash
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests
-	mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl tb model $(ECO1_SRC)/
-	cp -r tests/gen_cases.py tests/models tests/fourstate tests/chain $(ECO1_SRC)/tests/
-	cp design.json $(ECO1_SRC)/design.json.new
-	for patch in $(eco1_patches); do patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	cd $(ECO1_SRC) && python3 tests/gen_cases.py > /dev/null
-	python3 eco/eco1/copy_design.py $(ECO1_SRC)
-	mv $(ECO1_SRC)/design.json.new $@
-
-# Synthesis of the patched copy with the base's script and settings
-eco1_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))' 2>/dev/null)
-
-$(ECO1)/stamps/1_synth.hash: FORCE $(ECO1_SRC)/design.json
-	@mkdir -p $(@D)
-	@{ sha256sum $(eco1_rtl) flow/synth.tcl flow/abc.script; echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1)/1_synth.v $(ECO1)/1_synth.roles &: $(ECO1)/stamps/1_synth.hash $(ECO1)/kit/.done
-	@mkdir -p $(ECO1)/logs $(ECO1)/reports
-	CZC_OUT=$(ECO1) CZC_KIT=$(ECO1)/kit CZC_FILES="$(eco1_rtl)" yosys -c flow/synth.tcl > $(ECO1)/logs/1_synth.log 2>&1 \
-	  || { tail -20 $(ECO1)/logs/1_synth.log; exit 1; }
-	@grep -E "^ +[0-9]+ +\S+ +cells$$|Chip area" $(ECO1)/reports/synth_stat.txt
-
-# The ECO stage on the base's final database: the cones that changed
-# (flow/eco_cones.py), then the change itself (flow/eco1.tcl), to the final
-# database, DEF, netlist and SPEF. The base's stamp stands for its database.
-ECO1_BASE ?= build/czc
-eco1_stage_inputs := $(ECO1_BASE)/stamps/6_final.hash $(ECO1_BASE)/1_synth.v $(ECO1)/1_synth.v $(ECO1)/1_synth.roles \
-  flow/eco_cones.py flow/eco1.tcl flow/common.tcl flow/clocks.tcl flow/extract.tcl flow/report_cells.tcl constraints/czc_func.sdc
-
-$(ECO1)/stamps/6_final.hash: FORCE $(filter $(ECO1)/%,$(eco1_stage_inputs))
-	@mkdir -p $(@D)
-	@{ sha256sum $(eco1_stage_inputs); echo "$(THREADS)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1)/6_final.odb: $(ECO1)/stamps/6_final.hash $(ECO1_BASE)/6_final.odb
-	@mkdir -p $(ECO1)/logs $(ECO1)/reports $(ECO1)/cones
-	python3 flow/eco_cones.py --old $(ECO1_BASE)/1_synth.v --new $(ECO1)/1_synth.v --kit $(ECO1)/kit \
-	  --database $(ECO1_BASE)/6_final.v --clocks $(ECO1)/eco1_clocks.txt --plan $(ECO1)/eco1_plan.txt \
-	  --report $(ECO1)/reports/eco1_cones.txt --work $(ECO1)/cones > $(ECO1)/logs/eco1_cones.log 2>&1 \
-	  || { tail -20 $(ECO1)/logs/eco1_cones.log; exit 1; }
-	@grep -E "^(changed|added|new|cells to copy|changed cone)" $(ECO1)/reports/eco1_cones.txt
-	cp $(ECO1_BASE)/reports/floorplan.txt $(ECO1)/reports/floorplan.txt
-	CZC_STAGE=eco1 CZC_OUT=$(ECO1) CZC_KIT=$(ECO1)/kit CZC_ECO_BASE=$(ECO1_BASE) openroad -no_init -exit -threads $(THREADS) \
-	  flow/eco1.tcl > $(ECO1)/logs/eco1.log 2>&1 || { tail -30 $(ECO1)/logs/eco1.log; exit 1; }
-	@grep -hE "^(eco1:|cells|[0-9_a-z]+: WNS|hold )" $(ECO1)/logs/eco1.log || true
-
-.PHONY: eco1
-eco1: $(ECO1)/6_final.odb

@@ -206,7 +206,7 @@ foreach inst [sta::network_leaf_instances] {
     } elseif {[regexp {^TIE(HI|LO)} $cell]} {
         set class logic
         set kind tie
-    } elseif {[regexp {^_[0-9]+_$|^clone[0-9]+$|^eco1_[0-9]+$} $name]} {
+    } elseif {[regexp {^_[0-9]+_$|^clone[0-9]+$} $name]} {
         set class logic
         set kind logic
     } elseif {[regexp {^(place|wire|rebuffer|split|load_slew|max_cap|max_length|fanout|input|output)[0-9]+$|^eco_slew_[0-9]+$} $name]} {

@@ -88,6 +88,10 @@ def angle_weight(angle, anchor0, anchor1):
     return (256 * num) // den
 
 
+def angle_out_of_range(angle, anchor0, anchor1):
+    return anchor0 != anchor1 and not min(anchor0, anchor1) <= angle <= max(anchor0, anchor1)
+
+
 # Gains
 
 def gain_row(lm_words_or_model, s0, s1, a, row):
@@ -288,6 +292,7 @@ class Czc:
         self.early_sof = 0
         self.long_frame = 0
         self.framing = 0
+        self.angle_range = 0
         self.frame = None
         self.x = 0
         self.y = 0
@@ -295,12 +300,14 @@ class Czc:
     # Status
 
     def status(self):
-        return {"early_sof": self.early_sof, "long_frame": self.long_frame, "framing": self.framing}
+        return {"early_sof": self.early_sof, "long_frame": self.long_frame, "framing": self.framing,
+                "angle_range": self.angle_range}
 
     def clear_status(self):
         self.early_sof = 0
         self.long_frame = 0
         self.framing = 0
+        self.angle_range = 0
 
     # Pixel stream
 
@@ -309,6 +316,9 @@ class Czc:
             if self.frame is not None:
                 self.early_sof = 1
             angle, select, anchors = self.captured
+            s0, s1 = slot_pair(select)
+            if angle_out_of_range(angle, anchors[s0], anchors[s1]):
+                self.angle_range = 1
             self.frame = _Frame(self.width, self.height, self.bank, angle, select, anchors, self.tables)
             self.x = 0
             self.y = 0

@@ -89,7 +89,7 @@ module czc #(
   logic [11:0]  hold_anchor2;
   logic         answer_error;
   logic [255:0] answer_rdata;
-  logic [4:0]   core_status;
+  logic [5:0]   core_status;
 
   czc_fabric u_fabric (
     .hclk               (hclk),
@@ -152,6 +152,7 @@ module czc #(
   logic         event_early_sof;
   logic         event_long_frame;
   logic         event_framing;
+  logic         event_angle_range;
   logic [3:0]   frame_active;
 
   czc_command u_command (
@@ -202,6 +203,7 @@ module czc #(
     .event_early_sof    (event_early_sof),
     .event_long_frame   (event_long_frame),
     .event_framing      (event_framing),
+    .event_angle_range  (event_angle_range),
     .frame_active       (frame_active),
     .core_status        (core_status)
   );
@@ -487,6 +489,7 @@ module czc #(
     .captured_anchor0     (captured_anchor0),
     .captured_anchor1     (captured_anchor1),
     .captured_anchor2     (captured_anchor2),
+    .angle_out_of_range   (event_angle_range),
     .gain_request         (gain_request),
     .gain_request_row     (gain_request_row),
     .gain_request_buffer  (gain_request_buffer),

@@ -3,7 +3,8 @@
 // With num = angle - anchor_low and den = anchor_high - anchor_low, both
 // negated when den is negative, the weight is 0 for den = 0 or num <= 0, 256
 // for num >= den, and floor(256*num/den) otherwise. A start while busy begins
-// again with the new operands.
+// again with the new operands. A weight taken from outside the two anchors
+// (den not 0, and num < 0 or num > den) raises out_of_range with done.
 module czc_angle_divider (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +13,7 @@ module czc_angle_divider (
   input  logic [11:0] anchor_low,
   input  logic [11:0] anchor_high,
   output logic        done,
+  output logic        out_of_range,
   output logic [8:0]  weight
 );
 
@@ -34,12 +36,14 @@ module czc_angle_divider (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state  <= STATE_IDLE;
-      done   <= 1'b0;
-      weight <= '0;
+      state        <= STATE_IDLE;
+      done         <= 1'b0;
+      out_of_range <= 1'b0;
+      weight       <= '0;
     end
     else begin
-      done <= 1'b0;
+      done         <= 1'b0;
+      out_of_range <= 1'b0;
       if (start) begin
         state <= STATE_NORMALIZE;
       end
@@ -51,14 +55,16 @@ module czc_angle_divider (
 
           STATE_CLASSIFY: begin
             if ((denominator == 13'd0) | numerator[12] | (numerator == 13'd0)) begin
-              weight <= 9'd0;
-              done   <= 1'b1;
-              state  <= STATE_IDLE;
+              weight       <= 9'd0;
+              done         <= 1'b1;
+              out_of_range <= (denominator != 13'd0) & numerator[12];
+              state        <= STATE_IDLE;
             end
             else if (numerator >= denominator) begin
-              weight <= 9'd256;
-              done   <= 1'b1;
-              state  <= STATE_IDLE;
+              weight       <= 9'd256;
+              done         <= 1'b1;
+              out_of_range <= (numerator != denominator);
+              state        <= STATE_IDLE;
             end
             else begin
               state <= STATE_DIVIDE;

@@ -60,8 +60,9 @@ module czc_command (
   input  logic         event_early_sof,
   input  logic         event_long_frame,
   input  logic         event_framing,
+  input  logic         event_angle_range,
   input  logic [3:0]   frame_active,
-  output logic [4:0]   core_status
+  output logic [5:0]   core_status
 );
 
   localparam logic [1:0] COMMAND_COMMIT = 2'd0;
@@ -95,6 +96,7 @@ module czc_command (
   logic         sticky_early_sof;
   logic         sticky_long_frame;
   logic         sticky_framing;
+  logic         sticky_angle_range;
 
   czc_sync #(
     .WIDTH      (1),
@@ -240,21 +242,23 @@ module czc_command (
   // An event in the cycle of a clear sets its bit again.
   always_ff @(posedge clk) begin
     if (rst) begin
-      core_ready        <= 1'b0;
-      any_frame_active  <= 1'b0;
-      sticky_early_sof  <= 1'b0;
-      sticky_long_frame <= 1'b0;
-      sticky_framing    <= 1'b0;
+      core_ready         <= 1'b0;
+      any_frame_active   <= 1'b0;
+      sticky_early_sof   <= 1'b0;
+      sticky_long_frame  <= 1'b0;
+      sticky_framing     <= 1'b0;
+      sticky_angle_range <= 1'b0;
     end
     else begin
-      core_ready        <= 1'b1;
-      any_frame_active  <= |frame_active;
-      sticky_early_sof  <= event_early_sof | (sticky_early_sof & ~clear_status);
-      sticky_long_frame <= event_long_frame | (sticky_long_frame & ~clear_status);
-      sticky_framing    <= event_framing | (sticky_framing & ~clear_status);
+      core_ready         <= 1'b1;
+      any_frame_active   <= |frame_active;
+      sticky_early_sof   <= event_early_sof | (sticky_early_sof & ~clear_status);
+      sticky_long_frame  <= event_long_frame | (sticky_long_frame & ~clear_status);
+      sticky_framing     <= event_framing | (sticky_framing & ~clear_status);
+      sticky_angle_range <= event_angle_range | (sticky_angle_range & ~clear_status);
     end
   end
 
-  assign core_status = {sticky_framing, sticky_long_frame, sticky_early_sof, any_frame_active, core_ready};
+  assign core_status = {sticky_angle_range, sticky_framing, sticky_long_frame, sticky_early_sof, any_frame_active, core_ready};
 
 endmodule

@@ -41,10 +41,10 @@ module czc_fabric (
   input  logic         answer_error,
   input  logic [255:0] answer_rdata,
 
-  input  logic [4:0]   core_status
+  input  logic [5:0]   core_status
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h435A4301;
+  localparam logic [31:0] BLOCK_ID = 32'h435A4302;
 
   localparam logic [4:0] INDEX_ID           = 5'd0;
   localparam logic [4:0] INDEX_STATUS       = 5'd1;
@@ -65,7 +65,7 @@ module czc_fabric (
   localparam logic [1:0] STATE_FINISH  = 2'd3;
 
   logic         hrst;
-  logic [4:0]   status;
+  logic [5:0]   status;
   logic         core_ready;
   logic         acknowledge;
 
@@ -121,8 +121,8 @@ module czc_fabric (
   // These synchronizers have no reset, so that they show the core's state
   // in the first cycle after a fabric reset.
   czc_sync #(
-    .WIDTH      (5),
-    .RESET_VALUE(5'b0)
+    .WIDTH      (6),
+    .RESET_VALUE(6'b0)
   ) u_status_sync (
     .clk     (hclk),
     .rst     (1'b0),
@@ -315,7 +315,7 @@ module czc_fabric (
   always_comb begin
     case (index)
       INDEX_ID:           read_value = BLOCK_ID;
-      INDEX_STATUS:       read_value = {27'd0, status};
+      INDEX_STATUS:       read_value = {26'd0, status};
       INDEX_FRAME_WIDTH:  read_value = {21'd0, width_value};
       INDEX_FRAME_HEIGHT: read_value = {20'd0, height_value};
       INDEX_KERNEL_BANK:  read_value = {30'd0, bank_value};

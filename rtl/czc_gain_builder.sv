@@ -20,6 +20,7 @@ module czc_gain_builder (
   input  logic [11:0]  captured_anchor0,
   input  logic [11:0]  captured_anchor1,
   input  logic [11:0]  captured_anchor2,
+  output logic         angle_out_of_range,
 
   input  logic         gain_request,
   input  logic [11:0]  gain_request_row,
@@ -134,8 +135,9 @@ module czc_gain_builder (
     .angle      (captured_angle),
     .anchor_low (start_anchor_low),
     .anchor_high(start_anchor_high),
-    .done       (divider_done),
-    .weight     (divider_weight)
+    .done        (divider_done),
+    .out_of_range(angle_out_of_range),
+    .weight      (divider_weight)
   );
 
   czc_row_interp u_row_interp (

@@ -36,15 +36,16 @@ model = ["tests/models/fakeram7_256x256.sv"]
 name = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.sv"]
 
-# tall frame
+# tall frame and angle range flag
 # design.json already holds the twelve runs that a bench may have, so the
-# 2,562-row frame that reaches the gain-row clamp runs as a second bench of the
-# same top. It counts for coverage and mutants, but not at a release.
+# 2,562-row frame that reaches the gain-row clamp and the ANGLE_RANGE cases run
+# as a second bench of the same top. They count for coverage and mutants, but
+# not at a release.
 [[extra_bench]]
 top = "czc_tb"
 files = ["tb/czc_tb_driver.sv", "tb/czc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=gain_clamp +seed=13"]
+plusargs = ["+test=gain_clamp +seed=13", "+test=angle_range +seed=14"]
 
 # scan is stitched by the flow after synthesis
 [[inserted]]
@@ -86,7 +87,7 @@ reason = "the acknowledge is one level from a clk register, held until the reque
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command.core_ready", "u_command.any_frame_active", "u_command.sticky_early_sof", "u_command.sticky_long_frame", "u_command.sticky_framing"]
+from = ["u_command.core_ready", "u_command.any_frame_active", "u_command.sticky_early_sof", "u_command.sticky_long_frame", "u_command.sticky_framing", "u_command.sticky_angle_range"]
 to = ["u_fabric.u_status_sync.first_stage"]
 reason = "each status bit is an independent flag from its own clk register, and no fabric logic decodes two of them together, so a two-stage czc_sync per bit on hclk is enough (a STATUS read may show one bit a cycle before another)"
 
