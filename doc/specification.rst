@@ -783,6 +783,230 @@ capacitance. The ECO stage repairs what is left on extracted wires, and keeps it
 margins for the reroute that follows it. The clock tree repair stage's hold margin
 only moves hold cells between it and the global route stage, which repairs again.
 
+Spare cells
+-----------
+
+The block holds spare cells, so that a small functional change can be made later
+in the metal layers alone, with every cell and the fill where they are. A spare is
+a cell that serves no function until a metal change connects it. Spares are placed
+in modules, each a fixed set of cells that covers the usual forms of a small change.
+
+Likely changes
+~~~~~~~~~~~~~~
+
+The changes that this block is likely to need in metal are of the size of the
+angle range flag of release 1.2, which took four flops and about twenty gates when
+counted by hand (the function's own gates, without the buffers that the flow
+adds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flops
+     - Gates
+   * - a status bit (event, sticky bit, two synchronizer stages)
+     - 4
+     - a set and clear term (``AO21`` and ``INV``), one read-mux bit
+   * - a register field bit with its write enable
+     - 1
+     - a load mux (``AO22`` and ``INV``), a decode term (``NAND2``, ``NOR2``)
+   * - a read-mux bit
+     - 0
+     - ``AO22`` or ``NAND2`` pairs into the existing ``OR`` tree
+   * - an inverted or gated control
+     - 0
+     - ``INV``, ``NAND2`` or ``NOR2``
+   * - a pipeline flop on a chain or pixel path
+     - 1
+     - a buffer to drive the old loads (``BUFx4f``)
+   * - a compare or parity bit
+     - 0
+     - ``XOR2``
+
+Module
+~~~~~~
+
+One module holds two flops and ten gates, so two modules hold a change of the flag's
+size. All cells are LVT, of drive x1 or x2 except the buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Leakage at TT (nW)
+   * - ``SDFHx1`` (scan flop, ``QN`` output)
+     - 2
+     - 0.729
+     - 2.61
+   * - ``INVx2``
+     - 2
+     - 0.117
+     - 1.01
+   * - ``NAND2x1``
+     - 2
+     - 0.175
+     - 0.85
+   * - ``NOR2x1``
+     - 2
+     - 0.175
+     - 0.81
+   * - ``AO21x1``
+     - 1
+     - 0.087
+     - 0.59
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - 0.53
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+     - 1.13
+   * - ``BUFx4f``
+     - 1
+     - 0.117
+     - 1.34
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 2
+     - 0.087
+     - 0.00
+   * - module
+     - 14
+     - 1.788
+     - 8.86
+
+Leakage is the Liberty's mean over the input states at TT. A module's ``TIELOx1``
+drives every gate input and both flops' ``D``. Its ``TIEHIx1`` is left for a change
+that needs a constant 1. The gates' outputs are left open. Gates, ties and the tie
+net are marked ``dont_touch``, so that repair neither sizes nor removes them and
+the tie is not split into one tie a load.
+
+The flops are live. Each is a sink of its module's clock, connected to that
+clock's ungated root before the tree is built, so the tree builder puts it on a
+near leaf. Each is also stitched into its clock's scan chain like any other flop,
+and its ``D`` stays tied low. A change then moves only ``D`` and the ``QN`` loads,
+and the new flop is clocked within the tree's skew and shifts in a chain that
+already passes the scan shift simulation. The other choice, a tied clock, would
+save the leaves' load but would need a new clock wire and a tree change in metal,
+and would leave the new flop out of the chains. The cost of live flops is their
+clock pin power (measured at sign-off in the power breakdown) and one untestable
+stuck-at fault on each tied ``D``. A flop that is later used becomes testable
+through its new ``D``.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+Modules are placed by unit. A unit's registers are the flops whose names begin
+with its instance name (``u_fabric``, ``u_mult_array`` and so on). Flops of the
+top level, whose names come from the units' ports (the frame chain, the host's
+read data, the gain rows), form one more group, and the reset synchronizer is left
+out. Each group gets one module for every 300 registers, and at least two, so that
+the smallest unit has a change of the flag's size within reach. The group's
+registers are split into that many clusters (k-medians on their placed positions,
+started from equal shares along the group's longer side), and a module is placed at
+each cluster's median. Its flops take the clock of most of that cluster's
+registers, so the fabric's modules are on ``hclk`` and the others mostly on
+``clk``.
+
+On release 1.1's global placement this gave 47 modules, 94 flops and 658 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Modules
+     - Median / worst distance to the nearest module (um)
+     - Worst distance to the second nearest (um)
+   * - ``u_mult_array``
+     - 2,008
+     - 7
+     - 10.1 / 25.5
+     - 37.7
+   * - ``u_kernel_unit``
+     - 1,760
+     - 6
+     - 9.4 / 19.9
+     - 27.3
+   * - ``u_gain_builder``
+     - 1,046
+     - 4
+     - 10.1 / 26.5
+     - 39.5
+   * - ``u_zone_unit``
+     - 681
+     - 3
+     - 9.5 / 28.8
+     - 30.2
+   * - ``u_line_buffers``
+     - 659
+     - 3
+     - 10.0 / 24.5
+     - 50.0
+   * - ``u_output_fifo``
+     - 513
+     - 2
+     - 9.0 / 20.2
+     - 30.2
+   * - ``u_fabric``
+     - 350
+     - 2
+     - 7.9 / 19.5
+     - 25.2
+   * - ``u_window``
+     - 281
+     - 2
+     - 12.6 / 25.5
+     - 35.5
+   * - ``u_pixel_input``
+     - 195
+     - 2
+     - 7.2 / 13.2
+     - 21.6
+   * - ``u_gain_apply``
+     - 103
+     - 2
+     - 4.7 / 16.5
+     - 24.5
+   * - ``u_gain_interp``
+     - 57
+     - 2
+     - 4.2 / 10.8
+     - 23.5
+   * - ``u_command``
+     - 9
+     - 2
+     - 1.5 / 2.3
+     - 17.0
+   * - top level
+     - 2,999
+     - 10
+     - 9.8 / 31.6
+     - 42.9
+
+Distances are Manhattan, between cell centres. A short wire here is one that a
+spare gate of drive x1 drives without a repeater: 55 um of M3 and M4 is about
+9 fF and 10 ps of wire delay at SS. The floorplan check therefore holds the
+placed modules to these bars, on the stitched database in CI and on the final
+layout at sign-off:
+
+- 47 modules of exactly the cells above, named ``spare_NN_KIND`` (``NN`` the
+  module, ``KIND`` one of ``flop0``, ``flop1``, ``inv0``, ``inv1``, ``nand0``,
+  ``nand1``, ``nor0``, ``nor1``, ``ao21``, ``ao22``, ``xor``, ``buf``, ``low`` and
+  ``high``), with the tie net ``spare_NN_low``;
+- every gate input and flop ``D`` on its module's tie net, and every flop in a
+  scan chain;
+- at least two modules a group, and every register of a unit within 35 um of a
+  module and within 55 um of a second one.
+
+The 47 modules cost 84.0 um2 of cell area, about 1% of the block's, and 0.42 uW of
+leakage at TT. The stage that places them runs after global placement and before
+scan stitching (``flow/spares.tcl``), writes the modules, their groups, clocks and
+places to ``reports/spares.txt``, and leaves legalization to detailed placement.
+
 Release 1.1 targets
 -------------------
 
