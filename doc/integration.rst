@@ -8,17 +8,23 @@ neighbour's west edge without routing. Each copy has separate pixel streams, an
 AHB-Lite slave and resets. These notes are for the engineer who places the
 copies in the image engine and connects them.
 
-The notes describe release 1.1. Its figures come from run signoff 8 (``make
-signoff`` at commit dbc1171) unless another run is named. Release 1.1's own
-design differs from run signoff 8's by one clock leaf, which the ECO stage upsized
+The notes describe the layout of release 1.1, on which release 1.2 was built.
+Their figures come from run signoff 8 (``make signoff`` at commit dbc1171) unless
+another run is named. Release 1.1's own design differs from run signoff 8's by
+one clock leaf, which the ECO stage upsized
 in run signoff 9 (run signoff 8's routed database taken through the ECO and final
 stages again), so its figures can differ slightly from these. The release run's
 record gives its own. Release 1.1 keeps
 release 1.0's RTL, pins and outline and changes the implementation, so release
 1.0's hand-off set (commit 241a1c7, run signoff 6) differs from release 1.1's in
 the M9 straps, the Liberty figures and the power, as the section Release 1.0's
-hand-off set lists. Release 1.2 is the ECO 1 block, a change on release 1.1's
-routed database, and the section ECO 1 block (release 1.2) gives what differs.
+hand-off set lists.
+
+The RTL has the angle range flag of release 1.2 (``ID`` 0x435A4302, ``STATUS``
+bit 5). Release 1.3 will be a new layout of this RTL on every layer, and until it
+is signed off its port timing, models and other figures are not known. Those given
+here remain release 1.1's. The section Release 1.2's hand-off set gives what
+differs in release 1.2.
 
 Placing the copies
 ------------------
@@ -398,6 +404,12 @@ To bring a copy up:
 7. Start the first frame. The first pixel may be presented in the first cycle
    after the core reset ends, and a start of frame is taken on its fourth edge.
 
+``ID`` reads 0x435A4302 (0x435A4301 in release 1.1 and earlier). A frame whose fold
+angle lies outside the two anchors that its select names takes its gains from one
+anchor alone and sets ``ANGLE_RANGE`` (bit 5 of ``STATUS``), so the host can check
+that the engine's angles and selects fit the anchors that it committed. The
+clear-status command (``COMMAND`` = 3) clears the bit.
+
 The register map, the commands and their ERROR cases are in the interface
 description. The specification, sections Resets and Configuration and tables,
 gives the full behaviour. Later table writes are refused while a frame uses the
@@ -627,8 +639,14 @@ keep it within the block's shift budgets (4 ns max and 0 min from the mean clock
 arrival). Because no mode times ``scan_en`` or ``scan_mode`` themselves, they should
 change only while the clocks are stopped, or the top times the change flat.
 
+Earlier releases
+----------------
+
+Each release's hand-off set is written from its own layout, and sets of different
+releases must not be mixed.
+
 Release 1.0's hand-off set
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 (commit 241a1c7, run signoff 6) has the same RTL, pins, outline and
 port budgets, but every view was written from another layout, so its set must not
@@ -678,43 +696,34 @@ be mixed with release 1.1's. The differences that a top sees:
 The GDS, the netlist and the SPEF differ as well, since the layout was built
 again from the power grid on.
 
-ECO 1 block (release 1.2)
--------------------------
+Release 1.2's hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is release 1.1's layout with the change of ECO 1 made on its routed
-database (run eco1 1 and the release run's record). ``make handoff`` gathers its
-set into ``build/eco1/handoff``; ``make handoff HANDOFF_BLOCK=base`` gathers
-release 1.1's into ``build/czc/handoff``. The two sets must not be mixed.
+Release 1.2 (commit a4a1b38) is release 1.1's layout with the angle range flag
+added on its routed database as ECO 1. Its registers are those of the interface
+description, and its hand-off set is built from its own commit, as the release
+notes describe. Against release 1.1's set (run eco1 1):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.2 against release 1.1
-   * - Registers
-     - ``ID`` reads 0x435A4302; ``STATUS`` bit 5 is ``ANGLE_RANGE``, which the
-       clear-status command also clears (interface, ECO 1 block)
-   * - Ports, pins, pin order, outline
-     - unchanged, held by the sign-off frozen check
-   * - Abstract LEF (``czc.lef``)
-     - unchanged, byte for byte
+   * - Ports, pins, pin order, outline, abstract LEF
+     - unchanged, held by release 1.2's frozen check, the LEF byte for byte
    * - Port budgets and constraints
      - unchanged
    * - Liberty models
-     - written again from the ECO's database; at SS the setup of
-       ``ahb_hwdata[0]``, ``[1]`` and ``[5]`` grew by up to 179 ps, of
+     - written again from release 1.2's database. At SS the setup of
+       ``ahb_hwdata[0]``, ``[1]`` and ``[5]`` grew by up to 179 ps and of
        ``ahb_haddr`` by up to 74 ps, and ``ahb_hrdata[1]`` and ``[5]`` leave up to
-       52 ps later (the run record gives the rest); every port still meets its
-       budget
+       52 ps later. The run record gives the rest. Every port still meets its
+       budget.
    * - Scan chains
      - chains 1 and 2 hold 1,422 flops, chain 7 holds 716
    * - GDS, netlist, SPEF
-     - 191 cells added, 50 removed, 501 nets routed again; no release 1.1 cell
+     - 191 cells added, 50 removed, 501 nets routed again, no release 1.1 cell
        moved
-
-The block holds no spare cells. A later change therefore uses every layer, as
-ECO 1 did: new cells go into free sites between the placed ones, and the changed
-nets are routed again around the existing wires.
 
 Known limitations
 -----------------

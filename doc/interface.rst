@@ -156,12 +156,12 @@ writes.
      - ``ID``
      - RO
      - 31:0
-     - 0x435A4301
+     - 0x435A4302
      - block identifier
    * - 0x04
      - ``STATUS``
      - RO
-     - 4:0
+     - 5:0
      - 0
      - see Status
    * - 0x08
@@ -209,7 +209,8 @@ writes.
 
 The configuration registers (``FRAME_WIDTH`` to ``ANCHOR2``) and ``TABLE_ADDR`` are
 reset by ``hresetn``. The staging register is not reset, so it reads unknown until
-written.
+written. Release 1.1 and earlier read 0x435A4301 in ``ID`` and have ``STATUS``
+bits 4:0 only, without ``ANGLE_RANGE``.
 
 Commands
 --------
@@ -235,7 +236,7 @@ Commands
      - table 3, or kernel-store address above 63
    * - 3
      - clear status
-     - ``EARLY_SOF``, ``LONG_FRAME`` and ``FRAMING`` are cleared
+     - ``EARLY_SOF``, ``LONG_FRAME``, ``FRAMING`` and ``ANGLE_RANGE`` are cleared
      -
 
 Every command is answered with ERROR, and not started, while the core is in reset.
@@ -268,39 +269,23 @@ Status
    * - 4
      - ``FRAMING``
      - sticky: a start-of-row flag disagreed with the counted position
+   * - 5
+     - ``ANGLE_RANGE``
+     - sticky: a frame's fold angle lay outside the two anchors of its select (Angle range)
 
 The bits are kept in the core and reach ``STATUS`` through synchronizers, so a
 change shows a few ``hclk`` cycles late. A core reset clears them all. ``STATUS``
 is meaningful once both resets have been applied and released; before that it
 shows the power-up state of the synchronizers.
 
-ECO 1 block
------------
-
-Release 1.2 is the ECO 1 block. It differs from release 1.1's block in ``ID``, in
-one more status bit and in the clear-status command. Everything else in this
-description holds for both.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.1
-     - ECO 1 block
-   * - ``ID``
-     - 0x435A4301
-     - 0x435A4302
-   * - ``STATUS`` bits
-     - 4:0
-     - 5:0
-   * - clear status (``COMMAND`` = 3)
-     - clears ``EARLY_SOF``, ``LONG_FRAME`` and ``FRAMING``
-     - also clears ``ANGLE_RANGE``
+Angle range
+~~~~~~~~~~~
 
 ``STATUS`` bit 5, ``ANGLE_RANGE``, is sticky. It is set by a frame whose fold angle
-lies strictly outside the two anchors that its select names. The frame's angle,
-select and anchors are the values that it uses for its weight: those captured on
-the last chain sync on or before the edge that accepts its start-of-frame pixel.
+lies strictly outside the two anchors that its select names (Angle range flag in
+the specification). The frame's angle, select and anchors are the values that it
+uses for its weight: those captured on the last chain sync on or before the edge
+that accepts its start-of-frame pixel.
 A chain sync during a frame therefore counts from the next frame, as it does for
 the weight. With ``A0`` and ``A1`` the anchors of the select (Angle weight in the
 specification), the flag is set when ``A0 != A1`` and the angle is below

@@ -249,6 +249,48 @@ s1) = (0, 1)``, ``(1, 2)``, ``(2, 0)`` for ``s = 0, 1, 2``, and ``(0, 0)`` for
 - otherwise, with ``num`` and ``den`` both negated when ``den < 0``: 0 if
   ``num <= 0``, 256 if ``num >= den``, and ``floor(256*num/den)`` in between.
 
+The weight is computed once per frame by a divider in the gain builder, from the
+angle, select and anchors that the frame uses (Frame chain and fold angle). With
+the start-of-frame pixel accepted on edge ``E0``, the divider starts on ``E1``,
+normalizes ``num`` and ``den`` on ``E2`` and classifies them on ``E3``. The
+classify state gives 0 or 256 at once, or goes on to divide. A start of frame
+accepted while the divider is busy starts it again with the new frame's operands.
+
+Angle range flag
+~~~~~~~~~~~~~~~~
+
+A fold angle outside the two anchors that the select names saturates the weight
+at 0 or 256, so the frame's gains come from one anchor alone. The block reports
+such a frame to the host. In the classify state, with ``num`` and ``den`` already
+normalized, the divider registers a one-cycle pulse ``out_of_range``:
+
+::
+
+    out_of_range = (den != 0) & ((num < 0) | (num > den))
+
+An angle equal to either anchor gives ``num = 0`` or ``num = den`` and no pulse.
+Select 3 and two equal anchors give ``den = 0`` and no pulse. The pulse changes
+neither the weight nor the frame's pixels.
+
+A frame is judged only when the divider computes its weight. An early start of
+frame may be accepted one or two edges after the previous one (on ``E0+1`` or
+``E0+2``), and its start then takes the divider before that frame's classify
+edge, so the cut frame has no weight and raises no pulse. Such a frame holds at
+most two pixels and produces no output row.
+
+The core keeps the pulse in a sticky bit, ``sticky_angle_range``, beside the other
+status bits:
+
+::
+
+    sticky_angle_range <= out_of_range | (sticky_angle_range & ~clear_status)
+
+A core reset clears it. The clear-status command clears it with ``EARLY_SOF``,
+``LONG_FRAME`` and ``FRAMING``, and a pulse on the clear's edge sets it again. It
+reaches ``STATUS`` bit 5 (``ANGLE_RANGE``) through the sixth bit of the status
+synchronizer. For a judged frame, ``out_of_range`` is registered on ``E3`` and
+``sticky_angle_range`` is set on ``E4``.
+
 Gain row
 ~~~~~~~~
 
@@ -309,6 +351,9 @@ The host reaches the block through a 32-bit AHB-Lite slave on ``hclk``. Register
 accesses are answered at once. Table accesses and configuration go through the
 command register, whose write crosses to ``clk`` and is answered only when the
 core has finished it (the interface description has the register map).
+
+``ID`` reads 0x435A4302. Release 1.1 and earlier, which have no angle range flag,
+read 0x435A4301, so software can tell the two apart.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -813,82 +858,6 @@ recovers area and power from the implementation. Its own targets are:
 
 No figure of release 1.0 may get worse without a written cause.
 
-ECO 1: angle range flag
------------------------
-
-Release 1.2 is release 1.1 with one functional change, made as an engineering
-change order (ECO) on release 1.1's routed database. The block reports a frame
-whose fold angle lies outside the two anchors that its select names, because the
-weight then saturates at 0 or 256 and the frame's gains come from one anchor alone.
-
-Flag logic
-~~~~~~~~~~
-
-The angle divider classifies every frame's operands two edges after it starts
-(Angle weight). In that classify state, with ``num`` and ``den`` already
-normalized, it registers a one-cycle pulse ``out_of_range``:
-
-::
-
-    out_of_range = (den != 0) & ((num < 0) | (num > den))
-
-An angle equal to either anchor gives ``num = 0`` or ``num = den`` and no pulse.
-Select 3 and two equal anchors give ``den = 0`` and no pulse. A frame is judged
-only when the divider computes its weight. An early start of frame may be accepted
-one or two edges after the previous one, and its start then takes the divider
-before that frame's classify edge, so the cut frame has no weight and raises no
-pulse. Such a frame holds at most two pixels and produces no output row.
-
-The core keeps the pulse in a sticky bit, ``sticky_angle_range``, beside the other
-status bits:
-
-::
-
-    sticky_angle_range <= out_of_range | (sticky_angle_range & ~clear_status)
-
-A core reset clears it. The clear-status command clears it with ``EARLY_SOF``,
-``LONG_FRAME`` and ``FRAMING``, and a pulse on the clear's edge sets it again. It
-reaches ``STATUS`` bit 5 (``ANGLE_RANGE``) through a sixth bit of the status
-synchronizer. ``ID`` reads 0x435A4302, so that software can tell the ECO 1 block
-from release 1.1's. Nothing else changes: pixels, latency, ports, pins, the other
-registers, the clocks and the port timing are release 1.1's.
-
-The start of frame is accepted on edge ``E0``. The divider starts on ``E1``,
-normalizes on ``E2`` and classifies on ``E3``, when ``out_of_range`` is
-registered, and ``sticky_angle_range`` is set on ``E4``.
-
-ECO rules
-~~~~~~~~~
-
-Release 1.1's RTL, testbench and flow scripts stay as they are, so that make
-still rebuilds release 1.1's database. The RTL, testbench and model changes are
-patches in ``eco/eco1/`` that make applies to a copy under ``build/``. The ECO
-stage reads release 1.1's final database, synthesizes the patched RTL with the
-base synthesis script, copies the cones that changed into the database and
-removes the cells that only the old cones used. The block holds no spare cells,
-so the change uses every layer: new cells go into free sites beside their loads,
-and no release 1.1 cell moves. New flops join the scan chains as the other status
-synchronizers do and hang on an existing clock leaf of their own clock.
-
-ECO 1 targets
-~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - ECO 1
-   * - Cells added
-     - at most twice the changed cones' cells in the patched synthesis
-   * - Release 1.1 cells moved
-     - none
-   * - Release 1.1 cells removed
-     - only from a changed cone, each listed with its reason
-   * - Setup and hold slack, every mode and corner
-     - at most 5 ps below release 1.1's, or a written cause
-   * - Every limit of this specification
-     - met, with SIGNOFF PASS and every own check passing
-
 Implementation units
 --------------------
 
@@ -912,7 +881,7 @@ Implementation units
    * - ``czc_mult_array``
      - three ``czc_color_tree`` units with their recoding (``czc_booth_recode``)
    * - ``czc_gain_builder``
-     - luminance-map wrapper, angle-weight divider, row interpolator, two row buffers
+     - luminance-map wrapper, angle-weight divider with its ``out_of_range`` pulse, row interpolator, two row buffers
    * - ``czc_gain_interp``, ``czc_gain_apply``
      - pixel gain along the row, gain multiply, rounding and saturation
    * - ``czc_output_fifo``
@@ -920,9 +889,9 @@ Implementation units
    * - ``czc_chain``
      - chain register and captured angle, select and anchors
    * - ``czc_fabric``
-     - AHB-Lite slave, registers, staging register, fabric side of the handshake
+     - AHB-Lite slave, registers, 6-bit status synchronizer, staging register, fabric side of the handshake
    * - ``czc_command``
-     - core side of the handshake, commit, status, table command routing
+     - core side of the handshake, commit, status with the four sticky bits, table command routing
    * - ``czc_reset_sync``, ``czc_sync``, ``czc_clock_gate``
      - synchronizer and clock-gate wrappers
    * - ``czc_ram_256x128``, ``czc_ram_256x256``, ``czc_ram_64x256``
