@@ -35,7 +35,7 @@ export CZC_CLOCK_PS := $(CLOCK_PS)
 export CZC_THREADS := $(THREADS)
 
 # Stages: database, script, inputs beside the previous stage's output
-stages := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan 3_1_global 3_2_stitch 3_3_detail \
+stages := 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan 3_1_global 3_2_spares 3_3_stitch 3_4_detail \
   4_1_cts 4_2_repair 5_1_grt 5_2_drt 5_3_eco 5_4_eco_route 6_final
 script_2_1_floorplan := floorplan
 script_2_2_pins := pins
@@ -43,8 +43,9 @@ script_2_3_taps := taps
 script_2_4_pdn := pdn
 script_2_5_scan := scan
 script_3_1_global := global_place
-script_3_2_stitch := scan_stitch
-script_3_3_detail := detail_place
+script_3_2_spares := spares
+script_3_3_stitch := scan_stitch
+script_3_4_detail := detail_place
 script_4_1_cts := cts
 script_4_2_repair := cts_repair
 script_5_1_grt := global_route
@@ -58,16 +59,17 @@ previous_2_3_taps := 2_2_pins.odb
 previous_2_4_pdn := 2_3_taps.odb
 previous_2_5_scan := 2_4_pdn.odb
 previous_3_1_global := 2_5_scan.odb
-previous_3_2_stitch := 3_1_global.odb
-previous_3_3_detail := 3_2_stitch.odb
-previous_4_1_cts := 3_3_detail.odb
+previous_3_2_spares := 3_1_global.odb
+previous_3_3_stitch := 3_2_spares.odb
+previous_3_4_detail := 3_3_stitch.odb
+previous_4_1_cts := 3_4_detail.odb
 previous_4_2_repair := 4_1_cts.odb
 previous_5_1_grt := 4_2_repair.odb
 previous_5_2_drt := 5_1_grt.odb
 previous_5_3_eco := 5_2_drt.odb
 previous_5_4_eco_route := 5_3_eco.odb
 previous_6_final := 5_4_eco_route.odb
-extra_3_3_detail := flow/report_cells.tcl
+extra_3_4_detail := flow/report_cells.tcl
 extra_4_1_cts := flow/clocks.tcl flow/scan_en_tree.tcl
 extra_4_2_repair := flow/clocks.tcl flow/report_cells.tcl
 extra_5_1_grt := flow/clocks.tcl flow/report_cells.tcl
@@ -83,7 +85,7 @@ $(foreach stage,$(stages),$(eval inputs_$(stage) := $(OUT)/$(previous_$(stage)) 
 .PHONY: ci-place check-place check-floorplan check-place-fault check-floorplan-fault
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_4_pdn.odb
-place: $(OUT)/3_3_detail.odb
+place: $(OUT)/3_4_detail.odb
 cts: $(OUT)/4_2_repair.odb
 route: $(OUT)/5_2_drt.odb
 eco: $(OUT)/5_4_eco_route.odb
@@ -92,9 +94,9 @@ gds: $(OUT)/6_final.gds
 
 # CI: the flow through global placement and scan stitching, then the gates
 # on constraints, SRAMs and supplies, and the floorplan and scan targets
-CHECK_ODB ?= $(OUT)/3_2_stitch.odb
-ci-place: $(OUT)/3_2_stitch.odb
-	$(MAKE) check-place check-floorplan CHECK_ODB=$(OUT)/3_2_stitch.odb
+CHECK_ODB ?= $(OUT)/3_3_stitch.odb
+ci-place: $(OUT)/3_3_stitch.odb
+	$(MAKE) check-place check-floorplan CHECK_ODB=$(OUT)/3_3_stitch.odb
 
 check-place:
 	@mkdir -p $(OUT)/logs
@@ -124,7 +126,8 @@ check-place-fault:
 	@grep "^FAIL" $(OUT)/logs/check_place_fault.log
 
 # The floorplan check must fail on a copy with a turned SRAM, a moved pin, a
-# signal wire on M8, a missing M9 strap and a die wider than the frozen outline
+# signal wire on M8, a missing M9 strap, a die wider than the frozen outline
+# and four spare faults
 check-floorplan-fault:
 	CZC_STAGE=check CZC_CHECK_ODB=$(CHECK_ODB) CZC_FAULT_ODB=$(OUT)/fault_floorplan.odb \
 	  openroad -no_init -exit flow/fault_floorplan.tcl > $(OUT)/logs/fault_floorplan.log 2>&1
@@ -135,6 +138,10 @@ check-floorplan-fault:
 	grep -q "^FAIL no signal wire above M7" $(OUT)/logs/check_floorplan_fault.log
 	grep -q "^FAIL VDD has 24 M9 straps inside the die" $(OUT)/logs/check_floorplan_fault.log
 	grep -q "^FAIL die .* is the frozen 270.000 x 122.040 um" $(OUT)/logs/check_floorplan_fault.log
+	grep -q "^FAIL every spare module holds two scan flops" $(OUT)/logs/check_floorplan_fault.log
+	grep -q "^FAIL every spare gate input and flop D is on its module's tie net; loose: 1 spare_01_nand0/A" $(OUT)/logs/check_floorplan_fault.log
+	grep -q "^FAIL spare gates, ties and tie nets are dont_touch; not: 1 spare_03_nor0" $(OUT)/logs/check_floorplan_fault.log
+	grep -q "^FAIL u_mult_array clk: .* nearest clk spare module" $(OUT)/logs/check_floorplan_fault.log
 	@grep "^FAIL" $(OUT)/logs/check_floorplan_fault.log
 
 # Stamps, rewritten only when the hash changes
@@ -362,8 +369,8 @@ model-test:
 bench:
 	signoff run signoff/czc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
-early: $(OUT)/3_2_stitch.odb
-	signoff run signoff/czc.toml --early $(OUT)/3_2_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+early: $(OUT)/3_3_stitch.odb
+	signoff run signoff/czc.toml --early $(OUT)/3_3_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 chain:
 	tests/chain/run.sh
@@ -407,7 +414,7 @@ targets:
 # Scan shift flush of a database's netlist. SCAN_FAULT=swap (scan_in 2 and 5
 # exchanged) or SCAN_FAULT=cut (scan_in 3 tied low) plants a fault, and the run
 # must then fail.
-SCAN_ODB ?= $(OUT)/3_2_stitch.odb
+SCAN_ODB ?= $(OUT)/3_3_stitch.odb
 SCAN_FAULT ?=
 
 scan-sim: $(SCAN_ODB)
@@ -417,7 +424,7 @@ scan-sim: $(SCAN_ODB)
 # Records: a picture of a database's placement, colored by unit
 # ---------------------------------------------------------------------------
 
-PICTURE_ODB ?= $(OUT)/3_3_detail.odb
+PICTURE_ODB ?= $(OUT)/3_4_detail.odb
 PICTURE ?= runs/czc_placed.png
 # instance names to mark, one a line, or nothing
 PICTURE_MARKED ?=
@@ -432,7 +439,7 @@ picture:
 # Cell growth between two databases, every added cell classed by the step
 # that made it and checked on its connections. The run fails when a cell
 # falls in no class or the classes do not add up to the change.
-GROWTH_BEFORE ?= $(OUT)/3_3_detail.odb
+GROWTH_BEFORE ?= $(OUT)/3_4_detail.odb
 GROWTH_AFTER ?= $(OUT)/6_final.odb
 growth_run = openroad -no_init -exit -threads 4 flow/report_growth.tcl
 

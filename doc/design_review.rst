@@ -228,3 +228,73 @@ the read latency. Three faults were found.
        setting edge, judged by that rule. Where the clear and the setting edge
        may share an edge the bench accepts either value, so the same-edge
        outcome is reached but not told apart by the bench.
+
+Spare cells
+-----------
+
+The spare-cell plan (the specification's Spare cells section) was reviewed before
+the spare stage was written, by making the angle range flag once more from the
+planned spares on release 1.1's databases. The review placed the modules by the
+plan's rule on release 1.1's global placement, took the flag's logic from the RTL
+difference and found the divider's comparator terms already in the netlist (num
+at least den, den zero, and the group terms of the compare), so the flag needs
+22 gates, one re-tie of an ``ID`` bit and four flops. Two gain-builder modules lie
+10 and 18 um from the divider's registers, a command module 1 um from the sticky
+bits, and a fabric module 18 um from the status synchronizer. The scan order
+(``flop0`` just ahead of ``flop1``), the tie scheme against the flow's tie repair,
+and the distance of every module from the SRAMs were found sound. Five faults
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reach bars counted modules of either clock, and only the fabric's two
+       modules were on ``hclk``, since the top-level group near the fabric went to
+       ``clk`` by a majority of 192 registers to 180. 297 of the 714 ``hclk``
+       registers had no second ``hclk`` module within 55 um, so the flag and one
+       more register bit (three ``hclk`` flops) could not be made in reach.
+     - medium
+     - Groups are a unit's registers on one clock, and each register is measured
+       against modules of its own clock. The top level now has two ``hclk``
+       modules, and eight modules are on ``hclk``.
+     - floorplan check (per-clock bars) in CI and at sign-off; its fault copy
+       moves every module away and must fail
+   * - S2
+     - The plan said that the tree builder puts each live spare flop on a near
+       leaf. 17 of the 47 modules lay more than 25 um from any ungated register of
+       their clock (a kernel-unit module 80.5 um), beyond the tree's 50 um cluster
+       diameter for eight of them, so they need leaves of their own.
+     - medium
+     - The plan keeps the flops live and counts the extra leaves and their power
+       as a cost, measured at sign-off.
+     - the tree stage's report, the clock report and the power breakdown of run
+       spares 1
+   * - S3
+     - The check held every spare input on its tie net on the final layout, so it
+       would fail on any layout that had used a spare (``spare_NN_xor/A`` on
+       ``numerator[0]`` after the flag's change).
+     - low
+     - A change lists the spares that it uses, and the check holds those to their
+       names and cells only. ``flop0`` is the first stage of a synchronizer.
+     - floorplan check with ``CZC_SPARES_USED``; not yet run on a changed layout
+   * - S4
+     - The pipeline-flop row counted one buffer, but 2,004 of 2,008 multiply-array
+       and 279 of 281 window registers are behind clock gates, and a spare flop on
+       the ungated root would advance during a stall.
+     - low
+     - The row gives a hold mux (``AO22`` and ``INV``) from the stage's enable.
+     - the equivalence check of a later change
+   * - S5
+     - The module's area was summed as 1.788 um2; the cells give 1.793. The
+       untestable faults of the tied gate inputs were not counted.
+     - low
+     - Figures corrected (86.1 um2 for 48 modules); the cost names every spare's
+       tied inputs.
+     - specification, Spare cells

@@ -864,7 +864,9 @@ adds).
      - ``INV``, ``NAND2`` or ``NOR2``
    * - a pipeline flop on a chain or pixel path
      - 1
-     - a buffer to drive the old loads (``BUFx4f``)
+     - a hold mux from the stage's enable (``AO22`` and ``INV``), since the spare
+       flop is not behind the stage's clock gate, and a buffer to drive the old
+       loads (``BUFx4f``)
    * - a compare or parity bit
      - 0
      - ``XOR2``
@@ -920,7 +922,7 @@ size. All cells are LVT, of drive x1 or x2 except the buffer.
      - 0.00
    * - module
      - 14
-     - 1.788
+     - 1.793
      - 8.86
 
 Leakage is the Liberty's mean over the input states at TT. A module's ``TIELOx1``
@@ -931,32 +933,41 @@ the tie is not split into one tie a load.
 
 The flops are live. Each is a sink of its module's clock, connected to that
 clock's ungated root before the tree is built, so the tree builder puts it on a
-near leaf. Each is also stitched into its clock's scan chain like any other flop,
-and its ``D`` stays tied low. A change then moves only ``D`` and the ``QN`` loads,
+leaf with the registers near it, or on a leaf of its own where no ungated register
+of its clock is near. Each is also stitched into its clock's scan chain like any
+other flop, and its ``D`` stays tied low. The stitching puts a module's ``flop0``
+just ahead of its ``flop1``, so a change that needs a synchronizer uses
+``flop0`` as the first stage and ``flop1`` as the second, and the first stage's
+``QN`` then feeds only the second. A change moves only ``D`` and the ``QN`` loads,
 and the new flop is clocked within the tree's skew and shifts in a chain that
-already passes the scan shift simulation. The other choice, a tied clock, would
-save the leaves' load but would need a new clock wire and a tree change in metal,
-and would leave the new flop out of the chains. The cost of live flops is their
-clock pin power (measured at sign-off in the power breakdown) and one untestable
-stuck-at fault on each tied ``D``. A flop that is later used becomes testable
-through its new ``D``.
+already passes the scan shift simulation.
+
+The other choice, a tied clock, would save the leaves' load but would need a new
+clock wire and a tree change in metal, and would leave the new flop out of the
+chains. Live flops cost their clock pin power, the leaves that the tree builds for
+modules far from any ungated register (both measured at sign-off), and untestable
+stuck-at faults on the tied inputs of every spare cell. A spare that is later used
+becomes testable through its new connections. Most registers of the pixel path
+sit behind clock gates, so a spare flop used as a pipeline stage there needs the
+hold mux of the table above.
 
 Number and place
 ~~~~~~~~~~~~~~~~
 
-Modules are placed by unit. A unit's registers are the flops whose names begin
-with its instance name (``u_fabric``, ``u_mult_array`` and so on). Flops of the
-top level, whose names come from the units' ports (the frame chain, the host's
-read data, the gain rows), form one more group, and the reset synchronizer is left
-out. Each group gets one module for every 300 registers, and at least two, so that
-the smallest unit has a change of the flag's size within reach. The group's
-registers are split into that many clusters (k-medians on their placed positions,
-started from equal shares along the group's longer side), and a module is placed at
-each cluster's median. Its flops take the clock of most of that cluster's
-registers, so the fabric's modules are on ``hclk`` and the others mostly on
-``clk``.
+Modules are placed by unit and clock. A unit's registers are the flops whose
+names begin with its instance name (``u_fabric``, ``u_mult_array`` and so on).
+Flops of the top level, whose names come from the units' ports (the frame chain,
+the host's read data, the gain rows), form one more unit, and the reset
+synchronizer is left out. The registers of a unit on one clock form a group, and
+the group's modules take that clock. Each group gets one module for every 300
+registers, and at least two, so that the smallest unit has a change of the flag's
+size within reach on its own clock. The group's registers are split into that
+many clusters (k-medians on their placed positions, started from equal shares
+along the group's longer side), and a module is placed at each cluster's median.
 
-On release 1.1's global placement this gave 47 modules, 94 flops and 658 cells:
+On the global placement of run spares 1 this gave 48 modules (8 on ``hclk``), 96
+flops and 672 cells. The distances below are from that run's stitched database,
+each register to the modules of its own clock:
 
 .. list-table::
    :header-rows: 1
@@ -966,71 +977,76 @@ On release 1.1's global placement this gave 47 modules, 94 flops and 658 cells:
      - Modules
      - Median / worst distance to the nearest module (um)
      - Worst distance to the second nearest (um)
-   * - ``u_mult_array``
+   * - ``u_mult_array``, ``clk``
      - 2,008
      - 7
-     - 10.1 / 25.5
-     - 37.7
-   * - ``u_kernel_unit``
+     - 11.1 / 26.3
+     - 39.1
+   * - ``u_kernel_unit``, ``clk``
      - 1,760
      - 6
-     - 9.4 / 19.9
-     - 27.3
-   * - ``u_gain_builder``
+     - 8.7 / 18.4
+     - 30.7
+   * - ``u_gain_builder``, ``clk``
      - 1,046
      - 4
-     - 10.1 / 26.5
-     - 39.5
-   * - ``u_zone_unit``
+     - 10.1 / 21.1
+     - 35.2
+   * - ``u_zone_unit``, ``clk``
      - 681
      - 3
-     - 9.5 / 28.8
-     - 30.2
-   * - ``u_line_buffers``
+     - 9.2 / 23.7
+     - 27.9
+   * - ``u_line_buffers``, ``clk``
      - 659
      - 3
-     - 10.0 / 24.5
-     - 50.0
-   * - ``u_output_fifo``
+     - 10.1 / 26.1
+     - 47.7
+   * - ``u_output_fifo``, ``clk``
      - 513
      - 2
-     - 9.0 / 20.2
-     - 30.2
-   * - ``u_fabric``
-     - 350
+     - 10.1 / 20.2
+     - 29.0
+   * - ``u_fabric``, ``hclk``
+     - 352
      - 2
-     - 7.9 / 19.5
-     - 25.2
-   * - ``u_window``
+     - 13.8 / 28.8
+     - 30.0
+   * - ``u_window``, ``clk``
      - 281
      - 2
-     - 12.6 / 25.5
-     - 35.5
-   * - ``u_pixel_input``
+     - 12.8 / 22.0
+     - 36.9
+   * - ``u_pixel_input``, ``clk``
      - 195
      - 2
-     - 7.2 / 13.2
-     - 21.6
-   * - ``u_gain_apply``
+     - 6.9 / 12.6
+     - 19.9
+   * - ``u_gain_apply``, ``clk``
      - 103
      - 2
-     - 4.7 / 16.5
-     - 24.5
-   * - ``u_gain_interp``
+     - 7.0 / 17.2
+     - 25.3
+   * - ``u_gain_interp``, ``clk``
      - 57
      - 2
-     - 4.2 / 10.8
-     - 23.5
-   * - ``u_command``
-     - 9
-     - 2
-     - 1.5 / 2.3
-     - 17.0
-   * - top level
-     - 2,999
+     - 5.1 / 10.5
+     - 20.0
+   * - ``u_command``, ``clk``
      - 10
-     - 9.8 / 31.6
-     - 42.9
+     - 2
+     - 5.3 / 14.6
+     - 27.5
+   * - top level, ``clk``
+     - 2,636
+     - 9
+     - 11.3 / 33.7
+     - 37.4
+   * - top level, ``hclk``
+     - 364
+     - 2
+     - 13.2 / 33.1
+     - 36.2
 
 Distances are Manhattan, between cell centres. A short wire here is one that a
 spare gate of drive x1 drives without a repeater: 55 um of M3 and M4 is about
@@ -1038,20 +1054,23 @@ spare gate of drive x1 drives without a repeater: 55 um of M3 and M4 is about
 placed modules to these bars, on the stitched database in CI and on the final
 layout at sign-off:
 
-- 47 modules of exactly the cells above, named ``spare_NN_KIND`` (``NN`` the
-  module, ``KIND`` one of ``flop0``, ``flop1``, ``inv0``, ``inv1``, ``nand0``,
-  ``nand1``, ``nor0``, ``nor1``, ``ao21``, ``ao22``, ``xor``, ``buf``, ``low`` and
-  ``high``), with the tie net ``spare_NN_low``;
-- every gate input and flop ``D`` on its module's tie net, and every flop in a
-  scan chain;
-- at least two modules a group, and every register of a unit within 35 um of a
-  module and within 55 um of a second one.
+- one module for every 300 registers of a group and at least two, each of
+  exactly the cells above, named ``spare_NN_KIND`` (``NN`` the module, ``KIND``
+  one of ``flop0``, ``flop1``, ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``,
+  ``nor1``, ``ao21``, ``ao22``, ``xor``, ``buf``, ``low`` and ``high``), with the
+  tie net ``spare_NN_low``;
+- every gate input and flop ``D`` on its module's tie net, gates, ties and tie
+  nets ``dont_touch``, and every flop on the ungated root of its group's clock and
+  in a scan chain;
+- every register of a group within 35 um of a module of its clock and within 55 um
+  of a second one.
 
-The 47 modules cost 84.0 um2 of cell area, about 1% of the block's, and 0.42 uW of
+A metal change that uses spares lists them by name (``CZC_SPARES_USED`` names the
+file), and the check then holds the listed cells to their names and cells only.
+The 48 modules cost 86.1 um2 of cell area, about 1% of the block's, and 0.43 uW of
 leakage at TT. The stage that places them runs after global placement and before
 scan stitching (``flow/spares.tcl``), writes the modules, their groups, clocks and
 places to ``reports/spares.txt``, and leaves legalization to detailed placement.
-
 Release 1.1 targets
 -------------------
 

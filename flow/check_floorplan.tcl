@@ -293,6 +293,137 @@ for {set chain 0} {$chain < 8} {incr chain} {
     check {$loads == 1} "scan_in\[$chain\] starts one chain"
 }
 
+# Spare modules: count by the placement rule, cells, ties, clocks and reach
+set spare_kinds {
+    flop0 SDFHx* flop1 SDFHx* inv0 INVx2 inv1 INVx2 nand0 NAND2x1 nand1 NAND2x1
+    nor0 NOR2x1 nor1 NOR2x1 ao21 AO21x1 ao22 AO22x1 xor XOR2x1 buf BUFx4f
+    low TIELOx1 high TIEHIx1
+}
+set registers_per_module 300
+set modules [dict create]
+foreach inst [[block] getInsts] {
+    if {[regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> number kind]} {
+        dict set modules $number $kind $inst
+    }
+}
+
+# The clock root that a clock pin's net comes from, and whether a gate is on the way
+proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] 0] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [list [lindex [clock_root [[$inst findITerm CLK] getNet]] 0] 1]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            return [clock_root [[$inst findITerm A] getNet]]
+        }
+    }
+    return {"" 0}
+}
+
+# Groups: a unit's registers by clock, and the top level's by clock
+set groups [dict create]
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match spare_* $name] || [dict exists $kept $name]} continue
+    set unit [expr {[regexp {^(u_[a-z_]+)\.} $name -> unit] ? $unit : "top"}]
+    set clock [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
+    set box [$inst getBBox]
+    dict lappend groups "$unit $clock" [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set planned 0
+dict for {group points} $groups {
+    incr planned [expr {max(2, int(ceil([llength $points] / double($registers_per_module))))}]
+}
+check {[dict size $modules] == $planned} "[dict size $modules] spare modules, $planned by the rule of one for every $registers_per_module registers of a unit's clock and at least two"
+
+# Spares that a metal change has put to use, listed by name, keep their
+# names and cells but leave their ties and may change clock
+set used [dict create]
+if {[info exists ::env(CZC_SPARES_USED)]} {
+    set file [open $::env(CZC_SPARES_USED)]
+    foreach name [split [read $file] "\n"] {
+        if {[string trim $name] ne ""} { dict set used [string trim $name] 1 }
+    }
+    close $file
+}
+
+set incomplete {}
+set loose {}
+set touchable {}
+set bad_clock {}
+set centres {}
+dict for {number cells} $modules {
+    foreach {kind pattern} $spare_kinds {
+        if {![dict exists $cells $kind] || ![string match ${pattern}_ASAP7_75t_L [[[dict get $cells $kind] getMaster] getName]]} {
+            lappend incomplete spare_${number}_$kind
+        }
+    }
+    if {[llength [dict keys $cells]] != [llength $spare_kinds] / 2} {
+        lappend incomplete "spare_$number ([llength [dict keys $cells]] cells)"
+    }
+    set tie_net [[block] findNet spare_${number}_low]
+    set x 0
+    set y 0
+    dict for {kind inst} $cells {
+        set box [$inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {![string match flop* $kind] && ![$inst isDoNotTouch]} { lappend touchable [$inst getName] }
+        if {[dict exists $used [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[string match flop* $kind] && $pin ne "D"} continue
+            if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} { lappend loose [$inst getName]/$pin }
+        }
+        if {[string match flop* $kind]} {
+            lassign [clock_root [[$inst findITerm CLK] getNet]] root gated
+            if {$root ni {clk hclk} || $gated} { lappend bad_clock "[$inst getName] ($root[expr {$gated ? ", gated" : ""}])" }
+        }
+    }
+    if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} { lappend touchable spare_${number}_low }
+    set count [dict size $cells]
+    set module_clock ""
+    if {[dict exists $cells flop0]} {
+        set module_clock [lindex [clock_root [[[dict get $cells flop0] findITerm CLK] getNet]] 0]
+    }
+    lappend centres [list $number [expr {$x / $count}] [expr {$y / $count}] $module_clock]
+}
+check {![llength $incomplete]} "every spare module holds two scan flops and the twelve listed gates and ties; wrong or missing: [llength $incomplete] [lrange $incomplete 0 4]"
+check {![llength $loose]} "every spare gate input and flop D is on its module's tie net; loose: [llength $loose] [lrange $loose 0 4]"
+check {![llength $touchable]} "spare gates, ties and tie nets are dont_touch; not: [llength $touchable] [lrange $touchable 0 4]"
+check {![llength $bad_clock]} "every spare flop is clocked from the ungated root of clk or hclk; not: [llength $bad_clock] [lrange $bad_clock 0 4]"
+
+# Reach: each group's registers against the modules' centres
+set near_limit [dbu 35]
+set second_limit [dbu 55]
+dict for {group points} $groups {
+    set clock [lindex $group 1]
+    set own [lmap centre $centres {expr {[lindex $centre 3] eq $clock ? $centre : [continue]}}]
+    set nearest {}
+    set worst_second 0
+    foreach point $points {
+        set distances {}
+        foreach centre $own {
+            lappend distances [expr {abs([lindex $point 0] - [lindex $centre 1]) + abs([lindex $point 1] - [lindex $centre 2])}]
+        }
+        set distances [lsort -integer $distances]
+        lappend nearest [lindex $distances 0]
+        set worst_second [expr {max($worst_second, [lindex $distances 1])}]
+    }
+    set nearest [lsort -integer $nearest]
+    set worst_near [lindex $nearest end]
+    set median_near [lindex $nearest [expr {[llength $nearest] / 2}]]
+    check {[llength $own] >= 2 && $worst_near <= $near_limit && $worst_second <= $second_limit} \
+        [format "%s: %d registers, nearest %s spare module %.1f um away at the median and at most %.1f um (35), second at most %.1f um (55)" \
+            $group [llength $points] $clock [microns $median_near] [microns $worst_near] [microns $worst_second]]
+}
+
 if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures"
     exit 1

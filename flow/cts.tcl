@@ -2,7 +2,7 @@
 # hclk's own tree, SRAM clocks hung on the register tree, the scan_en tree
 source $::env(CZC_FLOW)/common.tcl
 source $::env(CZC_FLOW)/clocks.tcl
-load_stage 3_3_detail
+load_stage 3_4_detail
 estimate_parasitics -placement
 
 set site [[lindex [[block] getRows] 0] getSite]

@@ -1,6 +1,6 @@
 # Electrical and timing repair at SS, then legal placement
 source $::env(CZC_FLOW)/common.tcl
-load_stage 3_2_stitch
+load_stage 3_3_stitch
 
 # The functional constraints hold scan_en and scan_mode constant, so neither
 # buffer_ports nor repair_design would touch their nets. They are released
@@ -28,7 +28,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 global_connect
-report_timing_summary 3_3_detail
+report_timing_summary 3_4_detail
 source $::env(CZC_FLOW)/report_cells.tcl
 
 save_stage

@@ -2,7 +2,9 @@
 # showing that check_floorplan fails: LB1 turned to R0, so that its pins face
 # the east edge, chain_out_sync moved one M4 track up, a wire on M8 on the
 # net of rst_n, the easternmost M9 VDD strap left out, and a die one site
-# wider than the frozen outline
+# wider than the frozen outline; and four spare faults: module 00 without its
+# XOR, an input of module 01 moved off its tie, module 03's NOR2 no longer
+# dont_touch, and every module moved into the southwest corner
 source $::env(CZC_FLOW)/common.tcl
 read_db $::env(CZC_CHECK_ODB)
 
@@ -43,5 +45,23 @@ set die [[block] getDieArea]
 set wider [odb::Rect]
 $wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]
 [block] setDieArea $wider
+
+foreach name {spare_00_low spare_01_low} {
+    [[block] findNet $name] setDoNotTouch 0
+}
+[[block] findInst spare_00_xor] setDoNotTouch 0
+odb::dbInst_destroy [[block] findInst spare_00_xor]
+[[block] findInst spare_01_nand0] setDoNotTouch 0
+[[[block] findInst spare_01_nand0] findITerm A] connect [[[block] findBTerm scan_en] getNet]
+[[block] findInst spare_01_nand0] setDoNotTouch 1
+foreach name {spare_00_low spare_01_low} {
+    [[block] findNet $name] setDoNotTouch 1
+}
+[[block] findInst spare_03_nor0] setDoNotTouch 0
+foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setLocation [dbu 2.16] [dbu 2.16]
+    }
+}
 
 write_db $::env(CZC_FAULT_ODB)

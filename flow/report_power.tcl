@@ -146,6 +146,8 @@ set rows {
     {logic "" tie "tie cells"}
     {hold "hold buffers" all "hold*"}
     {scan_en "scan_en tree" all "scan_en_leaf_*, scan_en_level*"}
+    {spare "spare cells" flops "spare flops (spare_*_flop*)"}
+    {spare "" gates "spare gates and ties"}
     {sram "SRAMs" liberty "Liberty power"}
     {physical "fill and taps" all "fill, taps, decap"}
 }
@@ -183,6 +185,9 @@ foreach inst [sta::network_leaf_instances] {
     } elseif {[regexp {^ICG} $cell]} {
         set class clock
         set kind gates
+    } elseif {[regexp {^spare_[0-9]+_(flop)?} $name -> flop]} {
+        set class spare
+        set kind [expr {$flop ne "" ? "flops" : "gates"}]
     } elseif {[$master isSequential]} {
         set class registers
         set net [[$db_inst findITerm CLK] getNet]
@@ -340,7 +345,7 @@ foreach row $rows {
 }
 out ""
 out "by class (mW, share of the total with the estimate):"
-foreach class {clock registers logic hold scan_en sram physical} title {"clock tree" registers "combinational logic" "hold buffers" "scan_en tree" SRAMs "fill and taps"} {
+foreach class {clock registers logic hold scan_en spare sram physical} title {"clock tree" registers "combinational logic" "hold buffers" "scan_en tree" "spare cells" SRAMs "fill and taps"} {
     set sum [dict get $class_sums $class]
     if {$class eq "sram"} {
         set sum [expr {$sum + $estimate}]

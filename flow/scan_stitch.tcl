@@ -1,6 +1,6 @@
 # Scan stitching by location: seven chains on clk, one on hclk
 source $::env(CZC_FLOW)/common.tcl
-load_stage 3_1_global
+load_stage 3_2_spares
 
 set chains_per_clock {clk 7 hclk 1}
 set first_chain {clk 0 hclk 7}
@@ -230,6 +230,6 @@ close $file
 
 global_connect
 estimate_parasitics -placement
-report_timing_summary 3_2_stitch
+report_timing_summary 3_3_stitch
 
 save_stage

@@ -3,7 +3,7 @@ include = "signoff/czc.limits.toml"
 design = "design.json"
 patience = 4
 
-# a trial can point the layout checks at an earlier database with -D stage=3_3_detail,
+# a trial can point the layout checks at an earlier database with -D stage=3_4_detail,
 # or at a copy of the build with -D build=FOLDER
 [vars]
 stage = "6_final"

@@ -4,7 +4,7 @@
 # "cut" ties scan_in[3]'s loads low, in a copy of the netlist, and the run must fail.
 set -eo pipefail
 cd "$(dirname "$0")/../.."
-database=${1:-build/czc/3_2_stitch.odb}
+database=${1:-build/czc/3_3_stitch.odb}
 fault=${2:-}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 report=$(dirname "$database")/reports/scan_chains.txt
