@@ -1071,6 +1071,28 @@ The 48 modules cost 86.1 um2 of cell area, about 1% of the block's, and 0.43 uW 
 leakage at TT. The stage that places them runs after global placement and before
 scan stitching (``flow/spares.tcl``), writes the modules, their groups, clocks and
 places to ``reports/spares.txt``, and leaves legalization to detailed placement.
+Release 1.3 targets
+-------------------
+
+Release 1.3 is a new implementation on every layer of the RTL with the angle range
+flag, at 1.0 GHz, with the spare modules placed. Pins and outline are release
+1.1's. Its own targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.3
+   * - Every limit of this specification
+     - met, with SIGNOFF PASS and every own check passing
+   * - Spare modules
+     - count and reach as derived in Spare cells, held by the floorplan check
+   * - Setup and hold slack in every mode and corner, final cells without the
+       spares, cell area, sign-off power, hold cells, clock insertion, skew and
+       clock-pin slew
+     - each compared with release 1.1 (run signoff 10), with its cause where it
+       moved by more than 2% (5 ps for slack)
+
 Release 1.1 targets
 -------------------
 
