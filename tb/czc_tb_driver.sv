@@ -66,6 +66,8 @@ module czc_tb_driver (
   localparam logic [7:0] C_BOTH_RESETS = 8'h0C;
   localparam logic [7:0] C_DRAIN_RULE = 8'h0D;
   localparam logic [7:0] C_ROW_TALLY = 8'h0E;
+  localparam logic [7:0] C_RESET_FROM_SOF = 8'h20;
+  localparam logic [7:0] C_RESET_ARMED = 8'h21;
   localparam logic [7:0] C_END = 8'hFF;
 
   // Host program operations
@@ -236,6 +238,17 @@ module czc_tb_driver (
   // command's address phase
   real    dph_address_time = 0.0;
   real    command_address_time = -1.0;
+
+  // Core reset timed from a start of frame, in clk edge numbers
+  longint sweep_sof_edge = -1;
+  longint sweep_fall_edge = -1;
+  longint sweep_rise_edge = NEVER;
+  int     sweep_count = 0;
+  int     sweep_reads = 0;
+  int     sweep_reads_set = 0;
+  int     sweep_reads_clear = 0;
+  int     sweep_seen_set = 0;
+  int     sweep_reads_not_ready = 0;
 
   // Random numbers of the bench's own, so a simulator's seed does not move them
   function automatic logic [31:0] next_random();
@@ -817,6 +830,13 @@ module czc_tb_driver (
             report_throughput(op[1]);
           core_pc = core_pc + 1;
         end
+        C_RESET_FROM_SOF: begin
+          arm_reset_from_sof(op);
+          core_pc = core_pc + 1;
+        end
+        C_RESET_ARMED: begin
+          break;
+        end
         C_END: begin
           core_done = 1;
           progress_stamp = progress_stamp + 1;
@@ -982,6 +1002,7 @@ module czc_tb_driver (
       if (tally_window == 0 || tally_drained == 0)
         fail($sformatf("no window or no drained output at row %0d or later was compared", tally_from_row));
     end
+    report_reset_sweeps();
     if (keep_going != 0) begin
       passed = 0;
       failed_cases = 0;
@@ -1182,6 +1203,8 @@ module czc_tb_driver (
     logic [31:0] expected_data;
     logic [31:0] expected_mask;
     int range_bit;
+    logic [1:0] sweep_bits;
+    logic [1:0] sweep_known;
     flags = host_flags(dph_op);
     transfers_done = transfers_done + 1;
     progress_stamp = progress_stamp + 1;
@@ -1202,6 +1225,13 @@ module czc_tb_driver (
         expected_mask[5] = 1'b0;
       else
         expected_data[5] = range_bit[0];
+    end
+    if (flags[23]) begin
+      sweep_status_expected(dph_op, sweep_bits, sweep_known);
+      expected_data[0] = sweep_bits[0];
+      expected_mask[0] = sweep_known[0];
+      expected_data[5] = sweep_bits[1];
+      expected_mask[5] = sweep_known[1];
     end
     data_ok = ((s_hrdata ^ expected_data) & expected_mask) === 32'd0;
 
@@ -1433,6 +1463,152 @@ module czc_tb_driver (
     end
     else
       ahb_hwdata = next_random();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Angle range flag: core reset timed from a start of frame
+  // ---------------------------------------------------------------------
+
+  // Placed just before a strict start-of-frame pixel, which is presented on
+  // this edge and so accepted on the fourth edge after it (E0). rst_n falls
+  // inside the cycle before edge E0 + offset, which is the first edge to see
+  // it. Nothing is presented after the start of frame until the reset ends.
+  task automatic arm_reset_from_sof(input logic [63:0] op);
+    logic [63:0] next_op;
+    int next_index;
+    longint offset;
+    longint boundary;
+    int length;
+    real fraction;
+    real fall_delay;
+    real release_time;
+    real distance;
+    int tries;
+    next_index = core_pc + 1;
+    while (core_code(core_program[next_index]) == C_DRAIN_RULE)
+      next_index = next_index + 1;
+    next_op = core_program[next_index];
+    if (core_code(next_op) != C_PIXEL || !next_op[31] || !next_op[48] || !next_op[49] ||
+        next_op[47:32] != 0 || gaps_percent != 0)
+      fail($sformatf("core op %0d: a timed reset must precede a strict start of frame without gaps", core_pc));
+    offset = longint'($signed(op[55:48]));
+    boundary = longint'(op[47:24]);
+    length = int'(op[15:0]);
+    if (offset < -1)
+      fail($sformatf("core op %0d: reset offset %0d is before the start of frame can be taken", core_pc, offset));
+    report_reset_sweeps();
+    sweep_count = sweep_count + 1;
+    sweep_sof_edge = clk_edge + 4;
+    sweep_fall_edge = sweep_sof_edge + offset;
+    sweep_rise_edge = NEVER;
+    $display("core reset %0d: rst_n falls before clk edge E0%0s%0d, E0 = %0d",
+             sweep_count, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, sweep_sof_edge);
+
+    // the release is kept clear of hclk edges, as in start_core_reset
+    tries = 0;
+    do begin
+      fraction = random_fraction(0.2, 0.8);
+      fall_delay = real'(3 + offset) * clk_period + (fraction - 0.1) * clk_period;
+      release_time = $realtime + fall_delay + real'(length) * clk_period;
+      distance = release_time - hclk_first_edge
+                 - $floor((release_time - hclk_first_edge) / hclk_period) * hclk_period;
+      tries = tries + 1;
+    end while ((distance < 0.35 || distance > hclk_period - 0.2) && tries < 40);
+
+    fork
+      begin
+        #(fall_delay);
+        rst_n = 1'b0;
+        rst_fall_edge = clk_edge + 1;
+        if (rst_fall_edge != sweep_fall_edge)
+          fail($sformatf("timed core reset fell before edge %0d, planned %0d", rst_fall_edge, sweep_fall_edge));
+        core_reset_busy = 1;
+        reset_boundary = boundary;
+        // no pixel follows the start of frame, so the other sticky bits stay clear
+        #(real'(length) * clk_period);
+        release_core_reset();
+        sweep_rise_edge = rst_rise_edge;
+      end
+    join_none
+  endtask
+
+  // hclk edges after clk edge `number` up to and including the one at `moment`
+  function automatic longint hclk_edges_after(input longint number, input real moment);
+    real edge_time;
+    if (number >= NEVER / 2)
+      return 0;
+    edge_time = 0.0001 + clk_period / 2.0 + real'(number - 1) * clk_period;
+    if (moment <= edge_time)
+      return 0;
+    return longint'($floor((moment - edge_time) / hclk_period)) + 1;
+  endfunction
+
+  // CORE_READY (bit 0) and ANGLE_RANGE (bit 1 here) of a STATUS read during
+  // the timed reset. The synchronizer's output rises on fall + 1 (fall + 2 if
+  // rst_n fell close to the edge), the core's bits clear on the edge after,
+  // and CORE_READY comes back two or three edges after rst_n rises. A frame
+  // sets ANGLE_RANGE on E4 if that edge comes no later than the rise. Every
+  // change shows in a read whose address phase ends on the fourth hclk edge
+  // after it or later, and never in one that ends on the second or earlier.
+  task automatic sweep_status_expected(input logic [191:0] op, output logic [1:0] bits,
+                                       output logic [1:0] known);
+    longint set_edge;
+    longint after_set;
+    bit may_set;
+    bit sure_set;
+    set_edge = sweep_sof_edge + 4;
+    bits = 2'b00;
+    known = 2'b00;
+
+    if (hclk_edges_after(sweep_fall_edge + 2, dph_address_time) <= 2) begin
+      bits[0] = 1'b1;
+      known[0] = 1'b1;
+    end
+    else if (hclk_edges_after(sweep_fall_edge + 3, dph_address_time) >= 4 &&
+             hclk_edges_after(sweep_rise_edge + 2, dph_address_time) <= 2) begin
+      known[0] = 1'b1;
+    end
+    else if (hclk_edges_after(sweep_rise_edge + 3, dph_address_time) >= 4) begin
+      bits[0] = 1'b1;
+      known[0] = 1'b1;
+    end
+
+    may_set = set_edge <= sweep_fall_edge + 2;
+    sure_set = set_edge <= sweep_fall_edge + 1;
+    after_set = hclk_edges_after(set_edge, dph_address_time);
+    if (!may_set || after_set <= 2 || hclk_edges_after(sweep_fall_edge + 3, dph_address_time) >= 4) begin
+      known[1] = 1'b1;
+    end
+    else if (sure_set && after_set >= 4 && hclk_edges_after(sweep_fall_edge + 2, dph_address_time) <= 2) begin
+      bits[1] = 1'b1;
+      known[1] = 1'b1;
+    end
+
+    sweep_reads = sweep_reads + 1;
+    if (known[1] && bits[1])
+      sweep_reads_set = sweep_reads_set + 1;
+    if (known[1] && !bits[1])
+      sweep_reads_clear = sweep_reads_clear + 1;
+    if (s_hrdata[5] === 1'b1)
+      sweep_seen_set = sweep_seen_set + 1;
+    if (known[0] && !bits[0])
+      sweep_reads_not_ready = sweep_reads_not_ready + 1;
+    if ((known[1] && bits[1]) || s_hrdata[5] === 1'b1)
+      $display("core reset %0d: STATUS %h read %0d hclk edges after E4, expected ANGLE_RANGE %0s, CORE_READY %0s",
+               sweep_count, s_hrdata, after_set, known[1] ? (bits[1] ? "1" : "0") : "either",
+               known[0] ? (bits[0] ? "1" : "0") : "either");
+  endtask
+
+  task automatic report_reset_sweeps();
+    if (sweep_count == 0)
+      return;
+    $display("core reset %0d: %0d STATUS reads, ANGLE_RANGE required set in %0d and clear in %0d, read set in %0d, CORE_READY required low in %0d",
+             sweep_count, sweep_reads, sweep_reads_set, sweep_reads_clear, sweep_seen_set, sweep_reads_not_ready);
+    sweep_reads_not_ready = 0;
+    sweep_reads = 0;
+    sweep_reads_set = 0;
+    sweep_reads_clear = 0;
+    sweep_seen_set = 0;
   endtask
 
 endmodule

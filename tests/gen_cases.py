@@ -34,6 +34,7 @@ OKAY, ERROR, EITHER = 0, 1, 2
 C_PIXEL, C_IDLE, C_MARK, C_WAIT_HOST, C_WAIT_OUT, C_SYNC = 0x01, 0x02, 0x03, 0x04, 0x05, 0x06
 C_RESET, C_RESET_AT_COMMAND, C_SINK, C_GAPS, C_THROUGHPUT, C_BOTH_RESETS = 0x07, 0x08, 0x09, 0x0A, 0x0B, 0x0C
 C_DRAIN_RULE, C_ROW_TALLY = 0x0D, 0x0E
+C_RESET_FROM_SOF, C_RESET_ARMED = 0x20, 0x21
 C_END = 0xFF
 
 # Host program operations
@@ -1460,8 +1461,61 @@ def run_angle_range():
     case.clear_status()
     case.check_status()
 
+    # a core reset falling at each edge from E0 - 1 to E0 + 10 of an outside frame
+    reset_sweep(case, width, height, anchors, range(-1, 11))
+
     case.read(ID, ID_VALUE)
     return case
+
+
+# Core reset against an outside frame's first edges
+
+def reset_from_start(case, offset, length=16):
+    """A core reset whose rst_n falls in the cycle before edge E0 + offset of the strict start of
+    frame that must follow at once (offset -1 or later). C_RESET_ARMED then holds the core program
+    until the reset has ended."""
+    case.core_op(C_RESET_FROM_SOF, ((offset & 0xFF) << 48) | (len(case.out) << 24) | length)
+
+
+def status_through_reset(case, reads):
+    """STATUS reads back to back whose CORE_READY and ANGLE_RANGE the bench judges against the
+    timed reset and its frame's setting edge; the other sticky bits must read 0."""
+    flags = 2 | (NONSEQ << 3) | (1 << 6) | (1 << 10) | (1 << 11) | (1 << 23)
+    for _ in range(reads):
+        case.host_op(H_TRANSFER, flags, STATUS, 0, EARLY_SOF | LONG_FRAME | FRAMING, 0, 0)
+
+
+def reset_sweep(case, width, height, anchors, offsets, outside=3500):
+    """For each offset, an outside frame whose start of frame is the last pixel before a core
+    reset that falls at that offset from E0; then the first frame after the reset, whose captured
+    values are the reset's, and an outside frame that sets the bit as usual."""
+    for offset in offsets:
+        case.core_waits_host()
+        case.sync(outside, 0)
+        case.idle(2)
+        case.host_waits_core()
+        release = case.core_releases + 1
+        reset_from_start(case, offset)
+        case.pixel(pack(offset & 1023, 5, 9), True, True, sof_rule=True, strict=True)
+        case.core_op(C_RESET_ARMED, 0)
+        case.after_core_reset()
+        status_through_reset(case, 26)
+        case.host_op(H_WAIT_CORE_RESET, extra=release)
+        case.wait_core_ready()
+        case.read(STATUS, CORE_READY, mask=0x3F)
+        case.commit(width, height, 0, anchors)
+        case.core_waits_host()
+        case.send_frame(image(case.rng, width, height, offset + 2))
+        case.drained()
+        case.check_status()
+        case.core_waits_host()
+        case.sync(outside, 0)
+        case.idle(2)
+        case.send_frame(image(case.rng, width, height, offset + 3))
+        case.drained()
+        case.check_status()
+        case.clear_status()
+        case.check_status()
 
 
 def run_random():
