@@ -349,10 +349,10 @@ handoff: $(OUT)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci test model-test bench early chain fourstate unit scan-sim
+.PHONY: ci test model-test bench early chain fourstate registers unit scan-sim
 
 # the README's test command, run by CI on a clean clone
-ci: model-test bench chain fourstate ci-place early
+ci: model-test bench chain fourstate registers ci-place early
 
 test: ci
 
@@ -370,6 +370,9 @@ chain:
 
 fourstate:
 	tests/fourstate/run.sh
+
+registers:
+	tests/registers/run.sh
 
 unit:
 	tests/unit/czc_smoke.sh 9
@@ -398,6 +401,7 @@ signoff: $(OUT)/6_final.gds views
 	$(MAKE) growth || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	tests/chain/run.sh || status=1; \
+	tests/registers/run.sh || status=1; \
 	exit $$status
 
 # SLVT share, starting utilization and outline

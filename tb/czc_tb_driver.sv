@@ -250,6 +250,11 @@ module czc_tb_driver (
   int     sweep_seen_set = 0;
   int     sweep_reads_not_ready = 0;
 
+  // clk edge on which the core took the last status clear, where a
+  // register-level monitor reports it (-1: not observed)
+  longint clear_take_edge = -1;
+  bit     clear_rule_noted = 0;
+
   // Random numbers of the bench's own, so a simulator's seed does not move them
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -1233,6 +1238,8 @@ module czc_tb_driver (
       expected_data[5] = sweep_bits[1];
       expected_mask[5] = sweep_known[1];
     end
+    if (flags[20])
+      clear_rule_at_take_edge(dph_op);
     data_ok = ((s_hrdata ^ expected_data) & expected_mask) === 32'd0;
 
     if (host_code(dph_op) == H_POLL) begin
@@ -1466,7 +1473,7 @@ module czc_tb_driver (
   endtask
 
   // ---------------------------------------------------------------------
-  // Angle range flag: core reset timed from a start of frame
+  // Angle range flag: core reset timed from a start of frame, clear rule
   // ---------------------------------------------------------------------
 
   // Placed just before a strict start-of-frame pixel, which is presented on
@@ -1609,6 +1616,35 @@ module czc_tb_driver (
     sweep_reads_set = 0;
     sweep_reads_clear = 0;
     sweep_seen_set = 0;
+  endtask
+
+  // A read of ANGLE_RANGE after a status clear and an outside frame (flag 20).
+  // Where a register-level monitor reports the clk edge that took the clear,
+  // the interface's rule decides the bit exactly: set when the frame's E4 is
+  // on or after that edge. Otherwise the read is judged at the ports alone.
+  task automatic clear_rule_at_take_edge(input logic [191:0] op);
+    longint set_edge;
+    longint address_edge;
+    longint after;
+    bit value;
+    if (clear_take_edge < 0) begin
+      if (!clear_rule_noted)
+        $display("ANGLE_RANGE after a status clear is judged at the ports only: no take edge is observed in this run");
+      clear_rule_noted = 1;
+      return;
+    end
+    set_edge = accept_edge[host_extra(op) >> 8] + 4;
+    address_edge = longint'($floor((command_address_time + hclk_period - clk_period / 2.0) / clk_period)) + 1;
+    after = clear_take_edge - address_edge;
+    value = set_edge >= clear_take_edge;
+    $display("ANGLE_RANGE set on clk edge %0d, clear taken on edge %0d (%0d after the request): read %0d, expected %0d",
+             set_edge, clear_take_edge, after, s_hrdata[5], value);
+    if (after < 3 || after > 4)
+      fail($sformatf("status clear taken on clk edge %0d, %0d edges after the hclk edge that raised it (edge %0d)",
+                     clear_take_edge, after, address_edge));
+    if (s_hrdata[5] !== value)
+      fail($sformatf("ANGLE_RANGE read %b after a clear taken on clk edge %0d and a setting edge %0d, expected %b",
+                     s_hrdata[5], clear_take_edge, set_edge, value));
   endtask
 
 endmodule

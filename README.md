@@ -118,7 +118,8 @@ under `$FLOW_HOME`. It runs:
 - the ECO 1 copy (`make eco1-src` applies `eco/eco1` to `build/eco1/src`), its
   model tests and `signoff run signoff/czc_eco1.toml --only lock,design,bench`
   (`make bench-eco1`);
-- the three-copy chain test and the four-state Icarus simulation (`make chain`, `make fourstate`);
+- the three-copy chain test, the four-state Icarus simulation and the register-level
+  checks of `ANGLE_RANGE` on every bench run (`make chain`, `make fourstate`, `make registers`);
 - the flow through global placement and scan stitching, with the gate that fails on
   an unconstrained endpoint, a constraint that matches nothing, an illegal SRAM or a
   loose supply pin, and the floorplan and scan check (`make ci-place`);
@@ -135,7 +136,7 @@ It takes about 9 minutes. `make place` continues to detailed placement, and
 | `rtl/` | SystemVerilog, one module per file, top `czc` |
 | `model/` | bit-exact reference model and its tests |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated cases (`tests/gen_cases.py`), SRAM and clock-gate models, unit benches, chain and four-state tests |
+| `tests/` | generated cases (`tests/gen_cases.py`), SRAM and clock-gate models, unit benches, chain, four-state and register-level tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the ECO stage (`eco_cones.py`, `eco1.tcl`) |
 | `eco/eco1/` | ECO 1's RTL, testbench, model and case patches |
@@ -151,7 +152,8 @@ the tree's and the final database (`make clock-report`: insertion, skew and the
 transition at every pin of the clock tree), the floorplan check, the abutment check
 of two copies (`make abutment`), the comparison of the timing models with flat
 timing at every port (`make model-check`), the SLVT share, utilization and outline
-(`make targets`), the four-state simulation and the three-copy chain test. From a
+(`make targets`), the four-state simulation, the three-copy chain test and the
+register-level checks. From a
 clean checkout it takes about two hours on 8 threads. It then builds the ECO 1
 block on release 1.1's final database (`make eco1`: the patched synthesis, the
 cone comparison and the ECO stage) and runs `signoff run signoff/czc_eco1.toml`
