@@ -631,7 +631,35 @@ def run_anchors():
     case.send_frame(image(case.rng, width, height, 9))
     case.drained()
     case.check_status()
+
+    # ANGLE_RANGE from the frames beyond the anchors
+    angle_range_round(case, width, height, outside=(650, 0), inside=(650, 1))
     return case
+
+
+def angle_range_round(case, width, height, outside, inside):
+    """STATUS bit 5 cleared, set by a frame at the (angle, select) outside its anchors with reads on
+    each hclk edge around its setting edge, cleared again, and left clear by a frame at inside."""
+    case.clear_status()
+    case.check_status()
+    case.core_waits_host()
+    case.sync(*outside)
+    case.idle(2)
+    case.host_waits_core()
+    start = case.ordinal
+    for _ in range(14):
+        case.status_around_start(start, CORE_READY, CORE_READY | ANGLE_RANGE)
+    case.send_frame(image(case.rng, width, height, 11), strict=True)
+    case.drained()
+    case.check_status()
+    case.clear_status()
+    case.check_status()
+    case.core_waits_host()
+    case.sync(*inside)
+    case.idle(2)
+    case.send_frame(image(case.rng, width, height, 12))
+    case.drained()
+    case.check_status()
 
 
 def run_backpressure():
@@ -1542,6 +1570,11 @@ def run_random():
     case.sink(0)
     case.drained()
     case.check_status()
+
+    # ANGLE_RANGE against anchors of our own
+    case.commit(width, height, 0, [1200, 3400, 2000])
+    case.core_waits_host()
+    angle_range_round(case, width, height, outside=(1100, 0), inside=(2500, 1))
     return case
 
 
