@@ -212,9 +212,12 @@ the read latency. Three faults were found.
      - The interface gives the boundary in edges of the reset synchronizer: a
        setting edge on or before the edge on which its output rises sets the bit
        for one cycle, and a read may show it.
-     - run ``angle_range``: core reset in mid-frame with the bit set, and a reset
-       started in the cycle after an outside frame's start. The sweep of the
-       reset's fall over ``E0`` to ``E5`` was not written.
+     - run ``angle_range``: a core reset in mid-frame with the bit set, one
+       started in the cycle after an outside frame's start, and one whose
+       ``rst_n`` falls before each ``clk`` edge from ``E0-1`` to ``E0+10`` of an
+       outside frame, with ``STATUS`` read on every ``hclk`` edge through each
+       reset and the first frame after it checked; ``tests/registers/run.sh``
+       checks ``sticky_angle_range`` on every ``clk`` edge of every run on the RTL
    * - E3
      - The clear-status outcomes could not be set up from the interface, since
        nothing tied the ``clk`` edge on which a clear is taken to a port event,
@@ -224,10 +227,12 @@ the read latency. Three faults were found.
        the ``hclk`` edge that ends the ``COMMAND`` write's data phase) and one
        rule: after a clear the bit is set exactly when a setting edge is on or
        after the clear's edge.
-     - run ``angle_range``: a sweep of 34 clears around an outside frame's
-       setting edge, judged by that rule. Where the clear and the setting edge
-       may share an edge the bench accepts either value, so the same-edge
-       outcome is reached but not told apart by the bench.
+     - run ``angle_range``: a sweep of 16 clears around an outside frame's
+       setting edge. At the ports the bench accepts either value only where the
+       setting edge is the third ``clk`` edge after the request's ``hclk`` edge.
+       ``tests/registers/run.sh`` observes the edge that takes each clear on the
+       RTL and judges the same reads exactly; one clear meets a setting edge on
+       its own edge and leaves the bit set. The netlist simulations run neither.
 
 Spare cells
 -----------

@@ -273,8 +273,12 @@ Status
      - ``ANGLE_RANGE``
      - sticky: a frame's fold angle lay outside the two anchors of its select (Angle range)
 
-The bits are kept in the core and reach ``STATUS`` through synchronizers, so a
-change shows a few ``hclk`` cycles late. A core reset clears them all. ``STATUS``
+The bits are kept in the core and reach ``STATUS`` through synchronizers. A read
+shows a change of any bit, set by the core or cleared by a clear or a core reset,
+if its address phase ends on the fourth ``hclk`` edge after the ``clk`` edge of
+the change or later. It may show it if the address phase ends on the third, and
+does not show it if it ends earlier, so a bit that is set for less than about two
+``hclk`` cycles may never be seen. A core reset clears them all. ``STATUS``
 is meaningful once both resets have been applied and released; before that it
 shows the power-up state of the synchronizers.
 
@@ -303,8 +307,10 @@ show it, and one that ends earlier does not.
 
 A clear-status command takes effect on the ``clk`` edge on which the core takes
 the command. With no earlier command still finishing, that is the third or fourth
-``clk`` edge after the ``hclk`` edge that ends the ``COMMAND`` write's data phase
-(the request synchronizer's first stage may miss the nearest edge). After a clear,
+``clk`` edge after the ``hclk`` edge that ends the first cycle of the ``COMMAND``
+write's data phase, the edge that takes ``ahb_hwdata`` (the request
+synchronizer's first stage may miss the nearest edge). The data phase then goes
+on with wait states until the command has finished. After a clear,
 ``ANGLE_RANGE`` is set exactly when some frame's setting edge is on or after the
 clear's edge, so a clear that meets a set leaves the bit set. A setting edge on
 the fourth ``clk`` edge after that ``hclk`` edge or later therefore always leaves
@@ -325,8 +331,13 @@ the bit set, and one on the second or earlier is always cleared.
      - ``ANGLE_RANGE`` is cleared with the other status bits, on the edge after the
        reset synchronizer's output rises (Core reset in the specification). A
        frame whose setting edge comes on or before the edge on which that output
-       rises sets the bit until then, so a ``STATUS`` read as the reset begins may
-       show it; a frame whose setting edge would come later does not set it
+       rises sets the bit from its setting edge until the edge after, which
+       clears it. With ``rst_n`` falling in the cycle before edge ``E0+k``, the
+       output rises on ``E0+k+1``, or on ``E0+k+2`` if ``rst_n`` fell close to that
+       edge. The frame therefore sets the bit for ``k-2`` or ``k-1`` cycles when
+       ``k`` is 3 or more, for at most one cycle when ``k`` is 2, and never when
+       ``k`` is 1 or less. ``CORE_READY`` is cleared on the same edge, and set
+       again on the edge after the output falls
    * - fabric reset alone
      - ``ANGLE_RANGE`` is unchanged; ``STATUS`` shows the core's bit from the first
        read after the reset
