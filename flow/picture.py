@@ -51,7 +51,7 @@ with open(boxes) as file:
                     layer = unit_layers[index]
                     break
         top.shapes(layer).insert(box)
-        if name in marked_names:
+        if name in marked_names or name.startswith("spare_"):
             top.shapes(marked_layer).insert(box.enlarged(1000, 1000))
 
 layout_file = image + ".gds"
