@@ -1058,7 +1058,7 @@ layout at sign-off:
   exactly the cells above, named ``spare_NN_KIND`` (``NN`` the module, ``KIND``
   one of ``flop0``, ``flop1``, ``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``,
   ``nor1``, ``ao21``, ``ao22``, ``xor``, ``buf``, ``low`` and ``high``), with the
-  tie net ``spare_NN_low``;
+  tie net ``spare_NN_tie``;
 - every gate input and flop ``D`` on its module's tie net, gates, ties and tie
   nets ``dont_touch``, and every flop on the ungated root of its group's clock and
   in a scan chain;

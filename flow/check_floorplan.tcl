@@ -366,7 +366,7 @@ dict for {number cells} $modules {
     if {[llength [dict keys $cells]] != [llength $spare_kinds] / 2} {
         lappend incomplete "spare_$number ([llength [dict keys $cells]] cells)"
     }
-    set tie_net [[block] findNet spare_${number}_low]
+    set tie_net [[block] findNet spare_${number}_tie]
     set x 0
     set y 0
     dict for {kind inst} $cells {
@@ -386,7 +386,7 @@ dict for {number cells} $modules {
             if {$root ni {clk hclk} || $gated} { lappend bad_clock "[$inst getName] ($root[expr {$gated ? ", gated" : ""}])" }
         }
     }
-    if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} { lappend touchable spare_${number}_low }
+    if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} { lappend touchable spare_${number}_tie }
     set count [dict size $cells]
     set module_clock ""
     if {[dict exists $cells flop0]} {

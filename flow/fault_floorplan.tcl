@@ -46,7 +46,7 @@ set wider [odb::Rect]
 $wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]
 [block] setDieArea $wider
 
-foreach name {spare_00_low spare_01_low} {
+foreach name {spare_00_tie spare_01_tie} {
     [[block] findNet $name] setDoNotTouch 0
 }
 [[block] findInst spare_00_xor] setDoNotTouch 0
@@ -54,7 +54,7 @@ odb::dbInst_destroy [[block] findInst spare_00_xor]
 [[block] findInst spare_01_nand0] setDoNotTouch 0
 [[[block] findInst spare_01_nand0] findITerm A] connect [[[block] findBTerm scan_en] getNet]
 [[block] findInst spare_01_nand0] setDoNotTouch 1
-foreach name {spare_00_low spare_01_low} {
+foreach name {spare_00_tie spare_01_tie} {
     [[block] findNet $name] setDoNotTouch 1
 }
 [[block] findInst spare_03_nor0] setDoNotTouch 0

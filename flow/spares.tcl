@@ -126,7 +126,7 @@ foreach key [lsort [dict keys $groups]] {
     foreach centre [cluster_centres $points $count] {
         set module [format "spare_%02d" $number]
         lassign [free_site {*}$centre] x y
-        set tie [odb::dbNet_create [block] ${module}_low]
+        set tie [odb::dbNet_create [block] ${module}_tie]
         set flop_x $x
         set gate_x $x
         foreach {kind master_name} $module_cells {
