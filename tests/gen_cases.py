@@ -671,7 +671,41 @@ def run_backpressure():
     case.drained()
     case.sink(0)
     case.check_status()
+
+    # row 0 behind a drain
+    row_zero_behind_drain(case, width, height)
     return case
+
+
+# Row 0 behind the previous frame's drain
+
+def send_frame_strict_at(case, rows, strict, gaps=None, first_waits=True):
+    """Pixels of one frame in raster order; only the pixels whose indices are in strict must be
+    accepted on their first presented edge."""
+    index = 0
+    for y, row in enumerate(rows):
+        for x, data in enumerate(row):
+            sof = x == 0 and y == 0
+            case.pixel(data, sof, x == 0, sof_rule=sof and first_waits, strict=index in strict,
+                       gap=gaps.get(index, 0) if gaps else 0)
+            index += 1
+
+
+def row_zero_behind_drain(case, width, height):
+    """A pause in row 0 while the drain of the frame before runs ahead does not hold the pixel
+    after it, and the pixel after a start of frame taken during a drain that waits for credit
+    goes in on its first edge."""
+    case.sink(0)
+    case.gaps(0)
+    case.send_frame(image(case.rng, width, height, 11))
+    send_frame_strict_at(case, image(case.rng, width, height, 12), strict={12, 13, 30},
+                         gaps={12: 3, 30: 5})
+    case.sink(2, 0, 200)
+    case.idle(6)
+    send_frame_strict_at(case, image(case.rng, width, height, 13), strict={0, 1})
+    case.drained()
+    case.sink(0)
+    case.check_status()
 
 
 def run_frame_errors():
@@ -755,7 +789,24 @@ def run_frame_errors():
     case.check_status()
     case.clear_status()
     case.check_status()
+
+    # a cut behind a drain
+    cut_behind_drain(case, width, height)
     return case
+
+
+# A frame cut while the frame before drains
+
+def cut_behind_drain(case, width, height):
+    """The frame after a full one is cut during its first row, while the full frame's last row
+    still drains; the drain must finish with the full frame's zones and kernels."""
+    case.send_frame(image(case.rng, width, height, 14))
+    case.send_frame([image(case.rng, width, height, 15)[0][:20]])
+    case.send_frame(image(case.rng, width, height, 16), first_waits=False)
+    case.drained()
+    case.check_status()
+    case.clear_status()
+    case.check_status()
 
 
 def run_ahb():
