@@ -792,6 +792,13 @@ def run_frame_errors():
 
     # a cut behind a drain
     cut_behind_drain(case, width, height)
+
+    # a cut frame keeps its bank for 32 cycles, with each of the four frame ids cut
+    for number in range(4):
+        if number == 2:
+            case.send_frame(image(case.rng, width, height, 19))
+            case.drained()
+        cut_frame_bank_held(case, width, height, 8)
     return case
 
 
@@ -803,6 +810,32 @@ def cut_behind_drain(case, width, height):
     case.send_frame(image(case.rng, width, height, 14))
     case.send_frame([image(case.rng, width, height, 15)[0][:20]])
     case.send_frame(image(case.rng, width, height, 16), first_waits=False)
+    case.drained()
+    case.check_status()
+    case.clear_status()
+    case.check_status()
+
+
+def cut_frame_bank_held(case, width, height, delay):
+    """A kernel-store write to a cut frame's bank, timed from the cut to land within the 32 cycles
+    in which the cut frame still holds its bank, is refused."""
+    word = kernel_bank(case.rng, 6)[5]
+    case.commit(width, height, 1, [0, 180, 90])
+    case.core_waits_host()
+
+    def commit_bank_2():
+        case.host_waits_core()
+        case.commit(width, height, 2, [0, 180, 90])
+        case.stage(word)
+        case.set_register(TABLE_ADDR, (KERNEL_STORE << 8) | (16 + 5))
+        case.core_waits_host()
+
+    rows = image(case.rng, width, height, 17)
+    case.send_frame([rows[0], rows[1][:30]], hooks={100: commit_bank_2})
+    case.host_waits_core()
+    case.host_idle(delay)
+    case.command(TABLE_WRITE, ERROR)
+    case.send_frame(image(case.rng, width, height, 18), first_waits=False)
     case.drained()
     case.check_status()
     case.clear_status()
