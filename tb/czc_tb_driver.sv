@@ -1203,6 +1203,10 @@ module czc_tb_driver (
       else
         expected_data[5] = range_bit[0];
     end
+    // a table word read back after a remembered command: the old word (alternative) if that
+    // command was refused
+    if (flags[23] && remembered_response != RESP_OKAY)
+      expected_data = host_alternative(dph_op);
     data_ok = ((s_hrdata ^ expected_data) & expected_mask) === 32'd0;
 
     if (host_code(dph_op) == H_POLL) begin

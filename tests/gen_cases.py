@@ -1055,7 +1055,44 @@ def run_ahb():
     case.table_write(ZONE_MAP, 1, replacement)
     case.table_read(ZONE_MAP, 1)
     case.check_status()
+
+    # table writes at the end of a frame
+    zone_write_at_frame_end(case, width, height)
     return case
+
+
+# Table writes at the end of a frame
+
+def zone_write_at_frame_end(case, width, height):
+    """Zone-map writes whose take edge sweeps across the transfer of a frame's last output, one
+    clk at a time. A write answered ERROR must leave the word as it was, one answered OKAY must
+    have replaced it."""
+    addr = 210
+    old = case.rng.getrandbits(256)
+    case.table_write(ZONE_MAP, addr, old)
+    for lead in range(16):
+        new = case.rng.getrandbits(256)
+        case.stage(new)
+        case.set_register(TABLE_ADDR, (ZONE_MAP << 8) | addr)
+        case.core_waits_host()
+        case.send_frame(image(case.rng, width, height, lead))
+        case.wait_out(behind=1)
+        case.sink(2, 0, 3000)
+        case.host_waits_core()
+        mark = case.host_mark()
+        case.command(TABLE_WRITE, EITHER, remember=True)
+        case.core_wait(mark)
+        case.idle(lead)
+        case.sink(0)
+        case.drained()
+        case.command(TABLE_READ, OKAY)
+        flags = 2 | (NONSEQ << 3) | (1 << 6) | (1 << 10) | (1 << 11) | (1 << 23)
+        for i in range(8):
+            case.host_op(H_TRANSFER, flags, STAGING + 4 * i, (new >> (32 * i)) & 0xFFFFFFFF, 0xFFFFFFFF,
+                         (old >> (32 * i)) & 0xFFFFFFFF)
+        case.table_write(ZONE_MAP, addr, new)
+        old = new
+    case.check_status()
 
 
 def default_frame_then_commit(case, width, height, rows, angle=60):
