@@ -221,7 +221,9 @@ Argued, not proved
   stream's next register is free and no vertical fetch is taken. The previous tile's
   refill has emptied the register by then, and the vertical stream raises its
   request two cycles after a tile start, so no run loses the request. A lost
-  request would change outputs, and we did not prove that none can be lost.
+  request would change outputs. A scratch copy of the harness with the kernel unit
+  added (its macro cut out in the same way, not kept in the repository) left
+  ``dprove`` undecided after 754 s.
 - 3/104: the zone unit also loads the vertical word where no seam needs it, at the
   first rows of a frame (tile row 255) and from row 8 of a tile on. Only the order
   and number of zone-map reads change, and with them a host command's latency by a
@@ -249,10 +251,10 @@ Argued, not proved
 - 4/95: the stale word 1 looks valid for the three cycles of its load. The load is
   asked for when the generator moves to the row that needs it, a tile ahead of the
   tokens, so we expect the stale word never to be read. The mutant passed every run.
+  In the harness ``dprove`` stopped undecided after 130 s and ``pdr`` after 900 s.
 - 4/100: ``next_last`` only gates the urgent vertical fetch, together with
   ``gen_tile == 0``, which holds only once the last tile of a row has been described.
-  In the harness ``dprove`` stopped undecided after 113 s, and we stopped ``pdr``
-  after about 100 s to free a core for the final check.
+  In the harness ``dprove`` stopped undecided after 113 s and ``pdr`` after 900 s.
 - 4/106: without the drain's busy count, gain buffer 0 may be requested up to 6
   cycles earlier after a drain. The row buffer is written about 36 cycles after a
   request at the earliest, after the drain's last token has read it, so only timing
@@ -261,6 +263,8 @@ Argued, not proved
 Not done
 --------
 
-The undecided proofs above are not counted as proofs. The survivors that only shift
+The undecided proofs above are not counted as proofs. They ran the same flow from
+scratch scripts with the mutation in place of the table entry, and the row
+interpolator and kernel unit variants were not kept. The survivors that only shift
 timing (3/104, 3/111, 4/0, 4/106) and 3/110 have no test, because the bench checks no
 exact stall or command latency and cannot accept either of two configurations.
