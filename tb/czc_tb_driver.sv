@@ -1240,6 +1240,10 @@ module czc_tb_driver (
     end
     if (flags[20])
       clear_rule_at_take_edge(dph_op);
+    // a table word read back after a remembered command: the old word (alternative) if that
+    // command was refused
+    if (flags[22] && remembered_response != RESP_OKAY)
+      expected_data = host_alternative(dph_op);
     data_ok = ((s_hrdata ^ expected_data) & expected_mask) === 32'd0;
 
     if (host_code(dph_op) == H_POLL) begin

@@ -700,7 +700,41 @@ def run_backpressure():
     case.drained()
     case.sink(0)
     case.check_status()
+
+    # row 0 behind a drain
+    row_zero_behind_drain(case, width, height)
     return case
+
+
+# Row 0 behind the previous frame's drain
+
+def send_frame_strict_at(case, rows, strict, gaps=None, first_waits=True):
+    """Pixels of one frame in raster order; only the pixels whose indices are in strict must be
+    accepted on their first presented edge."""
+    index = 0
+    for y, row in enumerate(rows):
+        for x, data in enumerate(row):
+            sof = x == 0 and y == 0
+            case.pixel(data, sof, x == 0, sof_rule=sof and first_waits, strict=index in strict,
+                       gap=gaps.get(index, 0) if gaps else 0)
+            index += 1
+
+
+def row_zero_behind_drain(case, width, height):
+    """A pause in row 0 while the drain of the frame before runs ahead does not hold the pixel
+    after it, and the pixel after a start of frame taken during a drain that waits for credit
+    goes in on its first edge."""
+    case.sink(0)
+    case.gaps(0)
+    case.send_frame(image(case.rng, width, height, 11))
+    send_frame_strict_at(case, image(case.rng, width, height, 12), strict={12, 13, 30},
+                         gaps={12: 3, 30: 5})
+    case.sink(2, 0, 200)
+    case.idle(6)
+    send_frame_strict_at(case, image(case.rng, width, height, 13), strict={0, 1})
+    case.drained()
+    case.sink(0)
+    case.check_status()
 
 
 def run_frame_errors():
@@ -784,7 +818,57 @@ def run_frame_errors():
     case.check_status()
     case.clear_status()
     case.check_status()
+
+    # a cut behind a drain
+    cut_behind_drain(case, width, height)
+
+    # a cut frame keeps its bank for 32 cycles, with each of the four frame ids cut
+    for number in range(4):
+        if number == 2:
+            case.send_frame(image(case.rng, width, height, 19))
+            case.drained()
+        cut_frame_bank_held(case, width, height, 8)
     return case
+
+
+# A frame cut while the frame before drains
+
+def cut_behind_drain(case, width, height):
+    """The frame after a full one is cut during its first row, while the full frame's last row
+    still drains; the drain must finish with the full frame's zones and kernels."""
+    case.send_frame(image(case.rng, width, height, 14))
+    case.send_frame([image(case.rng, width, height, 15)[0][:20]])
+    case.send_frame(image(case.rng, width, height, 16), first_waits=False)
+    case.drained()
+    case.check_status()
+    case.clear_status()
+    case.check_status()
+
+
+def cut_frame_bank_held(case, width, height, delay):
+    """A kernel-store write to a cut frame's bank, timed from the cut to land within the 32 cycles
+    in which the cut frame still holds its bank, is refused."""
+    word = kernel_bank(case.rng, 6)[5]
+    case.commit(width, height, 1, [0, 180, 90])
+    case.core_waits_host()
+
+    def commit_bank_2():
+        case.host_waits_core()
+        case.commit(width, height, 2, [0, 180, 90])
+        case.stage(word)
+        case.set_register(TABLE_ADDR, (KERNEL_STORE << 8) | (16 + 5))
+        case.core_waits_host()
+
+    rows = image(case.rng, width, height, 17)
+    case.send_frame([rows[0], rows[1][:30]], hooks={100: commit_bank_2})
+    case.host_waits_core()
+    case.host_idle(delay)
+    case.command(TABLE_WRITE, ERROR)
+    case.send_frame(image(case.rng, width, height, 18), first_waits=False)
+    case.drained()
+    case.check_status()
+    case.clear_status()
+    case.check_status()
 
 
 def run_ahb():
@@ -1000,7 +1084,44 @@ def run_ahb():
     case.table_write(ZONE_MAP, 1, replacement)
     case.table_read(ZONE_MAP, 1)
     case.check_status()
+
+    # table writes at the end of a frame
+    zone_write_at_frame_end(case, width, height)
     return case
+
+
+# Table writes at the end of a frame
+
+def zone_write_at_frame_end(case, width, height):
+    """Zone-map writes whose take edge sweeps across the transfer of a frame's last output, one
+    clk at a time. A write answered ERROR must leave the word as it was, one answered OKAY must
+    have replaced it."""
+    addr = 210
+    old = case.rng.getrandbits(256)
+    case.table_write(ZONE_MAP, addr, old)
+    for lead in range(16):
+        new = case.rng.getrandbits(256)
+        case.stage(new)
+        case.set_register(TABLE_ADDR, (ZONE_MAP << 8) | addr)
+        case.core_waits_host()
+        case.send_frame(image(case.rng, width, height, lead))
+        case.wait_out(behind=1)
+        case.sink(2, 0, 3000)
+        case.host_waits_core()
+        mark = case.host_mark()
+        case.command(TABLE_WRITE, EITHER, remember=True)
+        case.core_wait(mark)
+        case.idle(lead)
+        case.sink(0)
+        case.drained()
+        case.command(TABLE_READ, OKAY)
+        flags = 2 | (NONSEQ << 3) | (1 << 6) | (1 << 10) | (1 << 11) | (1 << 22)
+        for i in range(8):
+            case.host_op(H_TRANSFER, flags, STAGING + 4 * i, (new >> (32 * i)) & 0xFFFFFFFF, 0xFFFFFFFF,
+                         (old >> (32 * i)) & 0xFFFFFFFF)
+        case.table_write(ZONE_MAP, addr, new)
+        old = new
+    case.check_status()
 
 
 def default_frame_then_commit(case, width, height, rows, angle=60):
