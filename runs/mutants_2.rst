@@ -62,6 +62,12 @@ of lines and 99.5% of branches over both benches) and the configured draw. Its l
 check was not applicable, because this checkout has no lock folder beside it.
 ``python3 -m pytest -q model/`` passed 69 tests.
 
+Commit 2fcee03 joins this bench with the reset sweep, the register-level checks and
+the flag cases of runs ``anchors`` and ``random``. There ``make bench`` (lock,
+design, bench, coverage and the configured draw) and ``make registers`` passed, and
+the three draws run again (``merged_seed2`` to ``merged_seed4``) gave the counts of
+the After column.
+
 ``--seed 3`` stood exactly at its control bar before. In the draws' own words
 (``mut_seed3``, then ``mut_seed3_after``)::
 
