@@ -184,6 +184,89 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Detours around the SRAMs
+# The SRAMs stand against the north edge, so a tree wire whose straight path
+# crosses one is routed round its south end, and the estimate misses the
+# detour. In run spares 1 a leaf east of the zone map was fed over about
+# 155 um of such a wire and saw 115.9 ps of clock slew at SS on the routed
+# tree, over the 100 ps limit. Each tree buffer whose path from its driver
+# round the SRAMs is more than 100 um long gets a repeater at the middle of
+# that path. Registers are left alone: a leaf's wires to them are short, and
+# those that cross a line-buffer SRAM read within the limit once routed.
+proc detour_path {x0 y0 x1 y1} {
+    global sram_boxes
+    set low [expr {min($y0, $y1)}]
+    foreach box $sram_boxes {
+        lassign $box left bottom right
+        set blocked_at_start [expr {$y0 > $bottom && max($x0, $x1) > $left && min($x0, $x1) < $right}]
+        set blocked_at_end [expr {$y1 > $bottom && max($x0, $x1) > $left && min($x0, $x1) < $right}]
+        if {$blocked_at_start && $blocked_at_end} {
+            set low [expr {min($low, $bottom - [dbu 1.0])}]
+        }
+    }
+    return [list $x0 $low $x1 $low]
+}
+
+proc point_along {points distance} {
+    for {set i 2} {$i < [llength $points]} {incr i 2} {
+        lassign [lrange $points [expr {$i - 2}] [expr {$i + 1}]] x0 y0 x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $step} {
+            set fraction [expr {$step > 0 ? double($distance) / $step : 0.0}]
+            return [list [expr {$x0 + round(($x1 - $x0) * $fraction)}] [expr {$y0 + round(($y1 - $y0) * $fraction)}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lrange $points end-1 end]
+}
+
+set sram_boxes {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+}
+set detours 0
+foreach net [[block] getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} continue
+    set dx [[$driver getBBox] xMin]
+    set dy [[$driver getBBox] yMin]
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set load [$pin getInst]
+        if {![string match BUF* [[$load getMaster] getName]]} continue
+        set lx [[$load getBBox] xMin]
+        set ly [[$load getBBox] yMin]
+        lassign [detour_path $dx $dy $lx $ly] x0 low x1
+        set points [list $dx $dy $dx $low $lx $low $lx $ly]
+        set length [expr {abs($lx - $dx) + ($dy - $low) + ($ly - $low)}]
+        if {$low < min($dy, $ly) && $length > [dbu 100.0]} {
+            lassign [point_along $points [expr {$length / 2}]] x y
+            set name clkbuf_detour_$detours
+            set repeater [odb::dbInst_create [block] [master BUFx12f_ASAP7_75t_SL] $name]
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            set out_net [new_net $name CLOCK]
+            $pin disconnect
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm Y] connect $out_net
+            $pin connect $out_net
+            puts [format "detour: %s to %s, %.1f um round the SRAMs, repeater at %.1f %.1f" \
+                [$driver getName] [$load getName] [microns $length] [microns $x] [microns $y]]
+            incr detours
+        }
+    }
+}
+global_connect
+estimate_parasitics -placement
+puts "clock detours: $detours repeaters"
+
 # Leaf upsizing
 # Sign-off holds the registers' clock pins to 60 ps of slew at TT on the
 # routed tree. Routed leaves read 0.73 of the SS estimate at TT on average,

@@ -37,7 +37,8 @@ foreach inst [[block] getInsts] {
     }
     set unit [expr {[regexp {^(u_[a-z_]+)\.} $name -> unit] ? $unit : "top"}]
     set box [$inst getBBox]
-    dict lappend groups "$unit $clock" [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend groups "$unit $clock" [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [[$inst findITerm CLK] getNet]]
 }
 
 proc median {values} {
@@ -122,10 +123,30 @@ foreach key [lsort [dict keys $groups]] {
     lassign $key unit clock
     set points [dict get $groups $key]
     set count [expr {max(2, int(ceil([llength $points] / double($registers_per_module))))}]
-    set clock_net [[[block] findBTerm $clock] getNet]
     foreach centre [cluster_centres $points $count] {
         set module [format "spare_%02d" $number]
         lassign [free_site {*}$centre] x y
+
+        # The flops join the clock root when an ungated register of the
+        # group lies within 25 um, and otherwise the clock net of the nearest
+        # register, gated or not, so that the tree puts them on a leaf that is
+        # already there. On the root alone, modules far from any ungated
+        # register got leaves of their own at the end of long wires (run
+        # spares 1).
+        set root_net [[[block] findBTerm $clock] getNet]
+        set nearest [list -1 ""]
+        set nearest_root -1
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+            if {[lindex $nearest 0] < 0 || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance [lindex $point 2]]
+            }
+            if {[lindex $point 2] eq $root_net && ($nearest_root < 0 || $distance < $nearest_root)} {
+                set nearest_root $distance
+            }
+        }
+        set clock_net [expr {$nearest_root >= 0 && $nearest_root <= [dbu 25.0] ? $root_net : [lindex $nearest 1]}]
+
         set tie [odb::dbNet_create [block] ${module}_tie]
         set flop_x $x
         set gate_x $x
@@ -157,8 +178,8 @@ foreach key [lsort [dict keys $groups]] {
             set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         }
         $tie setDoNotTouch 1
-        puts $report [format "%s %-16s %-4s %4d registers, centre %7.2f %7.2f, placed %7.2f %7.2f" $module $unit $clock \
-            [llength $points] [microns [lindex $centre 0]] [microns [lindex $centre 1]] [microns $x] [microns $y]]
+        puts $report [format "%s %-16s %-4s %4d registers, centre %7.2f %7.2f, placed %7.2f %7.2f, clock net %s" $module $unit $clock \
+            [llength $points] [microns [lindex $centre 0]] [microns [lindex $centre 1]] [microns $x] [microns $y] [$clock_net getName]]
         incr number
     }
 }
