@@ -77,7 +77,8 @@ if {$timing eq "flat"} {
                 if {$net eq ""} {
                     set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
                 }
-                if {$net ne "" && [regexp {(^|/)(clk|link_|chain_)} [get_full_name $net]]} {
+                # a spare gate's open output has a pin but no net
+                if {$net ne "" && $net ne "NULL" && [regexp {(^|/)(clk|link_|chain_)} [get_full_name $net]]} {
                     fail "[get_full_name $net] has no parasitics"
                 }
             }
