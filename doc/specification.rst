@@ -766,7 +766,9 @@ gate or root.
 The SRAMs stand against the north edge, so a tree wire whose straight path
 crosses one is routed round its south end, which the estimate does not see. A
 tree buffer whose path from its driver round the SRAMs is longer than 100 um gets
-a repeater (BUFx12f) at the middle of that path. In run spares 1, without it, a
+a repeater (BUFx12f) at the middle of that path. The repeater is fed from the
+driver's own input, so that it stands in for the driver's stage and the far leaf
+keeps its siblings' arrival. In run spares 1, without it, a
 zone-unit leaf east of the zone map was fed over about 155 um and saw 115.9 ps of
 clock slew at SS.
 

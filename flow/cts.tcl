@@ -235,6 +235,14 @@ foreach net [[block] getNets] {
         if {[$pin isOutputSignal]} { set driver [$pin getInst] }
     }
     if {$driver eq ""} continue
+
+    # The repeater takes its input one level up, from the driver's own input,
+    # so that it stands in for the driver's stage and the far leaf keeps its
+    # siblings' arrival.
+    set source_net $net
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+        set source_net [[$driver findITerm A] getNet]
+    }
     set dx [[$driver getBBox] xMin]
     set dy [[$driver getBBox] yMin]
     foreach pin [$net getITerms] {
@@ -254,7 +262,7 @@ foreach net [[block] getNets] {
             $repeater setPlacementStatus PLACED
             set out_net [new_net $name CLOCK]
             $pin disconnect
-            [$repeater findITerm A] connect $net
+            [$repeater findITerm A] connect $source_net
             [$repeater findITerm Y] connect $out_net
             $pin connect $out_net
             puts [format "detour: %s to %s, %.1f um round the SRAMs, repeater at %.1f %.1f" \

@@ -76,8 +76,10 @@ Fixes, in the runs that follow:
   lies within 25 um, and otherwise the clock net of its nearest register. 19 of
   the 48 modules are then behind a clock gate, and no leaf serves spares alone.
 - The clock tree stage puts a BUFx12f at the middle of each tree wire that runs
-  more than 100 um round the SRAMs. On this run's placement that gave three
-  repeaters, the zone-unit leaf's among them.
+  more than 100 um round the SRAMs, fed from the driver's own input. On this
+  run's placement that gave three repeaters, the zone-unit leaf's among them. Fed
+  from the driver's output instead, the repeater made the far leaf the latest on
+  the tree stage's estimate (75.3 ps of skew at SS against 63.0).
 - The abutment script skips a driver pin without a net.
 
 The model check, the SLVT share and outline, the power breakdown, the cell growth
