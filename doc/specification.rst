@@ -763,12 +763,15 @@ estimated above 45 ps at SS is upsized a step at a time (BUFx6f, BUFx8, BUFx12f)
 Branches are balanced by pads of BUFx4f (about 15 ps each at SS) ahead of their
 gate or root.
 
-The SRAMs stand against the north edge, so a tree wire whose straight path
-crosses one is routed round its south end, which the estimate does not see. A
-tree buffer whose path from its driver round the SRAMs is longer than 100 um gets
-a repeater (BUFx12f) at the middle of that path. The repeater is fed from the
-driver's own input, so that it stands in for the driver's stage and the far leaf
-keeps its siblings' arrival. In run spares 1, without it, a
+A wire from one tree buffer to the next that runs more than 100 um gets a
+repeater (BUFx12f) at its middle, fed from the driver's own input, so that it
+stands in for the driver's stage and the far leaf keeps its siblings' arrival.
+The SRAMs stand against the north edge, so a wire whose straight path crosses
+one is routed round its south end, and the length counts that detour, which the
+estimate does not see. In run spares 1, without the repeaters, a zone-unit leaf
+east of the zone map was fed over about 155 um round the zone map and saw
+115.9 ps of clock slew at SS, and a leaf of six spare flops 120 um from its driver
+saw 120.6 ps. In run spares 1, without it, a
 zone-unit leaf east of the zone map was fed over about 155 um and saw 115.9 ps of
 clock slew at SS.
 
@@ -940,31 +943,29 @@ that needs a constant 1. The gates' outputs are left open. Gates, ties and the t
 net are marked ``dont_touch``, so that repair neither sizes nor removes them and
 the tie is not split into one tie a load.
 
-The flops are live. Each is a sink of a clock net that registers of its group
-already use, so the tree builder puts it on a leaf with them. A module takes its
-clock's ungated root where an ungated register of the group lies within 25 um,
-and otherwise the clock net of its nearest register, which may be behind a clock
-gate. A first trial put every spare flop on the ungated root, and the tree then
-fed modules far from any ungated register over leaves of their own at the end of
-long wires (120.6 ps of clock slew and 90.7 ps of skew at SS in run spares 1, over
-the 100 ps and 80 ps limits). Each flop is also stitched into its clock's scan
+The flops are live. Each is a sink of its clock's ungated root, connected before
+the tree is built, so the tree builder puts it on a leaf with the ungated
+registers near it, or on a leaf of its own where none is near. The clock tree
+stage gives such a leaf's long wire a repeater (Floorplan and clock tree). A
+trial that put a module far from ungated registers on its nearest register's
+gated clock net instead left 28 spare flops undecided in the equivalence check,
+since such a flop's next state then depends on its own state (run spares 2).
+Each flop is also stitched into its clock's scan
 chain like any other flop, and its ``D`` stays tied low. The stitching puts a
 module's ``flop0`` just ahead of its ``flop1``, so a change that needs a
 synchronizer uses ``flop0`` as the first stage and ``flop1`` as the second, and the
 first stage's ``QN`` then feeds only the second. A change moves only ``D`` and the
 ``QN`` loads, and the new flop is clocked within the tree's skew and shifts in a
-chain that already passes the scan shift simulation. A gated spare flop used for a
-function that must run on every edge also moves its clock pin to a near ungated
-leaf, and ``reports/spares.txt`` names each module's clock net.
+chain that already passes the scan shift simulation.
 
 The other choice, a tied clock, would save the leaves' load but would need a new
 clock wire and a tree change in metal, and would leave the new flop out of the
-chains. Live flops cost their clock pin power (measured at sign-off) and untestable
+chains. Live flops cost their clock pin power and the leaves that the tree builds
+for modules far from any ungated register (both measured at sign-off), and untestable
 stuck-at faults on the tied inputs of every spare cell. A spare that is later used
 becomes testable through its new connections. Most registers of the pixel path
-sit behind clock gates, so a spare flop on the ungated root used as a pipeline
-stage there needs the hold mux of the table above, and one on the stage's own gate
-does not.
+sit behind clock gates, so a spare flop used as a pipeline stage there needs the
+hold mux of the table above.
 
 Number and place
 ~~~~~~~~~~~~~~~~
@@ -1075,8 +1076,8 @@ layout at sign-off:
   ``nor1``, ``ao21``, ``ao22``, ``xor``, ``buf``, ``low`` and ``high``), with the
   tie net ``spare_NN_tie``;
 - every gate input and flop ``D`` on its module's tie net, gates, ties and tie
-  nets ``dont_touch``, both flops of a module on one clock, and every flop in a
-  scan chain;
+  nets ``dont_touch``, and every flop on the ungated root of its group's clock and
+  in a scan chain;
 - every register of a group within 35 um of a module of its clock and within 55 um
   of a second one.
 

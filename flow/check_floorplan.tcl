@@ -382,9 +382,8 @@ dict for {number cells} $modules {
             if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} { lappend loose [$inst getName]/$pin }
         }
         if {[string match flop* $kind]} {
-            set root [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
-            set flop0_root [expr {[dict exists $cells flop0] ? [lindex [clock_root [[[dict get $cells flop0] findITerm CLK] getNet]] 0] : ""}]
-            if {$root ni {clk hclk} || $root ne $flop0_root} { lappend bad_clock "[$inst getName] ($root)" }
+            lassign [clock_root [[$inst findITerm CLK] getNet]] root gated
+            if {$root ni {clk hclk} || $gated} { lappend bad_clock "[$inst getName] ($root[expr {$gated ? ", gated" : ""}])" }
         }
     }
     if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} { lappend touchable spare_${number}_tie }
@@ -398,7 +397,7 @@ dict for {number cells} $modules {
 check {![llength $incomplete]} "every spare module holds two scan flops and the twelve listed gates and ties; wrong or missing: [llength $incomplete] [lrange $incomplete 0 4]"
 check {![llength $loose]} "every spare gate input and flop D is on its module's tie net; loose: [llength $loose] [lrange $loose 0 4]"
 check {![llength $touchable]} "spare gates, ties and tie nets are dont_touch; not: [llength $touchable] [lrange $touchable 0 4]"
-check {![llength $bad_clock]} "both flops of every spare module are clocked from clk or from hclk; not: [llength $bad_clock] [lrange $bad_clock 0 4]"
+check {![llength $bad_clock]} "every spare flop is clocked from the ungated root of clk or hclk; not: [llength $bad_clock] [lrange $bad_clock 0 4]"
 
 # Reach: each group's registers against the modules' centres
 set near_limit [dbu 35]

@@ -184,15 +184,15 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Detours around the SRAMs
-# The SRAMs stand against the north edge, so a tree wire whose straight path
-# crosses one is routed round its south end, and the estimate misses the
-# detour. In run spares 1 a leaf east of the zone map was fed over about
-# 155 um of such a wire and saw 115.9 ps of clock slew at SS on the routed
-# tree, over the 100 ps limit. Each tree buffer whose path from its driver
-# round the SRAMs is more than 100 um long gets a repeater at the middle of
-# that path. Registers are left alone: a leaf's wires to them are short, and
-# those that cross a line-buffer SRAM read within the limit once routed.
+# Long tree wires
+# A wire from one tree buffer to the next that runs more than 100 um gets a
+# repeater at its middle. The SRAMs stand against the north edge, so a wire
+# whose straight path crosses one is routed round its south end, and the
+# length counts that detour, which the estimate misses. In run spares 1 a
+# zone-unit leaf east of the zone map was fed over about 155 um round it
+# (115.9 ps of clock slew at SS on the routed tree, over the 100 ps limit),
+# and a leaf of six spare flops in the table channel over about 120 um
+# (120.6 ps). Registers are left alone: a leaf's wires to them are short.
 proc detour_path {x0 y0 x1 y1} {
     global sram_boxes
     set low [expr {min($y0, $y1)}]
@@ -227,7 +227,7 @@ foreach inst [[block] getInsts] {
         lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax]]
     }
 }
-set detours 0
+set repeaters 0
 foreach net [[block] getNets] {
     if {![string match clknet_* [$net getName]]} continue
     set driver ""
@@ -254,9 +254,9 @@ foreach net [[block] getNets] {
         lassign [detour_path $dx $dy $lx $ly] x0 low x1
         set points [list $dx $dy $dx $low $lx $low $lx $ly]
         set length [expr {abs($lx - $dx) + ($dy - $low) + ($ly - $low)}]
-        if {$low < min($dy, $ly) && $length > [dbu 100.0]} {
+        if {$length > [dbu 100.0]} {
             lassign [point_along $points [expr {$length / 2}]] x y
-            set name clkbuf_detour_$detours
+            set name clkbuf_wire_$repeaters
             set repeater [odb::dbInst_create [block] [master BUFx12f_ASAP7_75t_SL] $name]
             $repeater setLocation $x $y
             $repeater setPlacementStatus PLACED
@@ -265,15 +265,15 @@ foreach net [[block] getNets] {
             [$repeater findITerm A] connect $source_net
             [$repeater findITerm Y] connect $out_net
             $pin connect $out_net
-            puts [format "detour: %s to %s, %.1f um round the SRAMs, repeater at %.1f %.1f" \
+            puts [format "long wire: %s to %s, %.1f um, repeater at %.1f %.1f" \
                 [$driver getName] [$load getName] [microns $length] [microns $x] [microns $y]]
-            incr detours
+            incr repeaters
         }
     }
 }
 global_connect
 estimate_parasitics -placement
-puts "clock detours: $detours repeaters"
+puts "long tree wires: $repeaters repeaters"
 
 # Leaf upsizing
 # Sign-off holds the registers' clock pins to 60 ps of slew at TT on the

@@ -127,25 +127,10 @@ foreach key [lsort [dict keys $groups]] {
         set module [format "spare_%02d" $number]
         lassign [free_site {*}$centre] x y
 
-        # The flops join the clock root when an ungated register of the
-        # group lies within 25 um, and otherwise the clock net of the nearest
-        # register, gated or not, so that the tree puts them on a leaf that is
-        # already there. On the root alone, modules far from any ungated
-        # register got leaves of their own at the end of long wires (run
-        # spares 1).
-        set root_net [[[block] findBTerm $clock] getNet]
-        set nearest [list -1 ""]
-        set nearest_root -1
-        foreach point $points {
-            set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
-            if {[lindex $nearest 0] < 0 || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance [lindex $point 2]]
-            }
-            if {[lindex $point 2] eq $root_net && ($nearest_root < 0 || $distance < $nearest_root)} {
-                set nearest_root $distance
-            }
-        }
-        set clock_net [expr {$nearest_root >= 0 && $nearest_root <= [dbu 25.0] ? $root_net : [lindex $nearest 1]}]
+        # The flops are sinks of the ungated root. On a gated net a spare
+        # flop's next state depends on its own state, and the equivalence
+        # check left 28 such flops undecided (run spares 2).
+        set clock_net [[[block] findBTerm $clock] getNet]
 
         set tie [odb::dbNet_create [block] ${module}_tie]
         set flop_x $x
