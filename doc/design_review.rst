@@ -277,13 +277,14 @@ were found.
        their clock (a kernel-unit module 80.5 um), beyond the tree's 50 um cluster
        diameter for eight of them, so they need leaves of their own.
      - medium
-     - The plan first kept the flops on the ungated root and counted the extra
-       leaves as a cost. Run spares 1 then fed six spare flops in the table
-       channel over a leaf 120 um from its driver (120.6 ps of clock slew and
-       90.7 ps of skew at SS, over the limits). A module now takes the root only
-       where an ungated register of its group lies within 25 um, and otherwise
-       the clock net of its nearest register.
-     - the clock report of run spares 1 (failed) and of the release run
+     - The flops stay on the ungated root. Run spares 1 fed six spare flops in
+       the table channel over a leaf 120 um from its driver (120.6 ps of clock
+       slew and 90.7 ps of skew at SS, over the limits). The clock tree stage now
+       gives every tree wire longer than 100 um a repeater. Run spares 2 put far
+       modules on their nearest register's gated net instead, and the equivalence
+       check left 28 spare flops undecided.
+     - the clock report of runs spares 1 (failed) and of the release run;
+       the equivalence check of run spares 2 (failed)
    * - S3
      - The check held every spare input on its tie net on the final layout, so it
        would fail on any layout that had used a spare (``spare_NN_xor/A`` on

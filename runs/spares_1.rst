@@ -72,14 +72,14 @@ has a pin but no net.
 
 Fixes, in the runs that follow:
 
-- A spare module takes the clock root only where an ungated register of its group
-  lies within 25 um, and otherwise the clock net of its nearest register. 19 of
-  the 48 modules are then behind a clock gate, and no leaf serves spares alone.
+- Run spares 2 put a module far from ungated registers on its nearest register's
+  clock net, which passed the clock report but failed the equivalence check
+  (runs/spares_2.rst). The spare flops are back on the ungated root since commit
+  041c8d4.
 - The clock tree stage puts a BUFx12f at the middle of each tree wire that runs
-  more than 100 um round the SRAMs, fed from the driver's own input. On this
-  run's placement that gave three repeaters, the zone-unit leaf's among them. Fed
-  from the driver's output instead, the repeater made the far leaf the latest on
-  the tree stage's estimate (75.3 ps of skew at SS against 63.0).
+  more than 100 um, counted round the SRAMs, fed from the driver's own input. Fed
+  from the driver's output instead, the repeater made the far zone-unit leaf the
+  latest on the tree stage's estimate (75.3 ps of skew at SS against 63.0).
 - The abutment script skips a driver pin without a net.
 
 The model check, the SLVT share and outline, the power breakdown, the cell growth
