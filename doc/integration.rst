@@ -8,23 +8,16 @@ neighbour's west edge without routing. Each copy has separate pixel streams, an
 AHB-Lite slave and resets. These notes are for the engineer who places the
 copies in the image engine and connects them.
 
-The notes describe the layout of release 1.1, on which release 1.2 was built.
-Their figures come from run signoff 8 (``make signoff`` at commit dbc1171) unless
-another run is named. Release 1.1's own design differs from run signoff 8's by
-one clock leaf, which the ECO stage upsized
-in run signoff 9 (run signoff 8's routed database taken through the ECO and final
-stages again), so its figures can differ slightly from these. The release run's
-record gives its own. Release 1.1 keeps
+The notes were written for the layout of release 1.1, and their figures come
+from run signoff 8 (``make signoff`` at commit dbc1171) unless another run is
+named. Release 1.3 is a new layout of the RTL with the angle range flag (``ID``
+0x435A4302, ``STATUS`` bit 5), with the same pins, outline and LEF abstract and 48
+modules of spare cells. The section Release 1.3 against release 1.1 gives the
+figures that moved, and Spare cells where the spares are. Release 1.1 keeps
 release 1.0's RTL, pins and outline and changes the implementation, so release
 1.0's hand-off set (commit 241a1c7, run signoff 6) differs from release 1.1's in
 the M9 straps, the Liberty figures and the power, as the section Release 1.0's
 hand-off set lists.
-
-The RTL has the angle range flag of release 1.2 (``ID`` 0x435A4302, ``STATUS``
-bit 5). Release 1.3 will be a new layout of this RTL on every layer, and until it
-is signed off its port timing, models and other figures are not known. Those given
-here remain release 1.1's. The section Release 1.2's hand-off set gives what
-differs in release 1.2.
 
 Placing the copies
 ------------------
@@ -638,6 +631,317 @@ have none of these arcs, so the top must hold ``rst_n`` static through shift, or
 keep it within the block's shift budgets (4 ns max and 0 min from the mean clock
 arrival). Because no mode times ``scan_en`` or ``scan_mode`` themselves, they should
 change only while the clocks are stopped, or the top times the change flat.
+
+Release 1.3 against release 1.1
+-------------------------------
+
+Release 1.3 (run signoff 12) keeps release 1.1's pins, outline and LEF abstract
+byte for byte, so the placement of the copies, the pins and the supply
+connections below hold unchanged. The figures that a top's flow reads from the
+views moved with the new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - ``clk`` insertion and skew at SS
+     - 279.7 and 62.2 ps
+     - 295.7 and 77.3 ps
+   * - Hold slack at FF inside the block
+     - +5.9 ps
+     - +1.2 ps
+   * - Chain timing, models against flat timing of a pair
+     - within 1.9 ps
+     - within 3.2 ps
+   * - Every port, models against flat timing
+     - within 9.7 ps
+     - within 8.2 ps
+   * - Sign-off power at TT
+     - 42.318 mW
+     - 42.790 mW
+   * - Static IR drop of the block, worst rail
+     - 0.70%
+     - 0.68%
+
+With only 1.2 ps of hold slack at FF inside the block, a top must time hold
+across the boundary on the final views, since flat timing has read it 4 to 6 ps
+worse than the block alone. Release 1.3 is not signed off: two register clock
+pins see 61.3 ps of slew at TT against sign-off's 60 ps (the README's open
+items).
+
+Spare cells
+-----------
+
+The block holds 48 spare modules for a later change in the metal layers
+(specification, Spare cells). Each module is named ``spare_NN`` and holds two scan
+flops (``spare_NN_flop0``, ``spare_NN_flop1``, ``SDFHx1``), two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, an ``AO21x1``, an ``AO22x1``, an ``XOR2x1``, a ``BUFx4f``
+and a ``TIELOx1`` and ``TIEHIx1`` (``spare_NN_low``, ``spare_NN_high``), all LVT.
+Every gate input and both flops' ``D`` are on the module's tie net
+``spare_NN_tie``, and the gate outputs are open. Gates, ties and tie nets are
+``dont_touch``. The flops are clocked and in the scan chains like any other
+register, ``flop0`` just ahead of ``flop1``. Their ``QN`` feeds only the next scan
+input, so a flop that is put to use keeps its chain. The tie cells, the open
+outputs and the tied inputs are what the netlist and LVS show of them, and none
+of them reaches a port.
+
+A module serves the registers of one unit on one clock, and its flops are sinks of
+that clock's ungated root. The table gives each module's centre on the final
+layout of run signoff 12, the release run, in um from the die's southwest corner.
+The spare stage writes the same list with the modules' first places to
+``reports/spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Unit
+     - Clock
+     - Centre x (um)
+     - Centre y (um)
+   * - ``spare_00``
+     - top level
+     - ``clk``
+     - 60.9
+     - 51.2
+   * - ``spare_01``
+     - top level
+     - ``clk``
+     - 41.4
+     - 81.6
+   * - ``spare_02``
+     - top level
+     - ``clk``
+     - 49.6
+     - 111.1
+   * - ``spare_03``
+     - top level
+     - ``clk``
+     - 127.7
+     - 15.5
+   * - ``spare_04``
+     - top level
+     - ``clk``
+     - 135.9
+     - 70.1
+   * - ``spare_05``
+     - top level
+     - ``clk``
+     - 137.3
+     - 38.9
+   * - ``spare_06``
+     - top level
+     - ``clk``
+     - 151.6
+     - 12.0
+   * - ``spare_07``
+     - top level
+     - ``clk``
+     - 138.2
+     - 108.1
+   * - ``spare_08``
+     - top level
+     - ``clk``
+     - 202.4
+     - 30.0
+   * - ``spare_09``
+     - top level
+     - ``hclk``
+     - 53.3
+     - 46.9
+   * - ``spare_10``
+     - top level
+     - ``hclk``
+     - 49.6
+     - 95.3
+   * - ``spare_11``
+     - ``u_command``
+     - ``clk``
+     - 54.7
+     - 38.3
+   * - ``spare_12``
+     - ``u_command``
+     - ``clk``
+     - 77.5
+     - 33.7
+   * - ``spare_13``
+     - ``u_fabric``
+     - ``hclk``
+     - 51.2
+     - 45.9
+   * - ``spare_14``
+     - ``u_fabric``
+     - ``hclk``
+     - 49.0
+     - 92.8
+   * - ``spare_15``
+     - ``u_gain_apply``
+     - ``clk``
+     - 181.3
+     - 16.4
+   * - ``spare_16``
+     - ``u_gain_apply``
+     - ``clk``
+     - 203.7
+     - 37.3
+   * - ``spare_17``
+     - ``u_gain_builder``
+     - ``clk``
+     - 52.5
+     - 24.8
+   * - ``spare_18``
+     - ``u_gain_builder``
+     - ``clk``
+     - 56.8
+     - 5.2
+   * - ``spare_19``
+     - ``u_gain_builder``
+     - ``clk``
+     - 83.3
+     - 11.8
+   * - ``spare_20``
+     - ``u_gain_builder``
+     - ``clk``
+     - 101.2
+     - 26.5
+   * - ``spare_21``
+     - ``u_gain_interp``
+     - ``clk``
+     - 165.4
+     - 9.3
+   * - ``spare_22``
+     - ``u_gain_interp``
+     - ``clk``
+     - 156.9
+     - 21.6
+   * - ``spare_23``
+     - ``u_kernel_unit``
+     - ``clk``
+     - 118.4
+     - 61.4
+   * - ``spare_24``
+     - ``u_kernel_unit``
+     - ``clk``
+     - 154.9
+     - 69.1
+   * - ``spare_25``
+     - ``u_kernel_unit``
+     - ``clk``
+     - 137.5
+     - 58.9
+   * - ``spare_26``
+     - ``u_kernel_unit``
+     - ``clk``
+     - 149.4
+     - 87.2
+   * - ``spare_27``
+     - ``u_kernel_unit``
+     - ``clk``
+     - 147.5
+     - 101.2
+   * - ``spare_28``
+     - ``u_kernel_unit``
+     - ``clk``
+     - 155.0
+     - 111.4
+   * - ``spare_29``
+     - ``u_line_buffers``
+     - ``clk``
+     - 236.2
+     - 60.7
+   * - ``spare_30``
+     - ``u_line_buffers``
+     - ``clk``
+     - 240.9
+     - 89.5
+   * - ``spare_31``
+     - ``u_line_buffers``
+     - ``clk``
+     - 246.4
+     - 106.1
+   * - ``spare_32``
+     - ``u_mult_array``
+     - ``clk``
+     - 152.6
+     - 40.5
+   * - ``spare_33``
+     - ``u_mult_array``
+     - ``clk``
+     - 183.1
+     - 54.8
+   * - ``spare_34``
+     - ``u_mult_array``
+     - ``clk``
+     - 201.8
+     - 65.4
+   * - ``spare_35``
+     - ``u_mult_array``
+     - ``clk``
+     - 177.9
+     - 81.9
+   * - ``spare_36``
+     - ``u_mult_array``
+     - ``clk``
+     - 203.8
+     - 91.4
+   * - ``spare_37``
+     - ``u_mult_array``
+     - ``clk``
+     - 169.9
+     - 101.0
+   * - ``spare_38``
+     - ``u_mult_array``
+     - ``clk``
+     - 189.1
+     - 116.0
+   * - ``spare_39``
+     - ``u_output_fifo``
+     - ``clk``
+     - 200.4
+     - 7.8
+   * - ``spare_40``
+     - ``u_output_fifo``
+     - ``clk``
+     - 206.0
+     - 20.3
+   * - ``spare_41``
+     - ``u_pixel_input``
+     - ``clk``
+     - 116.7
+     - 31.5
+   * - ``spare_42``
+     - ``u_pixel_input``
+     - ``clk``
+     - 131.9
+     - 37.4
+   * - ``spare_43``
+     - ``u_window``
+     - ``clk``
+     - 190.3
+     - 55.3
+   * - ``spare_44``
+     - ``u_window``
+     - ``clk``
+     - 208.9
+     - 91.1
+   * - ``spare_45``
+     - ``u_zone_unit``
+     - ``clk``
+     - 107.8
+     - 52.8
+   * - ``spare_46``
+     - ``u_zone_unit``
+     - ``clk``
+     - 55.5
+     - 71.5
+   * - ``spare_47``
+     - ``u_zone_unit``
+     - ``clk``
+     - 55.9
+     - 107.3
+
 
 Earlier releases
 ----------------

@@ -1,6 +1,153 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a new implementation on every layer, at 1.0 GHz, of the RTL with
+the angle range flag that release 1.2 made as an ECO. Its source describes the
+block itself, it holds 48 modules of spare cells for later changes in metal, and
+its testbench closes the open items that release 1.2 left. Pins, outline and the
+LEF abstract are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - Release commit
+     - 041c8d4
+   * - Release run
+     - run signoff 12 (``runs/signoff_12.rst``): ``make signoff
+       SIGNOFF_ARGS=--record``, ``make handoff`` and ``signoff run --release``
+       from a fresh clone with an empty build folder. Not signed off: sign-off
+       failed the clock pins' slew at TT (61.3 ps against 60); every other check
+       and every own check passed
+   * - Figures below
+     - run signoff 12
+   * - RTL
+     - release 1.1's (commit 1dad0a3) with the flag (commit bbbfc90); ``ID``
+       0x435A4302, as release 1.2
+   * - Cells
+     - 54,586 final, 672 of them spares
+
+What changed
+~~~~~~~~~~~~
+
+- The flag is part of ``rtl/``, ``tb/``, the model and the cases, and the
+  specification and interface describe it as the block's own (specification,
+  Angle range flag; interface, Status). ``eco/eco1``, the ECO's sign-off
+  configuration and its stage left the project, and releases 1.1 and 1.2 are built
+  from commit a4a1b38.
+- The spare stage (``flow/spares.tcl``) places 48 modules after global placement:
+  one for every 300 registers of a unit on one clock, at least two, each at the
+  median of a cluster of that group's registers. A module holds two scan flops
+  on the clock's ungated root, in the chains, and ten gates and two ties, all
+  inputs tied low and the gates ``dont_touch`` (specification, Spare cells). The
+  floorplan check holds their count, cells, ties, clocks and reach in CI and at
+  sign-off. A review of the plan worked the flag through it as a metal change and
+  found five faults (design review, S1 to S5).
+- The clock tree stage gives every tree wire longer than 100 um, counted round the
+  SRAMs, a repeater at its middle. Runs spares 1 and 2 found why: leaves of spare
+  flops far from other ungated registers, and zone-unit leaves fed round the zone
+  map. Putting far spare flops on their neighbours' gated nets instead left 28 of
+  them undecided in the equivalence check (runs/spares_2.rst).
+- The testbench sweeps a core reset across an outside frame's first edges (review
+  E2), and a register-level top checks ``sticky_angle_range`` on every ``clk`` edge
+  of every run on the RTL and judges the reads after a status clear at the edge
+  where the core takes it (E3, ``make registers``). Runs ``anchors`` and
+  ``random`` cover the flag, so the netlist simulations see it set and cleared.
+  The 19 survivors of the configured draw and of ``--seed`` 2, 3 and 4 were
+  examined: five are caught by new stimulus, two proved equivalent
+  (``tests/mutants/prove.py``) and twelve remain argued (runs/mutants_2.rst).
+- The abutment check skips a driver pin without a net (a spare gate's open
+  output).
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification, Release 1.3 targets)
+     - Release 1.1 (run signoff 10)
+     - Release 1.2 (run eco1 1)
+     - Release 1.3 (run signoff 12)
+   * - Every limit, SIGNOFF PASS and every own check
+     - met
+     - met
+     - **missed**: clock-pin slew at TT (61.3 ps against 60 at two pins);
+       every other check and every own check passed
+   * - Spare modules, count and reach
+     - none
+     - none
+     - 48 modules, 96 flops, 672 cells; every register within 32.8 um of a
+       module of its clock and within 46.0 um of a second (bars 35 and 55 um)
+   * - Setup slack at SS, functional / shift
+     - +18.1 / +370.1 ps
+     - +18.3 / +369.7 ps
+     - +29.3 / +360.3 ps
+   * - Hold slack at FF / SS
+     - +5.9 / +18.6 ps
+     - +5.9 / +17.7 ps
+     - +1.2 / +21.7 ps
+   * - Final cells, without the spares
+     - 53,489
+     - 53,630
+     - 53,914 (54,586 with them)
+   * - Cell area
+     - 8,137.4 um2
+     - 8,151.3 um2
+     - 8,168.0 um2 without the spares, 8,254.1 um2 with them
+   * - Sign-off power at TT
+     - 42.318 mW
+     - 42.318 mW
+     - 42.790 mW, of which 0.116 mW in the spare flops
+   * - Hold cells
+     - 1,426
+     - 1,426
+     - 1,748
+   * - ``clk`` insertion and skew at SS
+     - 279.7 and 62.2 ps
+     - 279.7 and 62.2 ps
+     - 295.7 and 77.3 ps
+   * - Worst clock-path transition at SS
+     - 60.4 ps
+     - 60.4 ps
+     - 75.3 ps
+
+runs/signoff_12.rst gives every mode and corner and the cause of each figure that
+moved by more than 2% (5 ps for slack) against release 1.1: a new placement for
+setup (now bounded by a crossing path under its maximum delay) and shift, the
+wider skew for the hold cells, and the leaves that serve spare modules alone and
+the long-wire repeaters for the skew and insertion. The spares' own cost is
+86.1 um2 and 0.116 mW.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off set has release 1.1's files. The LEF abstract is release 1.1's byte
+for byte. The GDS, netlist, SPEF and Liberty models are the new layout's, and the
+functional constraints name another register as the reference pin of the port
+budgets. The netlist holds the spare cells, with open gate outputs and tie
+cells, and the scan chains hold the spare flops: chains 0 to 5 have 1,434 flops,
+chain 6 1,433 and chain 7, on ``hclk``, 724. The integration notes list the
+spare modules.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Not signed off: two register clock pins see up to 61.3 ps of slew at TT,
+  against 60 ps, the worst at ``spare_46_flop1/CLK`` (``signoff/pending``).
+- Hold slack at FF is +1.2 ps, and clock skew 77.3 ps at SS against 80 ps.
+- Twelve mutant survivors stay argued, not proved (runs/mutants_2.rst).
+- The register-level check of clears against sets runs on the RTL only; the
+  netlist simulations judge those reads at the ports.
+- The spare check's list of used spares has not run on a changed layout.
+- Release 1.1's open items stand, but for those that this release closed: the
+  spare cells, the reset sweep and the clear and set outcome (design review, E2 and
+  E3), the flag's coverage in the twelve runs, and the unexamined survivors.
+
 Release 1.2
 -----------
 

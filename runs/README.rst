@@ -279,6 +279,44 @@ empty until global and detailed routing have run.
      - 0
      - 8,151
      - ``signoff_11.rst``
+   * - spares 1
+     - 54a4993
+     - GDS, whole sign-off (FAIL: own clock report, 90.7 ps of skew and 120.6 ps
+       of clock slew at SS; abutment script; the record check saw release 1.1's
+       figures)
+     - 54,520
+     - +30.2
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 8,247
+     - ``spares_1.rst``
+   * - spares 2
+     - 77c5c0b
+     - GDS, sign-off (FAIL: equivalence, 28 spare flops on gated nets undecided);
+       clock report passed; stopped before the other own checks
+     - 54,207
+     - +31.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,222
+     - ``spares_2.rst``
+   * - signoff 12
+     - 041c8d4
+     - release run of release 1.3 from a fresh clone: ``make signoff
+       SIGNOFF_ARGS=--record``, ``make handoff``, ``signoff run --release``
+       (FAIL: clock-pin slew at TT, 61.3 ps against 60 at a spare flop)
+     - 54,586
+     - +29.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 8,254
+     - ``signoff_12.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2
@@ -291,10 +329,11 @@ Cell growth after placement, by class, is recorded in ``cell_growth.rst`` (runs
 signoff 4 and 5, and release 1.1's runs signoff 7 and 8).
 
 ``czc_placed.png`` is the placed layout of run place 1, and ``czc_routed.png`` the
-routed one of run signoff 9 (fill cells left out), with the cells colored by
+routed one of run signoff 12 (fill cells left out), with the cells colored by
 unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
 fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
 input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.
 
 ``eco1_routed.png`` is the routed layout of run eco1 1 in the same colors, with
 the ECO's 191 new cells drawn in black and grown by 1 um so that each shows.
+Release 1.3's ``czc_routed.png`` draws its 672 spare cells the same way.
