@@ -2,13 +2,18 @@ Run signoff 12: release 1.3
 ===========================
 
 Run signoff 12 is the release run of release 1.3. It was made from a fresh clone
-of commit 041c8d4 with an empty build folder, at 8 threads, from 15:17 to about
-17:10 UTC on 2026-12-26:
+of commit 041c8d4 with an empty build folder, at 8 threads, from 15:17 to 17:10
+UTC on 2026-12-26:
 
 1. ``make signoff SIGNOFF_ARGS=--record`` (synthesis to GDS, the views,
    ``signoff run`` and every own check), 15:17 to 16:57, exit 2;
 2. ``make handoff``, exit 0;
-3. ``signoff run signoff/czc.toml --release``.
+3. ``signoff run signoff/czc.toml --release``, which gave::
+
+       SIGNOFF FAIL czc (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   with the record check comparing the run's figures with the new record (17 of
+   17 items passed).
 
 ``signoff run`` in step 1 gave::
 
@@ -28,7 +33,12 @@ so the wire to the spare flops runs under the zone map's south end and up the
 channel, about 75 um. The tree stage had already sized the leaf to BUFx16f, and
 the ECO stage's leaf upsizing has no larger step. The long-wire repeaters of the
 tree stage judge only wires between tree buffers. The miss is listed in
-``signoff/pending``. Release 1.3 is not signed off.
+``signoff/pending``. Release 1.3 is not signed off. In the project's checkout,
+with that row, ``signoff run --only clocks`` on the release run's build folder
+(``-D build=...``) reads the check as open::
+
+    OPEN  clocks       14 of 16 items passed, 396 s
+
 
 Every own check passed: the scan shift simulation through all eight chains
 (1,433 or 1,434 flops on ``clk``, 724 on ``hclk``), the clock report on the tree's
