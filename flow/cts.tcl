@@ -275,6 +275,64 @@ global_connect
 estimate_parasitics -placement
 puts "long tree wires: $repeaters repeaters"
 
+# Far leaf loads
+# The builder clusters a tree's sinks by place alone. The ungated root serves
+# a few registers in every unit's region and the spare flops among them, so
+# its clusters are sparse, and a leaf can reach past another leaf of the same
+# tree to a far sink. In run signoff 12, leaf 14 of clk's ungated root, at
+# the zone map's southeast corner, served eight zone-unit registers east of
+# the zone map and spare module 46 in the channel west of it, about 75 um
+# away, whose clock pins read 61.3 ps at TT on the routed tree, over
+# sign-off's 60 ps; the next worst register read 51.1 ps. A register more
+# than 45 um from its leaf, counted round the SRAMs, moves to the nearest
+# leaf of the same tree within 40 um, if there is one. The two leaves hang
+# below the same root buffer, so the register's gating and clock stay as
+# they were; the leaves are sized below with the rest.
+proc wire_length {from to} {
+    set x0 [[$from getBBox] xMin]
+    set y0 [[$from getBBox] yMin]
+    set x1 [[$to getBBox] xMin]
+    set y1 [[$to getBBox] yMin]
+    lassign [detour_path $x0 $y0 $x1 $y1] - low
+    return [expr {abs($x1 - $x0) + ($y0 - $low) + ($y1 - $low)}]
+}
+
+set leaves [dict create]
+foreach inst [[block] getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree] && $tree in $tree_nets} {
+        dict lappend leaves $tree $inst
+    }
+}
+set moved 0
+dict for {tree tree_leaves} $leaves {
+    foreach leaf $tree_leaves {
+        foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+            if {![$pin isInputSignal]} continue
+            set load [$pin getInst]
+            set length [wire_length $leaf $load]
+            if {$length <= [dbu 45.0]} continue
+            set nearest ""
+            set nearest_length [dbu 40.0]
+            foreach other $tree_leaves {
+                if {$other eq $leaf} continue
+                set other_length [wire_length $other $load]
+                if {$other_length <= $nearest_length} {
+                    set nearest $other
+                    set nearest_length $other_length
+                }
+            }
+            if {$nearest eq ""} continue
+            $pin disconnect
+            $pin connect [[$nearest findITerm Y] getNet]
+            puts [format "far leaf load: %s from %s (%.1f um) to %s (%.1f um)" [$load getName] \
+                [$leaf getName] [microns $length] [$nearest getName] [microns $nearest_length]]
+            incr moved
+        }
+    }
+}
+estimate_parasitics -placement
+puts "far leaf loads: $moved moved"
+
 # Leaf upsizing
 # Sign-off holds the registers' clock pins to 60 ps of slew at TT on the
 # routed tree. Routed leaves read 0.73 of the SS estimate at TT on average,
