@@ -127,7 +127,9 @@ check-place-fault:
 
 # The floorplan check must fail on a copy with a turned SRAM, a moved pin, a
 # signal wire on M8, a missing M9 strap, a die wider than the frozen outline
-# and four spare faults
+# and four spare faults. Run again with spare_01_nand0 in the list of used
+# spares, whose input the copy has moved to scan_en as a metal change would,
+# it must pass that gate's tie rule and still fail the other spare faults.
 check-floorplan-fault:
 	CZC_STAGE=check CZC_CHECK_ODB=$(CHECK_ODB) CZC_FAULT_ODB=$(OUT)/fault_floorplan.odb \
 	  openroad -no_init -exit flow/fault_floorplan.tcl > $(OUT)/logs/fault_floorplan.log 2>&1
@@ -143,6 +145,13 @@ check-floorplan-fault:
 	grep -q "^FAIL spare gates, ties and tie nets are dont_touch; not: 1 spare_03_nor0" $(OUT)/logs/check_floorplan_fault.log
 	grep -q "^FAIL u_mult_array clk: .* nearest clk spare module" $(OUT)/logs/check_floorplan_fault.log
 	@grep "^FAIL" $(OUT)/logs/check_floorplan_fault.log
+	echo spare_01_nand0 > $(OUT)/spares_used_fault.txt
+	! CZC_STAGE=check CZC_CHECK_ODB=$(OUT)/fault_floorplan.odb CZC_SPARES_USED=$(OUT)/spares_used_fault.txt openroad -no_init -exit \
+	  -threads $(THREADS) flow/check_floorplan.tcl > $(OUT)/logs/check_floorplan_fault_used.log 2>&1
+	grep -q "^ok   every spare gate input and flop D is on its module's tie net; loose: 0" $(OUT)/logs/check_floorplan_fault_used.log
+	grep -q "^FAIL every spare module holds two scan flops" $(OUT)/logs/check_floorplan_fault_used.log
+	grep -q "^FAIL spare gates, ties and tie nets are dont_touch; not: 1 spare_03_nor0" $(OUT)/logs/check_floorplan_fault_used.log
+	@grep "spare gate input" $(OUT)/logs/check_floorplan_fault_used.log
 
 # Stamps, rewritten only when the hash changes
 $(OUT)/stamps/%.hash: FORCE

@@ -292,7 +292,10 @@ were found.
      - low
      - A change lists the spares that it uses, and the check holds those to their
        names and cells only. ``flop0`` is the first stage of a synchronizer.
-     - floorplan check with ``CZC_SPARES_USED``; not yet run on a changed layout
+     - floorplan check with ``CZC_SPARES_USED``: ``make check-floorplan-fault``
+       runs it on the fault copy, whose ``spare_01_nand0/A`` is moved to
+       ``scan_en``, with that gate listed: its tie rule passes and the other
+       spare faults still fail. Not yet run on a routed metal change.
    * - S4
      - The pipeline-flop row counted one buffer, but 2,004 of 2,008 multiply-array
        and 279 of 281 window registers are behind clock gates, and a spare flop on

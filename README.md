@@ -194,8 +194,11 @@ These limitations stand, with their figures:
 - The interface gives the reset synchronizer's extra edge "if the fall lands
   close to an edge" without a figure, so the reset sweep accepts either of two
   lengths of the bit at each offset.
-- The spare check's list of used spares (`CZC_SPARES_USED`) has not run on a
-  changed layout, and no metal-only change has been made from the spares.
+- The spare check's list of used spares (`CZC_SPARES_USED`) has run only on the
+  floorplan fault copy (`make check-floorplan-fault`: one spare gate's input moved
+  to a live net and listed; its tie rule then passes and the copy's other spare
+  faults still fail), not on a routed metal change, and no metal-only change has
+  been made from the spares.
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, an
   estimate at SS and FF. The SRAMs have no layout in the GDS.
 - 154 hold cells remain on SRAM inputs, on the line buffers' write data.
