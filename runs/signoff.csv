@@ -1,19 +1,19 @@
 name,figure,value
 czc,bench_pixels_per_cycle,0.9994
-czc,cell_area_um2,8254.12
+czc,cell_area_um2,8236.24
 czc,core_area_um2,32108.7
 czc,die_area_um2,32950.8
 czc,die_aspect,2.21239
 czc,excepted_endpoints,5600
 czc,exceptions,14
-czc,hold_slack_ns,0.001211
+czc,hold_slack_ns,0.001245
 czc,max_delays_ns,1
 czc,period_ns,1
-czc,power_mw,42.7896
-czc,setup_slack_ns,0.029309
+czc,power_mw,42.7458
+czc,setup_slack_ns,0.045789
 czc,synth_cells,51630
 czc,timed_endpoints,45225
-czc,wire_length_um,353639
+czc,wire_length_um,353469
 czc_eco1,bench_pixels_per_cycle,0.9994
 czc_eco1,cell_area_um2,8151.27
 czc_eco1,core_area_um2,32108.7
