@@ -635,7 +635,7 @@ change only while the clocks are stopped, or the top times the change flat.
 Release 1.3 against release 1.1
 -------------------------------
 
-Release 1.3 (run signoff 12) keeps release 1.1's pins, outline and LEF abstract
+Release 1.3 (run signoff 14) keeps release 1.1's pins, outline and LEF abstract
 byte for byte, so the placement of the copies, the pins and the supply
 connections below hold unchanged. The figures that a top's flow reads from the
 views moved with the new layout:
@@ -648,28 +648,26 @@ views moved with the new layout:
      - Release 1.3
    * - ``clk`` insertion and skew at SS
      - 279.7 and 62.2 ps
-     - 295.7 and 77.3 ps
+     - 295.7 and 77.2 ps
    * - Hold slack at FF inside the block
      - +5.9 ps
      - +1.2 ps
    * - Chain timing, models against flat timing of a pair
      - within 1.9 ps
-     - within 3.2 ps
+     - within 3.1 ps
    * - Every port, models against flat timing
      - within 9.7 ps
-     - within 8.2 ps
+     - within 8.4 ps
    * - Sign-off power at TT
      - 42.318 mW
-     - 42.790 mW
+     - 42.746 mW
    * - Static IR drop of the block, worst rail
      - 0.70%
      - 0.68%
 
 With only 1.2 ps of hold slack at FF inside the block, a top must time hold
 across the boundary on the final views, since flat timing has read it 4 to 6 ps
-worse than the block alone. Release 1.3 is not signed off: two register clock
-pins see 61.3 ps of slew at TT against sign-off's 60 ps (the README's open
-items).
+worse than the block alone.
 
 Spare cells
 -----------
@@ -689,7 +687,8 @@ of them reaches a port.
 
 A module serves the registers of one unit on one clock, and its flops are sinks of
 that clock's ungated root. The table gives each module's centre on the final
-layout of run signoff 12, the release run, in um from the die's southwest corner.
+layout of run signoff 14, the release run, in um from the die's southwest corner
+(run signoff 12's final layout had the same centres).
 The spare stage writes the same list with the modules' first places to
 ``reports/spares.txt``.
 

@@ -16,20 +16,25 @@ LEF abstract are release 1.1's.
    * - Item
      - Release 1.3
    * - Release commit
-     - 041c8d4
+     - 9d43606
    * - Release run
-     - run signoff 12 (``runs/signoff_12.rst``): ``make signoff
+     - run signoff 14 (``runs/signoff_14.rst``): ``make signoff
        SIGNOFF_ARGS=--record``, ``make handoff`` and ``signoff run --release``
-       from a fresh clone with an empty build folder. Not signed off: sign-off
-       failed the clock pins' slew at TT (61.3 ps against 60); every other check
-       and every own check passed
+       from a fresh clone with an empty build folder. SIGNOFF PASS in step one
+       (27 passed) and with ``--release`` (28 passed, the record check 17 of 17);
+       every own check passed
+   * - Earlier release runs
+     - run signoff 12 (commit 041c8d4): sign-off failed the clock pins' slew at
+       TT (61.3 ps against 60); run signoff 13 (commit bf200fa, with the tree
+       stage's far-leaf rule): the slew passed and sign-off failed only on the
+       stale row of that miss in ``signoff/pending``
    * - Figures below
-     - run signoff 12
+     - run signoff 14
    * - RTL
      - release 1.1's (commit 1dad0a3) with the flag (commit bbbfc90); ``ID``
        0x435A4302, as release 1.2
    * - Cells
-     - 54,586 final, 672 of them spares
+     - 54,391 final, 672 of them spares
 
 What changed
 ~~~~~~~~~~~~
@@ -62,6 +67,13 @@ What changed
   (``tests/mutants/prove.py``) and twelve remain argued (runs/mutants_2.rst).
 - The abutment check skips a driver pin without a net (a spare gate's open
   output).
+- The clock tree stage moves a register more than 45 um from its leaf, counted
+  round the SRAMs, to the nearest leaf of the same tree within 40 um. Run signoff
+  12 found spare module 46 on a leaf about 75 um away, round the zone map, with
+  61.3 ps of clock-pin slew at TT against sign-off's 60 ps. The rule moves eight
+  spare flops, and the worst clock pin reads 51.4 ps at TT (runs/signoff_13.rst).
+- The floorplan check's fault target also runs with a used-spares list
+  (``CZC_SPARES_USED``) naming the gate whose input its copy moves.
 
 Targets of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -72,12 +84,11 @@ Targets of release 1.3
    * - Target (specification, Release 1.3 targets)
      - Release 1.1 (run signoff 10)
      - Release 1.2 (run eco1 1)
-     - Release 1.3 (run signoff 12)
+     - Release 1.3 (run signoff 14)
    * - Every limit, SIGNOFF PASS and every own check
      - met
      - met
-     - **missed**: clock-pin slew at TT (61.3 ps against 60 at two pins);
-       every other check and every own check passed
+     - met: SIGNOFF PASS, also with ``--release``, and every own check
    * - Spare modules, count and reach
      - none
      - none
@@ -86,42 +97,45 @@ Targets of release 1.3
    * - Setup slack at SS, functional / shift
      - +18.1 / +370.1 ps
      - +18.3 / +369.7 ps
-     - +29.3 / +360.3 ps
+     - +45.8 / +370.2 ps
    * - Hold slack at FF / SS
      - +5.9 / +18.6 ps
      - +5.9 / +17.7 ps
-     - +1.2 / +21.7 ps
+     - +1.2 / +22.2 ps
    * - Final cells, without the spares
      - 53,489
      - 53,630
-     - 53,914 (54,586 with them)
+     - 53,719 (54,391 with them)
    * - Cell area
      - 8,137.4 um2
      - 8,151.3 um2
-     - 8,168.0 um2 without the spares, 8,254.1 um2 with them
+     - 8,150.1 um2 without the spares, 8,236.2 um2 with them
    * - Sign-off power at TT
      - 42.318 mW
      - 42.318 mW
-     - 42.790 mW, of which 0.116 mW in the spare flops
+     - 42.746 mW, of which 0.116 mW in the spare flops
    * - Hold cells
      - 1,426
      - 1,426
-     - 1,748
+     - 1,564
    * - ``clk`` insertion and skew at SS
      - 279.7 and 62.2 ps
      - 279.7 and 62.2 ps
-     - 295.7 and 77.3 ps
+     - 295.7 and 77.2 ps
    * - Worst clock-path transition at SS
      - 60.4 ps
      - 60.4 ps
-     - 75.3 ps
+     - 75.9 ps
+   * - Register clock-pin slew at TT (sign-off, limit 60 ps)
+     - within the limit
+     - within the limit
+     - 51.4 ps at ``host_ks_rdata[252]``
 
-runs/signoff_12.rst gives every mode and corner and the cause of each figure that
+runs/signoff_14.rst gives every mode and corner and the cause of each figure that
 moved by more than 2% (5 ps for slack) against release 1.1: a new placement for
-setup (now bounded by a crossing path under its maximum delay) and shift, the
-wider skew for the hold cells, and the leaves that serve spare modules alone and
-the long-wire repeaters for the skew and insertion. The spares' own cost is
-86.1 um2 and 0.116 mW.
+setup and shift, the wider skew for the hold cells, and the leaves that serve
+spare modules alone and the long-wire repeaters for the skew and insertion. The
+spares' own cost is 86.1 um2 and 0.116 mW.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -137,13 +151,12 @@ spare modules.
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Not signed off: two register clock pins see up to 61.3 ps of slew at TT,
-  against 60 ps, the worst at ``spare_46_flop1/CLK`` (``signoff/pending``).
-- Hold slack at FF is +1.2 ps, and clock skew 77.3 ps at SS against 80 ps.
+- Hold slack at FF is +1.2 ps, and clock skew 77.2 ps at SS against 80 ps.
 - Twelve mutant survivors stay argued, not proved (runs/mutants_2.rst).
 - The register-level check of clears against sets runs on the RTL only; the
   netlist simulations judge those reads at the ports.
-- The spare check's list of used spares has not run on a changed layout.
+- The spare check's list of used spares has run only on the floorplan fault
+  copy, not on a routed metal change.
 - Release 1.1's open items stand, but for those that this release closed: the
   spare cells, the reset sweep and the clear and set outcome (design review, E2 and
   E3), the flag's coverage in the twelve runs, and the unexamined survivors.

@@ -317,6 +317,32 @@ empty until global and detailed routing have run.
      - 0
      - 8,254
      - ``signoff_12.rst``
+   * - signoff 13
+     - bf200fa
+     - GDS, whole sign-off and own checks from a fresh clone, with the tree
+       stage's far-leaf rule (FAIL: only the stale ``signoff/pending`` row of run
+       signoff 12's slew miss, the slew passed at 51.4 ps); ``--release`` stopped
+     - 54,391
+     - +45.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 8,236
+     - ``signoff_13.rst``
+   * - signoff 14
+     - 9d43606
+     - release run of release 1.3 from a fresh clone: ``make signoff
+       SIGNOFF_ARGS=--record``, ``make handoff``, ``signoff run --release``
+       (SIGNOFF PASS, also with ``--release``; every own check passed)
+     - 54,391
+     - +45.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 8,236
+     - ``signoff_14.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2
@@ -329,7 +355,7 @@ Cell growth after placement, by class, is recorded in ``cell_growth.rst`` (runs
 signoff 4 and 5, and release 1.1's runs signoff 7 and 8).
 
 ``czc_placed.png`` is the placed layout of run place 1, and ``czc_routed.png`` the
-routed one of run signoff 12 (fill cells left out), with the cells colored by
+routed one of run signoff 14 (fill cells left out), with the cells colored by
 unit: multiply array red, kernel unit orange, zone unit olive, gain builder green,
 fabric interface cyan, command unit blue, line buffers purple, window brown, pixel
 input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.

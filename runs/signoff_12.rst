@@ -58,10 +58,12 @@ four-state, three-copy chain and register-level tests.
    * - Setup slack at SS / TT / FF, functional
      - +18.1 / +184.0 / +238.9 ps
      - +29.3 / +185.5 / +258.6 ps
-     - a new placement from the RTL with the flag: release 1.1's worst SS path
-       ran in the zone unit, and the worst is now a crossing from the fabric's
-       holding registers (``hold_table``) into the answer data under its
-       maximum delay
+     - a new placement from the RTL with the flag; the worst SS path runs in
+       the zone unit, from ``gen_tile[0]`` to ``next_vertical[0]`` (sign-off's
+       ``setup/func/SS`` item). This row first named the crossing from the
+       fabric's ``hold_table`` into the answer data, which is only the first
+       path of the flow's final report (its path delay group, 359.6 ps of
+       slack)
    * - Setup slack at SS / TT / FF, shift
      - +370.1 / +549.1 / +646.3 ps
      - +360.3 / +522.4 / +610.7 ps

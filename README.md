@@ -11,10 +11,10 @@ luminance map, and 48 modules of spare cells for later changes in metal.
 
 ![Routed layout of release 1.3, cells colored by unit, the spare cells in black](runs/czc_routed.png)
 
-The picture is the routed design of run signoff 12, release 1.3, with the 672
+The picture is the routed design of run signoff 14, release 1.3, with the 672
 spare cells drawn in black (runs/README.rst has the colors).
 
-Release 1.3 is the current block, commit 041c8d4 (doc/release.rst). It is a new
+Release 1.3 is the current block, commit 9d43606 (doc/release.rst). It is a new
 implementation on every layer at 1.0 GHz of the RTL with the angle range flag:
 `STATUS` bit 5 `ANGLE_RANGE` is set by a frame whose fold angle lies outside the two
 anchors that its select names, and `ID` reads 0x435A4302, as in release 1.2
@@ -33,18 +33,23 @@ anchors that its select names, and `ID` reads 0x435A4302, as in release 1.2
   by new tests, two are proved equivalent and twelve stay argued
   (runs/mutants_2.rst).
 - The clock tree stage puts a repeater on each tree wire longer than 100 um,
-  counted round the SRAMs.
+  counted round the SRAMs, and moves a register more than 45 um from its leaf to
+  the nearest leaf of the same tree within 40 um.
 
-Its release run, run signoff 12 (runs/signoff_12.rst), ran `make signoff
+Its release run, run signoff 14 (runs/signoff_14.rst), ran `make signoff
 SIGNOFF_ARGS=--record`, `make handoff` and `signoff run --release` from a fresh
-clone with an empty build folder. **Release 1.3 is not signed off.** Sign-off
-failed one check: two register clock pins, the worst a spare flop's, see up to
-61.3 ps of slew at TT, against the 60 ps that sign-off allows. Every other
-sign-off check passed (26), and every own check passed, the clock report among
-them (77.3 ps of skew at SS, against 80). The miss is listed in `signoff/pending`
-and under Open items. The leaf that drives those pins is already the largest
-size that the ECO stage swaps in, and it serves registers east of the zone map
-and the spare module west of it, round the SRAM.
+clone with an empty build folder. **Release 1.3 is signed off.** `make signoff`
+gave SIGNOFF PASS (27 checks passed) and every own check passed, the clock report
+among them (77.2 ps of skew at SS, against 80); `signoff run --release` gave
+SIGNOFF PASS (28 passed, the record check among them, 17 of 17 figures), and
+`signoff/pending` is empty. Its lock check was not applicable in the fresh clone,
+which has no lock folder beside it; in the project's checkout `signoff run --only
+lock` passed (2 of 2).
+
+The first release run, run signoff 12, failed sign-off's clock-pin slew at TT
+(61.3 ps at a spare flop, against 60 ps): its leaf reached the spare module round
+the zone map. The far-leaf rule of the tree stage took it to 51.4 ps (run signoff
+13, runs/signoff_13.rst).
 
 Earlier releases are built from their own commits, in a fresh clone with an empty
 build folder:
@@ -59,34 +64,34 @@ Their records and notes are in doc/release.rst.
 
 ## Targets and results
 
-Release 1.3's figures are from its release run, run signoff 12, release 1.2's
+Release 1.3's figures are from its release run, run signoff 14, release 1.2's
 from run eco1 1, and release 1.1's from run signoff 9 or 10 unless a row names
 another run. Paths through the SRAMs rest on their typical-only timing views, so
 those timing figures are estimates at SS and FF.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Where |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +18.1 ps, TNS 0 (routed, extracted) | WNS +18.3 ps, TNS 0 | WNS +29.3 ps, TNS 0 | sign-off, both modes |
-| Hold, SS and FF | no violation | +5.9 ps at FF, +18.6 ps at SS | +5.9 ps at FF, +17.7 ps at SS | +1.2 ps at FF, +21.7 ps at SS | sign-off, both modes |
+| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +18.1 ps, TNS 0 (routed, extracted) | WNS +18.3 ps, TNS 0 | WNS +45.8 ps, TNS 0 | sign-off, both modes |
+| Hold, SS and FF | no violation | +5.9 ps at FF, +18.6 ps at SS | +5.9 ps at FF, +17.7 ps at SS | +1.2 ps at FF, +22.2 ps at SS | sign-off, both modes |
 | Fabric clock | 2.5 ns, asynchronous | met | met | met | sign-off |
-| Scan shift | 100 MHz on both clocks | +370.1 ps at SS; all eight chains flush on the final netlist | +369.7 ps at SS | +360.3 ps at SS; all eight chains flush on the final netlist | sign-off, `tests/scan/run.sh` |
+| Scan shift | 100 MHz on both clocks | +370.1 ps at SS; all eight chains flush on the final netlist | +369.7 ps at SS | +370.2 ps at SS; all eight chains flush on the final netlist | sign-off, `tests/scan/run.sh` |
 | Latency | at most 14 cycles | 12 cycles, checked on every pixel | 12 cycles | 12 cycles | bench, every run |
 | Throughput | one pixel per cycle (0.99) | 0.9994 over a frame boundary | 0.9994 | 0.9994 | bench `workload` |
-| Cells | about 52,000 as placed | 51,193 as placed at TAPS = 9, 53,489 final | 53,630 final | 54,586 final, 672 of them spares (53,914 without) | sign-off, `make growth` |
+| Cells | about 52,000 as placed | 51,193 as placed at TAPS = 9, 53,489 final | 53,630 final | 54,391 final, 672 of them spares (53,719 without) | sign-off, `make growth` |
 | Spare modules (release 1.3) | count and reach as derived | none | none | 48 modules; every register within 32.8 um of a module of its clock, and within 46.0 um of a second | floorplan check |
-| Hold buffers | at most 2,698 (release 1.1) | 1,426 | 1,426 (the ECO added none) | 1,748 (154 on SRAM inputs) | `make growth` |
-| Cell area | | 8,137 um2 | 8,151 um2 | 8,254 um2 (8,168 um2 without the spares) | sign-off |
-| Power at TT | | 42.32 mW | 42.32 mW | 42.79 mW | sign-off, `make power-breakdown` |
+| Hold buffers | at most 2,698 (release 1.1) | 1,426 | 1,426 (the ECO added none) | 1,564 (154 on SRAM inputs) | `make growth` |
+| Cell area | | 8,137 um2 | 8,151 um2 | 8,236 um2 (8,150 um2 without the spares) | sign-off |
+| Power at TT | | 42.32 mW | 42.32 mW | 42.75 mW | sign-off, `make power-breakdown` |
 | SLVT share | at most 28% | 1.7% | 1.7% | 1.7% | own check |
 | Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um, core 267.84 x 119.88 um | same (frozen) | same, LEF equal to release 1.1's byte for byte | floorplan check |
 | Clock insertion | 350 ps | 279.7 ps at SS | 279.7 ps at SS | 295.7 ps at SS | own clock report |
-| Clock skew | 80 ps | 62.2 ps at SS over registers and SRAMs | 62.2 ps at SS | 77.3 ps at SS | own clock report |
-| Clock-path transition | 100 ps | 60.4 ps at SS; register clock pins within sign-off's 60 ps at TT | 60.4 ps at SS | 75.3 ps at SS; two register clock pins over sign-off's 60 ps at TT (61.3 ps at a spare flop), **missed** | own clock report, sign-off |
+| Clock skew | 80 ps | 62.2 ps at SS over registers and SRAMs | 62.2 ps at SS | 77.2 ps at SS | own clock report |
+| Clock-path transition | 100 ps | 60.4 ps at SS; register clock pins within sign-off's 60 ps at TT | 60.4 ps at SS | 75.9 ps at SS; register clock pins within sign-off's 60 ps at TT (51.4 ps) | own clock report, sign-off |
 | Static IR drop | 2% per rail | 0.70% (VDD), 0.63% (VSS) | 0.70% worst rail | 0.68% worst rail | sign-off |
 | DRC, LVS | clean | clean, LVS matched | clean, LVS matched | clean, LVS matched | sign-off |
 | Layers | signals M1 to M7, power M8 and M9 | met | met | met | sign-off, floorplan check |
-| Abutment with a twin | pins connect, chain timing within 10 ps | every pin meets its twin; within 1.9 ps (run signoff 8) | within 2.0 ps | every pin meets its twin; within 3.2 ps | `make abutment` |
-| Timing models | hand-off views at SS, TT and FF | every port within 9.7 ps of flat timing (run signoff 8) | within 9.7 ps | every port within 8.2 ps | `make model-check` |
+| Abutment with a twin | pins connect, chain timing within 10 ps | every pin meets its twin; within 1.9 ps (run signoff 8) | within 2.0 ps | every pin meets its twin; within 3.1 ps | `make abutment` |
+| Timing models | hand-off views at SS, TT and FF | every port within 9.7 ps of flat timing (run signoff 8) | within 9.7 ps | every port within 8.4 ps | `make model-check` |
 
 ## RTL
 
@@ -166,24 +171,20 @@ the cells added after placement.
 
 ## Open items
 
-Release 1.3 is not signed off. `signoff/pending` lists one miss:
-
-- Two register clock pins see up to 61.3 ps of slew at TT, against sign-off's
-  60 ps, the worst at `spare_46_flop1/CLK`. The leaf that drives spare module 46,
-  already a BUFx16f, also serves eight registers east of the zone map, and its
-  wire reaches the spares round the SRAM's south end (runs/signoff_12.rst).
-  The tree stage's long-wire repeaters judge only wires between tree buffers, and
-  the ECO stage has no larger leaf to swap in. A fix needs a new layout run or an
-  ECO step that moves the far sinks of such a leaf behind a buffer of their own.
+Release 1.3 is signed off (run signoff 14), and `signoff/pending` is empty.
 
 These limitations stand, with their figures:
 
 - Hold slack at FF is +1.2 ps (release 1.1: +5.9 ps), and hold cells rose to
-  1,748 from 1,426, with the wider skew. Flat timing at a top has read hold 4 to
+  1,564 from 1,426, with the wider skew. Flat timing at a top has read hold 4 to
   6 ps worse than the block alone, so the top must check hold across the boundary.
-- Clock skew is 77.3 ps at SS against the 80 ps limit (release 1.1: 62.2 ps). The
+- Clock skew is 77.2 ps at SS against the 80 ps limit (release 1.1: 62.2 ps). The
   leaves that serve spare modules alone, and the long-wire repeaters, come later
   than the other leaves.
+- The clock tree stage judges the far leaf loads by place and by the SRAMs'
+  outlines, not by the routed wire; six spare flops stay on leaves that the rule
+  counts 45 to 184 um away (their clock pins read at most 46.9 ps at TT on run
+  signoff 13's final database, timed with the clock report's extracted wires).
 - Twelve mutant survivors of the four draws stay argued, not proved: five
   proofs were undecided and the others need memory contents held equal or a
   check of exact stall latency that the bench does not make (runs/mutants_2.rst).
