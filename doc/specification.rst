@@ -1087,6 +1087,222 @@ The 48 modules cost 86.1 um2 of cell area, about 1% of the block's, and 0.43 uW 
 leakage at TT. The stage that places them runs after global placement and before
 scan stitching (``flow/spares.tcl``), writes the modules, their groups, clocks and
 places to ``reports/spares.txt``, and leaves legalization to detailed placement.
+ECO 2: late-sync flag in metal
+------------------------------
+
+ECO 2 adds ``STATUS`` bit 6, ``LATE_SYNC`` (Late sync in the interface), and sets
+``ID`` to 0x435A4303. It is the block's first change in metal alone: it starts
+from release 1.3's routed database and is made from release 1.3's spare cells,
+with every placed cell, fill included, and every base layer as they are. No port,
+pin, other register or port constraint changes.
+
+Function
+~~~~~~~~
+
+A copy captures a chain sync on every ``clk`` edge at which ``chain_in_sync`` is
+high (Frame chain and fold angle). The pixel input's stream-frame flag
+``in_frame`` is high on exactly the edges after the one that accepts a frame's
+start-of-frame pixel, up to and including the edge that accepts its last input
+pixel; for a frame cut short by an early start of frame, up to and including the
+edge that accepts the start of frame that cuts it, since the flag does not fall
+between a cut frame and the frame that cuts it. The sticky bit is
+
+.. code-block:: text
+
+   late_sync <= rst ? 0 : (chain_in_sync & in_frame) | (late_sync & ~clear_status)
+
+on the ungated ``clk`` root, with the synchronous reset of the other status
+registers, and the clear's rule of ``ANGLE_RANGE``: a set on the clear's own edge
+wins. It reaches ``STATUS`` through a two-stage synchronizer on ``hclk`` without
+reset, like the other status bits.
+
+The window is release 1.3's own ``in_frame`` register, so the change needs no new
+frame state. It differs from a window that ends on a cut frame's last accepted
+pixel only for a cut frame: a sync after a cut frame's last pixel, up to and
+including the edge that accepts the cutting start of frame, sets the bit. Such a
+sync is not in vertical blanking, since the cut frame never reached its end, and
+it came after the cut frame's start of frame, so the two rules of the change
+hold: a sync that switches a copy on a later frame than the start of frame that
+it missed always sets the bit, and a sync in blanking (after a frame's last input
+pixel and no later than the next accepted start of frame) never does.
+
+The spare flops have no reset pin and run on their clock's ungated root, so the
+RTL describes the bit as the spares build it: a plain register on ``clk`` whose
+next state carries the synchronous reset and the hold term, and two plain
+registers on ``hclk``. That is the form of the other sticky bits and of the status
+synchronizer in the RTL already, so the interface's reset, clear and read rules
+for status bits hold for ``LATE_SYNC`` unchanged.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses two spare modules: ``spare_12`` (``u_command``, ``clk``, beside the
+command unit's sticky registers) and ``spare_13`` (``u_fabric``, ``hclk``, beside
+the ``STATUS`` synchronizer and the read-data registers). One gate of a third,
+``spare_41`` (``u_pixel_input``), buffers the stream-frame flag to ``spare_12``.
+The tapped nets were found by query in release 1.3's final netlist (run signoff 14),
+by tracing the fan-in of the sticky ``ANGLE_RANGE`` register and of the read-data
+registers ``ahb_hrdata[0]`` and ``ahb_hrdata[6]``. Spare flops have only a ``QN``
+output, so inverters restore each register's polarity, and every register of the
+change stores the RTL's value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Spare
+     - Function
+     - Connections
+   * - ``spare_41_buf``
+     - buffers ``in_frame`` for the long wire to ``spare_12``
+     - ``A`` on ``_22841_`` (``in_frame``, from ``_59897_``, an inverter on the
+       flag's ``QN``)
+   * - ``spare_12_flop0``
+     - the sticky register ``LATE_SYNC`` (core side)
+     - ``D`` from ``spare_12_nor0``; ``QN`` to ``spare_12_inv0`` (and, as
+       before, the scan chain)
+   * - ``spare_12_inv0``
+     - the bit's true value
+     - ``A`` from ``spare_12_flop0/QN``; output to ``spare_12_ao22/B1`` and the
+       synchronizer's first stage
+   * - ``spare_12_ao22``
+     - set and hold: ``(sync & in_frame) | (late_sync & ~clear)``
+     - ``A1`` on ``net1294`` (``chain_in_sync`` after its input buffer ``wire1294``),
+       ``A2`` from ``spare_41_buf``, ``B1`` from ``spare_12_inv0``, ``B2`` on
+       ``_44452_`` (the inverted clear, from ``_85307_``)
+   * - ``spare_12_inv1``
+     - inverts the set-or-hold term
+     - ``A`` from ``spare_12_ao22``
+   * - ``spare_12_nor0``
+     - synchronous reset: ``~(~(set | hold) | rst)``
+     - ``A`` from ``spare_12_inv1``, ``B`` on ``net2696`` (the core reset, active
+       high, from ``place2696``)
+   * - ``spare_13_flop0``
+     - synchronizer's first stage on ``hclk``
+     - ``D`` from ``spare_12_inv0``; ``QN`` to ``spare_13_inv0`` and, as before,
+       ``spare_13_flop1/SI``
+   * - ``spare_13_inv0``
+     - first stage's true value
+     - output to ``spare_13_flop1/D``
+   * - ``spare_13_flop1``
+     - synchronizer's second stage
+     - ``QN`` to ``spare_13_inv1`` (and, as before, the scan chain)
+   * - ``spare_13_inv1``
+     - synchronized ``LATE_SYNC``
+     - output to ``spare_13_ao21/A1``
+   * - ``spare_13_ao21``
+     - read-mux bit 6: ``(late_sync & select_status) | rest``
+     - ``A2`` on ``_24188_`` (the ``STATUS`` select, ``HADDR[6:2] = 1``, from
+       ``_61839_``), ``B`` on ``_24774_`` (the OR tree of bit 6, from ``_62520_``);
+       output to ``_62531_/A1`` in place of ``_24774_``
+   * - ``spare_13_ao22`` and ``spare_13_high``
+     - ``ID`` bit 0: ``select_id | rest``
+     - ``A1`` on ``_24185_`` (the ``ID`` select, ``HADDR[6:2] = 0``, from ``_61836_``),
+       ``B1`` on ``_24885_`` (the OR tree of bit 0, from ``_62637_``), ``A2`` and
+       ``B2`` on the new net of ``spare_13_high``; output to ``_62650_/A1`` in place
+       of ``_24885_``
+
+The read-data registers load from their OR trees through ``OAI21`` cells whose
+other inputs carry the load, hold and fabric-reset terms, so a term ORed into
+input ``A1`` reaches the register only on a read and never during ``hresetn``;
+the two new terms need no other gating. Twelve spare cells are used (three flops,
+eight gates and one tie), and no cell outside the spares changes.
+
+Clock leaves, scan and wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each used flop is already a sink of its clock's ungated root, so the tree stays:
+``spare_12_flop0`` on ``clknet_leaf_8_clk_registers_out``, ``spare_13_flop0`` on
+``clknet_4_11__leaf_hclk_registers_out`` and ``spare_13_flop1`` on
+``clknet_4_8__leaf_hclk_registers_out``. Their scan positions stay too:
+``spare_12_flop0`` shifts from ``u_zone_unit.zm_dest[0]`` into
+``u_zone_unit.dest_sampled[0]``; ``spare_13_flop0`` shifts from
+``u_fabric.write_index[1]`` into ``spare_13_flop1``, which shifts into
+``spare_14_flop1``. In shift mode ``scan_en`` selects ``SI``, so the new ``D``
+connections do not touch the chains.
+
+New wires, as Manhattan distances between the cells' centres on release 1.3's
+final placement (the router's lengths are in the ECO's record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Length (um)
+   * - ``_59897_`` (``in_frame``)
+     - ``spare_41_buf``
+     - 11
+   * - ``spare_41_buf``
+     - ``spare_12_ao22``
+     - 43
+   * - ``net1294`` (nearest load ``_85254_``)
+     - ``spare_12_ao22``
+     - 9
+   * - ``_44452_`` (nearest load ``_85308_``)
+     - ``spare_12_ao22``
+     - 4
+   * - ``net2696`` (nearest load ``_85315_``)
+     - ``spare_12_nor0``
+     - 5
+   * - ``spare_12`` gates and flop
+     - each other
+     - 2 to 4 each
+   * - ``spare_12_inv0``
+     - ``spare_13_flop0``
+     - 38
+   * - ``spare_13`` gates and flops
+     - each other
+     - 1 to 4 each
+   * - ``_24188_``, ``_24185_``
+     - ``spare_13_ao21``, ``spare_13_ao22``
+     - 8 each
+   * - ``_62520_`` (``_24774_``), ``_62637_`` (``_24885_``)
+     - ``spare_13_ao21``, ``spare_13_ao22``
+     - 12, 7
+   * - ``spare_13_ao21``, ``spare_13_ao22``
+     - ``_62531_``, ``_62650_``
+     - 4, 5
+   * - ``spare_13_high``
+     - ``spare_13_ao22``
+     - 12
+
+Layers
+~~~~~~
+
+The ECO routes only the touched nets, incrementally, on release 1.3's signal
+layers (M2 to M7; the clock's M5 to M7 are not touched, since no clock net
+changes). Cell pins are on M1, so every new connection needs V1 and the router's
+pin-access shapes on M1 and M2. The short connections inside a module need M2
+and M3 (V2); the wires of about 40 um (``in_frame`` to ``spare_12``, and the
+crossing to ``spare_13``) need M4 and M5 (V3, V4), which carry the block's other
+wires of that length. The detailed router may move neighbouring signal wires to
+make room, on the same layers, and could take a touched net up to M7 where
+M4 and M5 are full. No base layer changes (the cells' own shapes, fill and taps),
+and nothing above M7. The frozen table lists M1 to M7 and V1 to V6 as the
+layers that the change may use, and holds every other layer; the masks that
+actually differ are measured by an XOR of release 1.3's and the ECO's GDS, layer
+by layer, in the ECO's record.
+
+Release 1.4 targets
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.4
+   * - Every limit of this specification
+     - met on the ECO's layout, with SIGNOFF PASS and every own check passing
+   * - Cells added, removed, moved and resized
+     - 0 each (frozen table)
+   * - Setup and hold slack in every mode and corner
+     - at most 5 ps below release 1.3's (run signoff 14), and never negative
+   * - Ports, pins, pin order, outline, placement, base layers, clock tree
+     - equal to release 1.3's (frozen table); the LEF equal byte for byte
+   * - Nets rerouted, spares used and spares left in each unit's region
+     - recorded
+
 Release 1.3 targets
 -------------------
 
