@@ -503,3 +503,36 @@ power-breakdown-fault:
 	  > $(OUT)/logs/power_fault_spef.log 2>&1
 	grep -q "^FAIL total .* differs from the sign-off's " $(OUT)/logs/power_fault_spef.log
 	@grep "^FAIL" $(OUT)/logs/power_fault_spef.log
+
+# ---------------------------------------------------------------------------
+# ECO 2: the late-sync flag, in metal on release 1.3's final database
+#
+# The patches in eco/eco2 are applied to a copy of the sources under
+# $(ECO2_SRC), never to rtl/ or tb/. The copy's folder is fixed, because the
+# patched testbench reads its cases from there.
+# ---------------------------------------------------------------------------
+
+ECO2 ?= build/eco2
+ECO2_SRC := build/eco2/src
+eco2_patches := $(sort $(wildcard eco/eco2/*.patch))
+eco2_inputs := $(eco2_patches) eco/eco2/copy_design.py design.json $(rtl) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py \
+  $(wildcard tests/models/* tests/fourstate/* tests/chain/* tests/registers/*)
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/stamp.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(eco2_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_SRC)/design.json: $(ECO2_SRC)/stamp.hash
+	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests
+	mkdir -p $(ECO2_SRC)/tests
+	cp -r rtl tb model $(ECO2_SRC)/
+	cp -r tests/gen_cases.py tests/models tests/fourstate tests/chain tests/registers $(ECO2_SRC)/tests/
+	cp design.json $(ECO2_SRC)/design.json.new
+	for patch in $(eco2_patches); do patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	cd $(ECO2_SRC) && python3 tests/gen_cases.py > /dev/null
+	python3 eco/eco2/copy_design.py $(ECO2_SRC)
+	mv $(ECO2_SRC)/design.json.new $@
