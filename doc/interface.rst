@@ -156,7 +156,7 @@ writes.
      - ``ID``
      - RO
      - 31:0
-     - 0x435A4302
+     - 0x435A4303
      - block identifier
    * - 0x04
      - ``STATUS``
@@ -210,7 +210,8 @@ writes.
 The configuration registers (``FRAME_WIDTH`` to ``ANCHOR2``) and ``TABLE_ADDR`` are
 reset by ``hresetn``. The staging register is not reset, so it reads unknown until
 written. Release 1.1 and earlier read 0x435A4301 in ``ID`` and have ``STATUS``
-bits 4:0 only, without ``ANGLE_RANGE``.
+bits 4:0 only, without ``ANGLE_RANGE``. Release 1.2 and 1.3 read 0x435A4302 and have
+bits 5:0 only, without ``LATE_SYNC``.
 
 Commands
 --------
@@ -236,7 +237,7 @@ Commands
      - table 3, or kernel-store address above 63
    * - 3
      - clear status
-     - ``EARLY_SOF``, ``LONG_FRAME``, ``FRAMING`` and ``ANGLE_RANGE`` are cleared
+     - ``EARLY_SOF``, ``LONG_FRAME``, ``FRAMING``, ``ANGLE_RANGE`` and ``LATE_SYNC`` are cleared
      -
 
 Every command is answered with ERROR, and not started, while the core is in reset.
@@ -272,6 +273,9 @@ Status
    * - 5
      - ``ANGLE_RANGE``
      - sticky: a frame's fold angle lay outside the two anchors of its select (Angle range)
+   * - 6
+     - ``LATE_SYNC``
+     - sticky: a chain sync came during a frame, so this copy took it from the next frame (Late sync)
 
 The bits are kept in the core and reach ``STATUS`` through synchronizers. A read
 shows a change of any bit, set by the core or cleared by a clear or a core reset,
@@ -344,6 +348,74 @@ the bit set, and one on the second or earlier is always cleared.
    * - frame cut short by an early start of frame
      - the cut frame sets the bit if its angle was outside, unless it was cut on
        the first or second edge after its start (above), and so may the new frame
+
+Late sync
+~~~~~~~~~
+
+``STATUS`` bit 6, ``LATE_SYNC``, is sticky. It tells the host that this copy
+captured a chain sync too late for the frame in progress, so that the new angle
+counts here only from the next frame while the copies before it in the row may
+already use it (Frame chain and fold angle in the specification). The panel then
+shows a gain step at a crease for one frame.
+
+Counted in ``clk`` edges, let ``S`` be the edge that accepts a frame's
+start-of-frame pixel and ``L`` the edge that accepts its last input pixel (that of
+row ``H-1``, column ``W-1``). For a frame cut short by an early start of frame,
+``L`` is the edge that accepts the start of frame that cuts it. The copy sets the
+bit on every edge ``E`` with ``S < E <= L`` at which ``chain_in_sync`` is high, and
+on no other edge. A sync on ``S`` itself is in time: the frame uses the values
+captured on that edge. Pixels after ``L`` that a long frame brings are outside any
+frame, so a sync with them does not set the bit.
+
+The window is the pixel input's own frame state, which stays high from a cut
+frame into the frame that cuts it. A sync between a cut frame's last pixel and
+the start of frame that cuts it therefore sets the bit, as does a sync on the
+cutting start of frame's own edge, although the new frame takes that sync in
+time. No vertical blanking lies between those two frames, and such a sync came
+after the cut frame's start, so the bit never marks a sync in blanking and never
+misses a sync that a frame started without.
+
+Clear, reset and read follow the other sticky bits (Status). A clear-status
+command clears the bit on the edge on which the core takes it, unless the bit is
+set on that same edge, in which case it stays set, as for ``ANGLE_RANGE``. A core
+reset clears it on the edge after the reset synchronizer's output rises, and no
+sync sets it while that output is high. A fabric reset leaves it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - sync in vertical blanking (after ``L``, before the next ``S``)
+     - not set
+   * - sync on ``S``
+     - not set; the frame uses the new values
+   * - sync on ``S+1``
+     - set on ``S+1``; the new values count from the next frame
+   * - sync on ``L``
+     - set on ``L``
+   * - sync on ``L+1``, with no frame started on it
+     - not set
+   * - sync during a cut frame, or on the edge that accepts the cutting start of frame
+     - set
+   * - sync in the pixels that a long frame brings after ``L``
+     - not set
+   * - clear status on the edge of a set
+     - ``LATE_SYNC`` stays set
+   * - clear status on any other edge
+     - ``LATE_SYNC`` is cleared, and set again only by a later late sync
+   * - core reset alone
+     - ``LATE_SYNC`` is cleared with the other status bits; a sync on the edge on
+       which the reset synchronizer's output rises sets it for one cycle at most
+   * - fabric reset alone
+     - ``LATE_SYNC`` is unchanged; ``STATUS`` shows the core's bit from the first
+       read after the reset
+   * - a row of three copies, sync presented at copy 0 one edge before the ``S``
+       shared by the copies
+     - copies 0 and 1 capture it on or before ``S`` and switch on that frame; copy
+       2 captures it on ``S+1``, switches on the next frame and alone sets the bit
+   * - a row of three copies, sync in vertical blanking
+     - no copy sets the bit
 
 Requests that meet
 ------------------
