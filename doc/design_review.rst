@@ -310,3 +310,249 @@ were found.
      - Figures corrected (86.1 um2 for 48 modules); the cost names every spare's
        tied inputs.
      - specification, Spare cells
+
+ECO 2: late-sync flag in metal
+------------------------------
+
+The plan of ECO 2 (the specification's ECO 2 section) was worked through before
+the ECO stage's script landed, against release 1.3's final netlist and database
+of run signoff 14, with no part in the plan. Every tapped net was traced in the netlist and is what the plan says.
+``net1294`` is ``chain_in_sync`` behind ``wire1294``. ``_22841_`` is ``in_frame``
+from the inverter ``_59897_`` on the flag's ``QN``. ``_44452_`` is
+``~(take & hold_command == 3)``. ``net2696`` is the reset synchronizer's output
+(``~rst_n`` in test mode). ``_24188_`` and ``_24185_`` decode ``HADDR[6:2]`` = 1 and
+0 exactly. Each read-data register loads ``(A1 | A2) & B`` through its ``OAI21``
+and an inverter, with ``A2 = term | ~read_load`` and ``B = (read_load | Q) & hresetn``,
+so a term ORed into ``A1`` reaches the register only on a read and never during
+``hresetn``. With the polarity of the ``QN``-only flops and the inverters, the
+mapping gives the intended next states: a sticky bit with synchronous reset in
+which a set wins over a clear, two plain stages on ``hclk``, and the two read
+terms.
+
+We then made the ECO's connections in memory in a scratch timing session and
+timed them at SS and FF with 5% OCV (figures below). Every new path meets setup
+and hold with margin. The block's worst setup at SS (44.8 ps) and worst hold at FF
+(1.3 ps in the functional mode, 8.2 ps in shift) do not change, so no hold repair
+is needed. The margin at ``spare_12_flop0`` comes from the wire of ``net1294``.
+With no wire on the touched nets it would be -4.7 ps, and ``spare_12_buf`` (1 um
+from the ``AO22``) in series adds 11.2 ps should the routed tap come out short.
+Re-pointing ``_62531_/A1`` and ``_62650_/A1`` changes a connection, not a cell,
+because master, place and orientation stay. The frozen table's ``placement`` and
+``base_layers`` keys therefore allow it. Its ``netlist`` and ``logic`` keys would
+reject it, so the ECO's table must leave them out, as the release 1.4 targets do.
+The scan positions in the plan are those of the netlist. ``spare_13``'s stages
+are built like release 1.3's ``u_fabric.u_status_sync``: the first stage's ``QN``
+drives an inverter into the second stage's ``D`` and drives its ``SI`` directly.
+
+The window passes both rules in the three-copy row. With the start of frame
+accepted on edge ``A``, a sync at copy 0 on ``A-1`` is captured by the copies on
+``A-1``, ``A`` and ``A+1``. ``in_frame`` is low on the first two and high on
+``A+1``, so copy 2 alone sets the bit. A sync on a frame's accepting edge, on the
+edge that accepts its last pixel, and during a cut on ``E0+1`` or ``E0+2`` gave
+the rules' outcomes as well. Six faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - On the ECO's layout the crossings check finds a new crossing from ``clk``
+       to ``hclk``, from ``spare_12_flop0`` through ``spare_12_inv0`` into
+       ``spare_13_flop0``. Release 1.3's entries name the six status nets and
+       ``u_fabric.u_status_sync.first_stage``, which match neither end. The plan
+       gives the ECO's sign-off configuration no entry, so the check fails on
+       an unlisted crossing.
+     - medium
+     - The ECO's configuration adds a synchroniser entry from the sticky
+       register to ``spare_13_flop0``, with its reason. The script names the new
+       nets after the RTL (``spare_12_inv0/Y`` as ``u_command.sticky_late_sync``,
+       ``spare_13_inv0/Y`` as ``u_fabric.u_status_sync.first_stage[6]``), as
+       release 1.3's netlist does for the other status bits, so the entry, the
+       netlist comparison and the RTL use the same names.
+     - the crossings check of the ECO's sign-off
+   * - R2
+     - The plan says that the frozen table lists M1 to M7 and V1 to V6 as the
+       layers the change may use. In the sign-off's own description the key
+       ``layers`` sits beside ``keep`` and names layers whose wires, vias and
+       fill are held (``layers = ["met1", "via"]``). Written as planned, the
+       table holds exactly the layers the change routes on, and every new wire
+       fails the frozen check. Written the other way, the specification
+       misstates its own table.
+     - medium
+     - The specification's Layers paragraph now puts the held layers in
+       ``layers`` (M8, M9, V7 and V8). M1 to M7 and V1 to V6 stay open to the
+       change, and ``base_layers`` holds cells, taps and fill.
+     - the frozen check of the ECO's sign-off, with the layer XOR in the ECO's
+       record
+   * - R3
+     - The mapping table uses thirteen spare cells: three flops, nine gates
+       (``spare_41_buf``, ``spare_12_inv0``, ``spare_12_ao22``, ``spare_12_inv1``,
+       ``spare_12_nor0``, ``spare_13_inv0``, ``spare_13_inv1``, ``spare_13_ao21``,
+       ``spare_13_ao22``) and one tie. The text says twelve with eight gates. A
+       used-spares list built to that count leaves one used cell off, and the
+       floorplan check then fails that cell on its tie rule.
+     - low
+     - The specification says thirteen cells with nine gates, and the
+       used-spares list is written from the mapping table.
+     - the floorplan check on the ECO's layout with the thirteen names
+   * - R4
+     - Spare cells says that the stitching puts a module's ``flop0`` just ahead
+       of its ``flop1``. In release 1.3's netlist that holds for 16 of the 48
+       modules. In 9 of them ``flop1`` shifts into ``flop0`` (``spare_14``
+       among them). In the other 23 the two flops are far apart in the chain
+       (``spare_12_flop0`` sits between ``u_zone_unit.zm_dest[0]`` and
+       ``u_zone_unit.dest_sampled[0]``). A later change that uses ``flop0`` and
+       then ``flop1`` as a synchronizer in such a module has its first stage's
+       ``QN`` feed another register's ``SI``. ECO 2's own claims hold, since
+       ``spare_13_flop0`` shifts into ``spare_13_flop1``.
+     - low
+     - Spare cells now says that the chains follow placement, lists the modules
+       stitched in order (01, 07, 09, 10, 13, 19, 21, 23, 25, 29, 31, 33, 34,
+       37, 38, 47) and in reverse (02, 04, 06, 14, 17, 27, 35, 43, 44), and has a
+       synchronizer take its stage order from the chain.
+     - the scan chain report of the final layout
+   * - R5
+     - Spare cells says that run spares 1 gave 48 modules, 8 of them on
+       ``hclk``. Its own table gives two modules to each of the two ``hclk``
+       groups, and release 1.3's spare report has four on ``hclk``
+       (``spare_09``, ``spare_10``, ``spare_13``, ``spare_14``), which is 8 flops.
+     - low
+     - Corrected to 4 modules (8 flops) on ``hclk``.
+     - the floorplan check's module count per group
+   * - R6
+     - Frame A (``W`` = 1024, ``H`` = 2400) is sent with rows 0 to 99 only and
+       the source then idles. A sync reaches copy 0 1,000 cycles after A's last
+       pixel, and B's start of frame comes 1,000 cycles after that. ``in_frame``
+       stays high, so every copy sets ``LATE_SYNC``, although all three capture
+       the sync long before B's start and switch on B together. A reader who
+       takes "after a frame's last input pixel" in the blanking rule as the last
+       pixel sent sees a sync in blanking that sets the bit. The plan rests the
+       rule on reading a cut frame's end as its counted last pixel, and the
+       interface does not yet say so.
+     - low
+     - The interface (Late sync) defines blanking as running from the edge
+       after the counted last pixel ``(W-1, H-1)`` to the next accepted start of
+       frame, and states that a sync after a cut frame's last pixel sets
+       ``LATE_SYNC`` in every copy and that ``EARLY_SOF`` is set by the same
+       frame.
+     - a case in the ECO's test patch: a short frame with a sync in the gap
+       before the cutting start of frame, next to a whole frame with a sync
+       after its last pixel
+
+The figures below come from a scratch OpenROAD session on run signoff 14's final
+database. It used the flow's SS and FF Liberty and the functional constraints
+with their 5% derates, and made the ECO's connections in memory. Untouched nets
+keep run signoff 14's extracted parasitics. The tapped nets, the used spares'
+``QN`` and tie nets and the new nets take the flow's placement estimate, on both
+sides of each comparison. These are estimates, not sign-off. With every net
+extracted the same session gives run signoff 14's own figures (44.8 ps setup at
+SS, 1.3 ps hold at FF). Where ``net1294`` is marked extracted, it keeps its
+extracted network, and the new pin hangs on a 9 um stub (300 ohm, 1.5 fF) from
+the node of its nearest load ``_85254_``.
+
+.. list-table:: New paths (slack, ps)
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Corner
+     - ECO 2
+   * - ``chain_in_sync`` to ``spare_12_flop0``
+     - setup
+     - SS
+     - 395.4 (411.5 with ``net1294`` extracted)
+   * - ``chain_in_sync`` to ``spare_12_flop0``
+     - hold
+     - FF
+     - 50.4 (37.7 with ``net1294`` extracted)
+   * - ``in_frame`` through ``spare_41_buf`` to ``spare_12_flop0``
+     - setup
+     - SS
+     - 675.9
+   * - clear (``u_command.request``) to ``spare_12_flop0``
+     - setup
+     - SS
+     - 603.3
+   * - clear (``hold_command[0]``, maximum delay 1,000 ps)
+     - setup
+     - SS
+     - 721.4
+   * - core reset (``u_reset_sync.second_stage``) to ``spare_12_flop0``
+     - setup
+     - SS
+     - 391.0
+   * - ``spare_12_flop0`` to ``spare_13_flop0`` (maximum delay 1,000 ps)
+     - setup
+     - SS
+     - 855.4 (113.4 ps arrival)
+   * - ``spare_13_flop0`` to ``spare_13_flop1``
+     - hold
+     - FF / SS
+     - 23.7 / 56.1
+   * - ``spare_13_flop1`` to ``ahb_hrdata[6]``
+     - setup / hold
+     - SS / FF
+     - 2,256.4 / 63.4
+   * - ``ahb_haddr`` through ``spare_13_ao21`` to ``ahb_hrdata[6]``
+     - setup / hold
+     - SS / FF
+     - 564.0 / 72.7 (register's worst hold 53.0, unchanged)
+   * - ``ahb_haddr`` through ``spare_13_ao22`` to ``ahb_hrdata[0]``
+     - setup / hold
+     - SS / FF
+     - 613.6 / 70.4 (register's worst hold 45.6, unchanged)
+   * - ``spare_12_buf`` in series on the sync tap (every net estimated)
+     - hold / setup
+     - FF / SS
+     - 66.3 to 77.5 / 378.9 to 354.5
+
+``spare_13_flop0`` has no hold check, since the paths between the clocks carry a
+false path for hold.
+
+.. list-table:: Tapped nets (load in fF, worst slack of the existing paths through the net in ps)
+   :header-rows: 1
+
+   * - Net
+     - Load, release 1.3 to ECO 2
+     - Setup at SS
+     - Hold at FF
+   * - ``_22841_`` (``in_frame``, ``INVx1``)
+     - 1.84 to 4.58
+     - 493.5 to 470.8
+     - 50.7 to 60.1
+   * - ``net1294`` (extracted)
+     - 41.02 to 42.85
+     - 213.4 to 210.6
+     - 11.5 to 12.8
+   * - ``_44452_``
+     - 8.00 to 8.96
+     - 660.9 to 655.3
+     - 93.2 to 95.1
+   * - ``net2696``
+     - 50.21 to 51.64
+     - 253.9 to 251.2
+     - 232.2 to 234.6
+   * - ``_24188_``
+     - 6.83 to 8.71
+     - 285.1 to 275.5
+     - 92.6 (unchanged)
+   * - ``_24185_``
+     - 1.64 to 3.33
+     - 312.9 to 303.8
+     - 96.4 (unchanged)
+   * - ``_24774_`` (an ``AO21`` stage added)
+     - 2.36 to 2.59
+     - 599.1 to 564.0
+     - 66.4 to 79.2
+   * - ``_24885_`` (an ``AO22`` stage added)
+     - 1.39 to 1.56
+     - 656.9 to 613.6
+     - 76.4 to 92.2
+
+The ``chain_in_sync`` port keeps its input load (``wire1294``), and its worst paths
+are still those to the captured registers, shown on the ``net1294`` row.

@@ -367,13 +367,17 @@ on no other edge. A sync on ``S`` itself is in time: the frame uses the values
 captured on that edge. Pixels after ``L`` that a long frame brings are outside any
 frame, so a sync with them does not set the bit.
 
-The window is the pixel input's own frame state, which stays high from a cut
-frame into the frame that cuts it. A sync between a cut frame's last pixel and
-the start of frame that cuts it therefore sets the bit, as does a sync on the
-cutting start of frame's own edge, although the new frame takes that sync in
-time. No vertical blanking lies between those two frames, and such a sync came
-after the cut frame's start, so the bit never marks a sync in blanking and never
-misses a sync that a frame started without.
+Vertical blanking runs from the edge after a frame's counted last pixel (row
+``H-1``, column ``W-1``) to the edge that accepts the next start of frame. The
+window is the pixel input's own frame state, which stays high from a frame cut
+short into the frame that cuts it. A cut frame never reaches its counted last
+pixel, so no blanking lies before the start of frame that cuts it, however long
+the source idles after the last row that it sent. A sync in that gap sets the bit
+in every copy of the row, even though every copy then switches on the next frame,
+and the same frame sets ``EARLY_SOF``. So does a sync on the cutting start of
+frame's own edge, although the new frame takes it in time. The bit therefore
+never marks a sync in blanking, and never misses a sync that came after the start
+of the frame in progress.
 
 Clear, reset and read follow the other sticky bits (Status). A clear-status
 command clears the bit on the edge on which the core takes it, unless the bit is
@@ -396,8 +400,9 @@ sync sets it while that output is high. A fabric reset leaves it unchanged.
      - set on ``L``
    * - sync on ``L+1``, with no frame started on it
      - not set
-   * - sync during a cut frame, or on the edge that accepts the cutting start of frame
-     - set
+   * - sync during a cut frame, in the gap after its last pixel, or on the edge
+       that accepts the cutting start of frame
+     - set; ``EARLY_SOF`` is set by the cut frame
    * - sync in the pixels that a long frame brings after ``L``
      - not set
    * - clear status on the edge of a set

@@ -951,12 +951,16 @@ trial that put a module far from ungated registers on its nearest register's
 gated clock net instead left 28 spare flops undecided in the equivalence check,
 since such a flop's next state then depends on its own state (run spares 2).
 Each flop is also stitched into its clock's scan
-chain like any other flop, and its ``D`` stays tied low. The stitching puts a
-module's ``flop0`` just ahead of its ``flop1``, so a change that needs a
-synchronizer uses ``flop0`` as the first stage and ``flop1`` as the second, and the
-first stage's ``QN`` then feeds only the second. A change moves only ``D`` and the
-``QN`` loads, and the new flop is clocked within the tree's skew and shifts in a
-chain that already passes the scan shift simulation.
+chain like any other flop, and its ``D`` stays tied low. The chains follow
+placement, so a module's two flops are neighbours in a chain only where the
+stitching happened to take them in turn. In release 1.3 ``flop0`` shifts
+straight into ``flop1`` in modules 01, 07, 09, 10, 13, 19, 21, 23, 25, 29, 31, 33,
+34, 37, 38 and 47, and ``flop1`` into ``flop0`` in modules 02, 04, 06, 14, 17, 27,
+35, 43 and 44. A change that needs a synchronizer takes its two stages from such
+a module, in the chain's order, so that the first stage's ``QN`` feeds only the
+second (its ``SI``, and its ``D`` through an inverter). A change moves only ``D``
+and the ``QN`` loads, and the new flop is clocked within the tree's skew and
+shifts in a chain that already passes the scan shift simulation.
 
 The other choice, a tied clock, would save the leaves' load but would need a new
 clock wire and a tree change in metal, and would leave the new flop out of the
@@ -981,7 +985,7 @@ size within reach on its own clock. The group's registers are split into that
 many clusters (k-medians on their placed positions, started from equal shares
 along the group's longer side), and a module is placed at each cluster's median.
 
-On the global placement of run spares 1 this gave 48 modules (8 on ``hclk``), 96
+On the global placement of run spares 1 this gave 48 modules (4 on ``hclk``), 96
 flops and 672 cells. The distances below are from that run's stitched database,
 each register to the modules of its own clock:
 
@@ -1205,8 +1209,8 @@ change stores the RTL's value.
 The read-data registers load from their OR trees through ``OAI21`` cells whose
 other inputs carry the load, hold and fabric-reset terms, so a term ORed into
 input ``A1`` reaches the register only on a read and never during ``hresetn``;
-the two new terms need no other gating. Twelve spare cells are used (three flops,
-eight gates and one tie), and no cell outside the spares changes.
+the two new terms need no other gating. Thirteen spare cells are used (three flops,
+nine gates and one tie), and no cell outside the spares changes.
 
 Clock leaves, scan and wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1279,10 +1283,11 @@ crossing to ``spare_13``) need M4 and M5 (V3, V4), which carry the block's other
 wires of that length. The detailed router may move neighbouring signal wires to
 make room, on the same layers, and could take a touched net up to M7 where
 M4 and M5 are full. No base layer changes (the cells' own shapes, fill and taps),
-and nothing above M7. The frozen table lists M1 to M7 and V1 to V6 as the
-layers that the change may use, and holds every other layer; the masks that
-actually differ are measured by an XOR of release 1.3's and the ECO's GDS, layer
-by layer, in the ECO's record.
+and nothing above M7. The frozen table's ``layers`` key names the layers whose
+wires, vias and fill are held: M8, M9, V7 and V8, which carry the power grid.
+M1 to M7 and V1 to V6 stay open to the change, and ``base_layers`` holds the
+cells, taps and fill. The masks that actually differ are measured by an XOR of
+release 1.3's and the ECO's GDS, layer by layer, in the ECO's record.
 
 Release 1.4 targets
 ~~~~~~~~~~~~~~~~~~~
