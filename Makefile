@@ -15,6 +15,7 @@ SHELL := /bin/bash
 
 DESIGN ?= design.json
 OUT ?= build/czc
+ECO2 ?= build/eco2
 PARAMS ?= TAPS 9
 CLOCK_PS ?= 1000
 THREADS ?= 8
@@ -158,7 +159,9 @@ $(OUT)/stamps/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(inputs_$*); echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+ifneq ($(OUT),$(ECO2))
 $(foreach stage,1_synth $(stages),$(eval $(OUT)/stamps/$(stage).hash: $(filter $(OUT)/%,$(inputs_$(stage)))))
+endif
 
 # Run-time copy of the kit's Liberty. The smallest cells (x1p*, xp*) crowd
 # the pins and are marked dont_use here, for ABC and OpenROAD alike.
@@ -173,6 +176,8 @@ kit_mark := sed -E 's/^( *cell \(\w*x(1)?p[0-9]+\w*\) *\{)/\1\n    dont_use : tr
 	cp $(platform)/lib/NLDM/{fakeram_256x128,fakeram7_256x256,fakeram7_64x256}.lib $(@D)
 	touch $@
 
+# The ECO's folder has its own synthesis and final stage, at the end
+ifneq ($(OUT),$(ECO2))
 $(OUT)/1_synth.v $(OUT)/1_synth.roles &: $(OUT)/stamps/1_synth.hash $(OUT)/kit/.done
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	yosys -c flow/synth.tcl > $(OUT)/logs/1_synth.log 2>&1 || { tail -20 $(OUT)/logs/1_synth.log; exit 1; }
@@ -184,6 +189,7 @@ $(OUT)/%.odb:
 	CZC_STAGE=$* openroad -no_init -exit -threads $(THREADS) flow/$(script_$*).tcl > $(OUT)/logs/$*.log 2>&1 \
 	  || { tail -30 $(OUT)/logs/$*.log; exit 1; }
 	@grep -hE "^(scan swap|cells|[0-9_a-z]+: WNS)" $(OUT)/logs/$*.log || true
+endif
 
 # GDS: the final DEF streamed by KLayout with the platform's layer map, and
 # the cells' layouts merged in. The .lyt names its LEFs relative to the DEF's
@@ -345,10 +351,23 @@ model-check-fault:
 # them into one folder with a manifest. It runs after make signoff's stages
 # and views, and fails on a file that is missing, empty or older than the
 # final database.
+# HANDOFF_BLOCK picks the block: eco2, release 1.4 (the default), or base,
+# release 1.3 in $(OUT).
+HANDOFF_BLOCK ?= eco2
 HANDOFF := $(OUT)/handoff
 export CZC_HANDOFF := $(HANDOFF)
-.PHONY: handoff
-handoff: $(OUT)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+.PHONY: handoff handoff-set
+ifeq ($(HANDOFF_BLOCK),base)
+handoff: handoff-set
+else ifeq ($(HANDOFF_BLOCK),eco2)
+handoff:
+	$(MAKE) handoff-set OUT=$(ECO2) CZC_FINAL_WRITER="ECO 2 stage (flow/eco2.tcl)"
+else
+handoff:
+	@echo "HANDOFF_BLOCK is eco2 or base, not '$(HANDOFF_BLOCK)'"; exit 1
+endif
+
+handoff-set: $(OUT)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(OUT)/logs
 	for mode in func shift; do \
@@ -396,9 +415,9 @@ unit:
 	tests/unit/run_fabric_gain.sh
 
 # Whole sign-off from the committed files: the flow to GDS and the views, the
-# signoff command, and the own checks of what it does not measure. Every part
-# runs, and the target fails if any part failed. make handoff then gathers
-# the hand-off set.
+# signoff command, and the own checks of what it does not measure, for
+# release 1.3 and then for ECO 2 on its database. Every part runs, and the
+# target fails if any part failed. make handoff then gathers the hand-off set.
 # SIGNOFF_ARGS=--record has the run write runs/signoff.csv, the figures that
 # the record check compares later runs with.
 SIGNOFF_ARGS ?=
@@ -418,6 +437,7 @@ signoff: $(OUT)/6_final.gds views
 	tests/fourstate/run.sh || status=1; \
 	tests/chain/run.sh || status=1; \
 	tests/registers/run.sh || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 # SLVT share, starting utilization and outline
@@ -512,7 +532,6 @@ power-breakdown-fault:
 # patched testbench reads its cases from there.
 # ---------------------------------------------------------------------------
 
-ECO2 ?= build/eco2
 ECO2_SRC := build/eco2/src
 eco2_patches := $(sort $(wildcard eco/eco2/*.patch))
 eco2_inputs := $(eco2_patches) eco/eco2/copy_design.py design.json $(rtl) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py \
@@ -536,3 +555,77 @@ $(ECO2_SRC)/design.json: $(ECO2_SRC)/stamp.hash
 	cd $(ECO2_SRC) && python3 tests/gen_cases.py > /dev/null
 	python3 eco/eco2/copy_design.py $(ECO2_SRC)
 	mv $(ECO2_SRC)/design.json.new $@
+
+# Synthesis of the patched copy with the base's script and settings, for
+# sign-off's equivalence check only: the ECO stage takes no cell from it
+eco2_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+$(ECO2)/stamps/1_synth.hash: FORCE $(ECO2_SRC)/design.json
+	@mkdir -p $(@D)
+	@{ sha256sum $(eco2_rtl) flow/synth.tcl flow/abc.script; echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2)/1_synth.v $(ECO2)/1_synth.roles &: $(ECO2)/stamps/1_synth.hash $(ECO2)/kit/.done
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	CZC_OUT=$(ECO2) CZC_KIT=$(ECO2)/kit CZC_FILES="$(eco2_rtl)" yosys -c flow/synth.tcl > $(ECO2)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO2)/logs/1_synth.log; exit 1; }
+	@grep -E "^ +[0-9]+ +\S+ +cells$$|Chip area" $(ECO2)/reports/synth_stat.txt
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2)/1_synth.v
+
+# The ECO stage on the base's final database (flow/eco2.tcl): the spare
+# connections of eco/eco2/connections.tsv, routed, to the final database, DEF,
+# netlist and SPEF. The base's stamp stands for its database. Scan chains
+# and the floorplan report are the base's, since no cell changes.
+ECO2_BASE ?= build/czc
+eco2_stage_inputs := $(ECO2_BASE)/stamps/6_final.hash eco/eco2/connections.tsv flow/eco2.tcl flow/common.tcl \
+  flow/clocks.tcl flow/extract.tcl flow/report_cells.tcl constraints/czc_func.sdc
+
+$(ECO2)/stamps/6_final.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(eco2_stage_inputs); echo "$(THREADS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2)/6_final.odb: $(ECO2)/stamps/6_final.hash $(ECO2_BASE)/6_final.odb $(ECO2)/kit/.done
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	cp $(ECO2_BASE)/reports/floorplan.txt $(ECO2_BASE)/reports/scan_chains.txt $(ECO2)/reports/
+	CZC_STAGE=eco2 CZC_OUT=$(ECO2) CZC_KIT=$(ECO2)/kit CZC_ECO_BASE=$(ECO2_BASE) CZC_ECO_TABLE=eco/eco2/connections.tsv \
+	  openroad -no_init -exit -threads $(THREADS) flow/eco2.tcl > $(ECO2)/logs/eco2.log 2>&1 \
+	  || { tail -30 $(ECO2)/logs/eco2.log; exit 1; }
+	@grep -hE "^(eco2|cells|[0-9_a-z]+: WNS|hold )" $(ECO2)/logs/eco2.log || true
+
+.PHONY: eco2
+eco2: $(ECO2)/6_final.odb
+
+# The ECO stage must stop on a used spare moved by one site, before it routes
+.PHONY: eco2-fault
+eco2-fault: $(ECO2)/kit/.done
+	@mkdir -p $(ECO2)/fault/logs $(ECO2)/fault/reports
+	! CZC_STAGE=eco2 CZC_OUT=$(ECO2)/fault CZC_KIT=$(ECO2)/kit CZC_ECO_BASE=$(ECO2_BASE) CZC_ECO_TABLE=eco/eco2/connections.tsv \
+	  CZC_ECO_FAULT=move openroad -no_init -exit -threads $(THREADS) flow/eco2.tcl > $(ECO2)/fault/logs/eco2.log 2>&1
+	grep -q "^eco2: cells added 0, removed 0, moved 1, resized 0" $(ECO2)/fault/logs/eco2.log
+	grep -q "a metal change must leave every cell as it is" $(ECO2)/fault/logs/eco2.log
+	! grep -q "DRT-" $(ECO2)/fault/logs/eco2.log
+	@grep -E "^eco2: cells|every cell as it is" $(ECO2)/fault/logs/eco2.log
+
+# ECO 2's sign-off: the signoff command on its own configuration, and the own
+# checks that apply to a metal change. The clock tree's database, the cell
+# growth from placement and the floorplan fault targets are the base's,
+# checked by make signoff.
+.PHONY: signoff-eco2
+signoff-eco2: eco2-src $(ECO2)/1_synth.v $(ECO2)/6_final.odb
+	$(MAKE) gds views OUT=$(ECO2)
+	status=0; \
+	signoff run signoff/czc_eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/czc_eco2 $(SIGNOFF_ARGS) || status=1; \
+	tests/scan/run.sh $(ECO2)/6_final.odb || status=1; \
+	$(MAKE) clock-report OUT=$(ECO2) CLOCK_ODB=$(ECO2)/6_final.odb || status=1; \
+	CZC_SPARES_USED=$(ECO2)/spares_used.txt $(MAKE) check-floorplan OUT=$(ECO2) CHECK_ODB=$(ECO2)/6_final.odb || status=1; \
+	$(MAKE) abutment OUT=$(ECO2) || status=1; \
+	$(MAKE) model-check OUT=$(ECO2) || status=1; \
+	$(MAKE) targets OUT=$(ECO2) || status=1; \
+	$(MAKE) power-breakdown OUT=$(ECO2) POWER_SIGNOFF=build/signoff/czc_eco2 || status=1; \
+	$(ECO2_SRC)/tests/fourstate/run.sh || status=1; \
+	$(ECO2_SRC)/tests/chain/run.sh || status=1; \
+	$(ECO2_SRC)/tests/registers/run.sh || status=1; \
+	exit $$status

@@ -5,7 +5,7 @@ set folder $::env(CZC_HANDOFF)
 file mkdir $folder
 
 # {file source writer}. The SDCs are already in the folder.
-set final "final stage (flow/final.tcl)"
+set final [expr {[info exists ::env(CZC_FINAL_WRITER)] ? $::env(CZC_FINAL_WRITER) : "final stage (flow/final.tcl)"}]
 set models "make views (flow/views.tcl)"
 set contents [list \
     [list czc.gds $out/6_final.gds "make gds (KLayout def2stream of 6_final.def)"] \
