@@ -536,3 +536,19 @@ $(ECO2_SRC)/design.json: $(ECO2_SRC)/stamp.hash
 	cd $(ECO2_SRC) && python3 tests/gen_cases.py > /dev/null
 	python3 eco/eco2/copy_design.py $(ECO2_SRC)
 	mv $(ECO2_SRC)/design.json.new $@
+
+# The patched copy's model tests, then sign-off's lock, design, bench, coverage
+# and mutant checks on the ECO 2 configuration, whose extra benches hold the
+# late_sync run
+.PHONY: bench-eco2 tests-eco2
+bench-eco2: eco2-src
+	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model/
+	signoff run signoff/czc_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco2
+
+# The chain, four-state and register-level benches of the patched copy
+tests-eco2: eco2-src
+	status=0; \
+	$(ECO2_SRC)/tests/chain/run.sh || status=1; \
+	$(ECO2_SRC)/tests/fourstate/run.sh || status=1; \
+	$(ECO2_SRC)/tests/registers/run.sh || status=1; \
+	exit $$status
