@@ -516,7 +516,7 @@ ECO2 ?= build/eco2
 ECO2_SRC := build/eco2/src
 eco2_patches := $(sort $(wildcard eco/eco2/*.patch))
 eco2_inputs := $(eco2_patches) eco/eco2/copy_design.py design.json $(rtl) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py \
-  $(wildcard tests/models/* tests/fourstate/* tests/chain/* tests/registers/*)
+  $(wildcard tests/models/* tests/fourstate/* tests/chain/* tests/registers/* tests/mutants/*)
 
 .PHONY: eco2-src
 eco2-src: $(ECO2_SRC)/design.json
@@ -530,7 +530,7 @@ $(ECO2_SRC)/design.json: $(ECO2_SRC)/stamp.hash
 	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests
 	mkdir -p $(ECO2_SRC)/tests
 	cp -r rtl tb model $(ECO2_SRC)/
-	cp -r tests/gen_cases.py tests/models tests/fourstate tests/chain tests/registers $(ECO2_SRC)/tests/
+	cp -r tests/gen_cases.py tests/models tests/fourstate tests/chain tests/registers tests/mutants $(ECO2_SRC)/tests/
 	cp design.json $(ECO2_SRC)/design.json.new
 	for patch in $(eco2_patches); do patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	cd $(ECO2_SRC) && python3 tests/gen_cases.py > /dev/null

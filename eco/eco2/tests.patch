@@ -172,8 +172,8 @@
          self.model.chain_sync(angle, select)
  
 +    def sync_presented(self, angle, select, presented):
-+        """A sync on the given presented edge of the next pixel, a strict start of frame that waits:
-+        edge 4 is the edge that accepts it."""
++        """A sync on the given presented edge of the next pixel: edge 4 accepts a strict start of frame
++        that waits, edge 2 a pixel discarded after a frame."""
 +        assert 1 <= presented <= 4
 +        self.core_op(C_SYNC_PRESENTED, (presented << 16) | (select << 12) | angle)
 +        self.model.chain_sync(angle, select)
@@ -374,7 +374,7 @@
      case.read(ID, ID_VALUE)
      case.clear_status()
      case.check_status()
-@@ -1617,6 +1683,191 @@
+@@ -1617,6 +1683,194 @@
      return case
  
  
@@ -457,12 +457,15 @@
 +    case.send_frame(image(case.rng, width, height, 51))
 +    settle(0)
 +
-+    # in the pixels that a long frame brings after L, the first of them and later
++    # in the pixels that a long frame brings after L: on the first one's first edge (L+1), and on
++    # the edges that accept two later ones
 +    case.core_waits_host()
 +    frame()
 +    for index, data in enumerate(pixels()[:20]):
-+        if index in (0, 10):
-+            case.sync(1900 - index, 0)
++        if index == 0:
++            case.sync(1900, 0)
++        if index in (5, 12):
++            case.sync_presented(1900 - index, 0, 2)
 +        case.pixel(data, False, index == 0)
 +    case.drained()
 +    assert case.status_bits() == LONG_FRAME
@@ -566,7 +569,7 @@
  # Core reset against an outside frame's first edges
  
  def reset_from_start(case, offset, length=16):
-@@ -1630,8 +1881,9 @@
+@@ -1630,8 +1884,9 @@
      """STATUS reads back to back whose CORE_READY and ANGLE_RANGE the bench judges against the
      timed reset and its frame's setting edge; the other sticky bits must read 0."""
      flags = 2 | (NONSEQ << 3) | (1 << 6) | (1 << 10) | (1 << 11) | (1 << 23)
@@ -577,7 +580,7 @@
  
  
  def reset_sweep(case, width, height, anchors, offsets, outside=3500):
-@@ -1651,7 +1903,7 @@
+@@ -1651,7 +1906,7 @@
          status_through_reset(case, 26)
          case.host_op(H_WAIT_CORE_RESET, extra=release)
          case.wait_core_ready()
@@ -586,7 +589,7 @@
          case.commit(width, height, 0, anchors)
          case.core_waits_host()
          case.send_frame(image(case.rng, width, height, offset + 2))
-@@ -1696,6 +1948,9 @@
+@@ -1696,6 +1951,9 @@
      case.commit(width, height, 0, [1200, 3400, 2000])
      case.core_waits_host()
      angle_range_round(case, width, height, outside=(1100, 0), inside=(2500, 1))
@@ -596,7 +599,7 @@
      return case
  
  
-@@ -1714,9 +1969,49 @@
+@@ -1714,9 +1972,49 @@
          case.idle(lead)
          case.send_frame(image(case.rng, width, height, lead))
          case.drained()
@@ -646,7 +649,7 @@
  def run_fourstate():
      case = Case("fourstate", 1414, "short four-state run: resets, tables, one frame, a command")
      case.resets()
-@@ -1725,6 +2020,13 @@
+@@ -1725,6 +2023,13 @@
      case.send_frame(image(case.rng, width, height, 1))
      case.drained()
      case.check_status()
@@ -660,7 +663,7 @@
      return case
  
  
-@@ -1742,6 +2044,7 @@
+@@ -1742,6 +2047,7 @@
      "long_row": run_long_row,
      "gain_clamp": run_gain_clamp,
      "angle_range": run_angle_range,
@@ -668,6 +671,16 @@
      "random": run_random,
      "chain": run_chain,
      "fourstate": run_fourstate,
+--- a/tests/mutants/czc_token_harness.sv
++++ b/tests/mutants/czc_token_harness.sv
+@@ -72,6 +72,7 @@
+   logic [1:0]   frame_bank;
+   logic         frame_cut;
+   logic [3:0]   frame_active;
++  logic         stream_in_frame;
+   logic         event_early_sof;
+   logic         event_long_frame;
+   logic         event_framing;
 --- a/tests/registers/czc_registers_tb.sv
 +++ b/tests/registers/czc_registers_tb.sv
 @@ -1,4 +1,4 @@
