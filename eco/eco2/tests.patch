@@ -265,14 +265,15 @@
      return case
  
  
-@@ -662,6 +700,34 @@
+@@ -662,6 +700,44 @@
      case.check_status()
  
  
 +def late_sync_round(case, width, height, in_time, late):
 +    """STATUS bit 6 left clear by a sync on the edge that accepts a strict start of frame, set by one
-+    on the edge after with reads on each hclk edge around it, and cleared. The frame of the late sync
-+    keeps the in-time values, and the next one takes the late ones."""
++    on the edge after with reads on each hclk edge around it, and cleared; then set by a sync on the
++    edge that accepts the frame's last pixel, and cleared. The frame of the late sync keeps the
++    in-time values, and the next one takes the late ones."""
 +    case.clear_status()
 +    case.check_status()
 +    case.core_waits_host()
@@ -296,11 +297,20 @@
 +    case.drained()
 +    case.check_status()
 +
++    case.core_waits_host()
++    case.send_frame(image(case.rng, width, height, 16), strict=True,
++                    hooks={width * height - 1: lambda: case.sync(*in_time)})
++    case.drained()
++    assert case.late_sync()
++    case.check_status()
++    case.clear_status()
++    case.check_status()
++
 +
  def run_backpressure():
      case = Case("backpressure", 404, "random pix_out_ready and a 200-cycle stall during a drain")
      case.resets()
-@@ -879,7 +945,7 @@
+@@ -879,7 +955,7 @@
  
      # reset values, word reads back to back
      case.read(ID, ID_VALUE)
@@ -309,7 +319,7 @@
      case.read(FRAME_WIDTH, 1024)
      case.read(FRAME_HEIGHT, 2400)
      case.read(KERNEL_BANK, 0)
-@@ -918,7 +984,7 @@
+@@ -918,7 +994,7 @@
      case.transfer(ID, True, 0x11111111, response=ERROR)
      case.transfer(STATUS, True, 0xFFFFFFFF, response=ERROR)
      case.read(ID, ID_VALUE)
@@ -318,7 +328,7 @@
      case.read(FRAME_WIDTH, 1024)
  
      # field widths
-@@ -1028,8 +1094,8 @@
+@@ -1028,8 +1104,8 @@
      case.send_frame(during, hooks={20: during_frame})
      case.send_frame(image(case.rng, width, height, 3))
      case.drained()
@@ -329,7 +339,7 @@
      case.table_read(KERNEL_STORE, 16 + 7)
      case.check_status()
  
-@@ -1075,7 +1141,7 @@
+@@ -1075,7 +1151,7 @@
      case.table_write(ZONE_MAP, 1, replacement, response=ERROR)
      case.table_write(KERNEL_STORE, 16 * bank + 2, case.rng.getrandbits(256), response=ERROR)
      case.table_write(LUMINANCE_MAP, 80 * 2 + 1, case.rng.getrandbits(256), response=ERROR)
@@ -338,7 +348,7 @@
      case.core_waits_host()
      case.sink(0)
      case.drained()
-@@ -1162,7 +1228,7 @@
+@@ -1162,7 +1238,7 @@
          case.host_op(H_WAIT_CORE_RESET, extra=release)
          case.command(CLEAR_STATUS, EITHER)
          case.wait_core_ready()
@@ -347,7 +357,40 @@
          default_frame_then_commit(case, width, height, 2)
          case.check_status()
          case.clear_status()
-@@ -1514,7 +1580,7 @@
+@@ -1195,6 +1271,14 @@
+     case.send_frame(image(case.rng, width, height, 5))
+     case.drained()
+     case.check_status()
++
++    # LATE_SYNC set by a sync in a frame, then cleared by a core reset in the next one
++    case.core_waits_host()
++    case.send_frame(image(case.rng, width, height, 6), hooks={width + 3: lambda: case.sync(70, 0)})
++    case.drained()
++    assert case.late_sync()
++    case.check_status()
++    reset_then_recover(width + 20, 0)
+     return case
+ 
+ 
+@@ -1248,6 +1332,17 @@
+     case.send_frame(image(case.rng, width, height, 9))
+     case.drained()
+     case.check_status()
++
++    # a fabric reset leaves LATE_SYNC set, and the first read after it shows the bit
++    case.core_waits_host()
++    case.send_frame(image(case.rng, width, height, 10), hooks={width + 9: lambda: case.sync(80, 0)})
++    case.drained()
++    case.check_status()
++    case.host_op(H_FABRIC_RESET, extra=(RESET_NOW << 8) | 2)
++    case.after_fabric_reset()
++    case.read(STATUS, CORE_READY | case.status_bits() | LATE_SYNC, mask=0x7D)
++    case.clear_status()
++    case.check_status()
+     return case
+ 
+ 
+@@ -1514,7 +1609,7 @@
      case.core_reset(16)
      case.host_op(H_WAIT_CORE_RESET, extra=release)
      case.wait_core_ready()
@@ -356,7 +399,7 @@
      case.commit(width, height, 0, anchors)
      case.core_waits_host()
  
-@@ -1528,7 +1594,7 @@
+@@ -1528,7 +1623,7 @@
      case.core_reset(16)
      case.host_op(H_WAIT_CORE_RESET, extra=release)
      case.wait_core_ready()
@@ -365,7 +408,7 @@
      case.host_idle(20)
      case.check_status()
      case.commit(width, height, 0, anchors)
-@@ -1540,7 +1606,7 @@
+@@ -1540,7 +1635,7 @@
      case.host_idle(2)
      case.host_op(H_FABRIC_RESET, extra=(RESET_NOW << 8) | 2)
      case.after_fabric_reset()
@@ -374,7 +417,7 @@
      case.read(ID, ID_VALUE)
      case.clear_status()
      case.check_status()
-@@ -1617,6 +1683,194 @@
+@@ -1617,6 +1712,194 @@
      return case
  
  
@@ -569,7 +612,7 @@
  # Core reset against an outside frame's first edges
  
  def reset_from_start(case, offset, length=16):
-@@ -1630,8 +1884,9 @@
+@@ -1630,8 +1913,9 @@
      """STATUS reads back to back whose CORE_READY and ANGLE_RANGE the bench judges against the
      timed reset and its frame's setting edge; the other sticky bits must read 0."""
      flags = 2 | (NONSEQ << 3) | (1 << 6) | (1 << 10) | (1 << 11) | (1 << 23)
@@ -580,7 +623,7 @@
  
  
  def reset_sweep(case, width, height, anchors, offsets, outside=3500):
-@@ -1651,7 +1906,7 @@
+@@ -1651,7 +1935,7 @@
          status_through_reset(case, 26)
          case.host_op(H_WAIT_CORE_RESET, extra=release)
          case.wait_core_ready()
@@ -589,7 +632,7 @@
          case.commit(width, height, 0, anchors)
          case.core_waits_host()
          case.send_frame(image(case.rng, width, height, offset + 2))
-@@ -1696,6 +1951,9 @@
+@@ -1696,6 +1980,9 @@
      case.commit(width, height, 0, [1200, 3400, 2000])
      case.core_waits_host()
      angle_range_round(case, width, height, outside=(1100, 0), inside=(2500, 1))
@@ -599,7 +642,7 @@
      return case
  
  
-@@ -1714,9 +1972,49 @@
+@@ -1714,9 +2001,49 @@
          case.idle(lead)
          case.send_frame(image(case.rng, width, height, lead))
          case.drained()
@@ -649,7 +692,7 @@
  def run_fourstate():
      case = Case("fourstate", 1414, "short four-state run: resets, tables, one frame, a command")
      case.resets()
-@@ -1725,6 +2023,13 @@
+@@ -1725,6 +2052,13 @@
      case.send_frame(image(case.rng, width, height, 1))
      case.drained()
      case.check_status()
@@ -663,7 +706,7 @@
      return case
  
  
-@@ -1742,6 +2047,7 @@
+@@ -1742,6 +2076,7 @@
      "long_row": run_long_row,
      "gain_clamp": run_gain_clamp,
      "angle_range": run_angle_range,
