@@ -535,7 +535,7 @@ power-breakdown-fault:
 ECO2_SRC := build/eco2/src
 eco2_patches := $(sort $(wildcard eco/eco2/*.patch))
 eco2_inputs := $(eco2_patches) eco/eco2/copy_design.py design.json $(rtl) $(wildcard tb/*.sv model/*.py) tests/gen_cases.py \
-  $(wildcard tests/models/* tests/fourstate/* tests/chain/* tests/registers/*)
+  $(wildcard tests/models/* tests/fourstate/* tests/chain/* tests/registers/* tests/mutants/*)
 
 .PHONY: eco2-src
 eco2-src: $(ECO2_SRC)/design.json
@@ -549,7 +549,7 @@ $(ECO2_SRC)/design.json: $(ECO2_SRC)/stamp.hash
 	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/tests
 	mkdir -p $(ECO2_SRC)/tests
 	cp -r rtl tb model $(ECO2_SRC)/
-	cp -r tests/gen_cases.py tests/models tests/fourstate tests/chain tests/registers $(ECO2_SRC)/tests/
+	cp -r tests/gen_cases.py tests/models tests/fourstate tests/chain tests/registers tests/mutants $(ECO2_SRC)/tests/
 	cp design.json $(ECO2_SRC)/design.json.new
 	for patch in $(eco2_patches); do patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	cd $(ECO2_SRC) && python3 tests/gen_cases.py > /dev/null
@@ -627,5 +627,21 @@ signoff-eco2: eco2-src $(ECO2)/1_synth.v $(ECO2)/6_final.odb
 	$(MAKE) power-breakdown OUT=$(ECO2) POWER_SIGNOFF=build/signoff/czc_eco2 || status=1; \
 	$(ECO2_SRC)/tests/fourstate/run.sh || status=1; \
 	$(ECO2_SRC)/tests/chain/run.sh || status=1; \
+	$(ECO2_SRC)/tests/registers/run.sh || status=1; \
+	exit $$status
+
+# The patched copy's model tests, then sign-off's lock, design, bench, coverage
+# and mutant checks on the ECO 2 configuration, whose extra benches hold the
+# late_sync run
+.PHONY: bench-eco2 tests-eco2
+bench-eco2: eco2-src
+	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model/
+	signoff run signoff/czc_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco2
+
+# The chain, four-state and register-level benches of the patched copy
+tests-eco2: eco2-src
+	status=0; \
+	$(ECO2_SRC)/tests/chain/run.sh || status=1; \
+	$(ECO2_SRC)/tests/fourstate/run.sh || status=1; \
 	$(ECO2_SRC)/tests/registers/run.sh || status=1; \
 	exit $$status
