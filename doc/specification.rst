@@ -1199,18 +1199,19 @@ change stores the RTL's value.
      - ``A2`` on ``_24188_`` (the ``STATUS`` select, ``HADDR[6:2] = 1``, from
        ``_61839_``), ``B`` on ``_24774_`` (the OR tree of bit 6, from ``_62520_``);
        output to ``_62531_/A1`` in place of ``_24774_``
-   * - ``spare_13_ao22`` and ``spare_13_high``
+   * - ``spare_13_ao22``
      - ``ID`` bit 0: ``select_id | rest``
-     - ``A1`` on ``_24185_`` (the ``ID`` select, ``HADDR[6:2] = 0``, from ``_61836_``),
-       ``B1`` on ``_24885_`` (the OR tree of bit 0, from ``_62637_``), ``A2`` and
-       ``B2`` on the new net of ``spare_13_high``; output to ``_62650_/A1`` in place
-       of ``_24885_``
+     - ``A1`` and ``A2`` on ``_24185_`` (the ``ID`` select, ``HADDR[6:2] = 0``, from
+       ``_61836_``), ``B1`` and ``B2`` on ``_24885_`` (the OR tree of bit 0, from
+       ``_62637_``); output to ``_62650_/A1`` in place of ``_24885_``
 
 The read-data registers load from their OR trees through ``OAI21`` cells whose
 other inputs carry the load, hold and fabric-reset terms, so a term ORed into
 input ``A1`` reaches the register only on a read and never during ``hresetn``;
-the two new terms need no other gating. Thirteen spare cells are used (three flops,
-nine gates and one tie), and no cell outside the spares changes.
+the two new terms need no other gating. The ``ID`` bit's OR takes both inputs of
+each of the ``AO22``'s terms on one net, so it needs no constant and leaves the
+module's ``TIEHIx1`` unused. Twelve spare cells are used (three flops and nine
+gates), and no cell outside the spares changes.
 
 Clock leaves, scan and wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1267,9 +1268,6 @@ final placement (the router's lengths are in the ECO's record):
    * - ``spare_13_ao21``, ``spare_13_ao22``
      - ``_62531_``, ``_62650_``
      - 4, 5
-   * - ``spare_13_high``
-     - ``spare_13_ao22``
-     - 12
 
 Layers
 ~~~~~~

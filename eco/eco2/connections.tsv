@@ -18,7 +18,7 @@ spare_13_ao21	A2	_24188_	-
 spare_13_ao21	B	_24774_	-
 _62531_	A1	eco2_read_status_6	spare_13_ao21/Y
 spare_13_ao22	A1	_24185_	-
-spare_13_ao22	A2	eco2_id_one	spare_13_high/H
+spare_13_ao22	A2	_24185_	-
 spare_13_ao22	B1	_24885_	-
-spare_13_ao22	B2	eco2_id_one	spare_13_high/H
+spare_13_ao22	B2	_24885_	-
 _62650_	A1	eco2_read_id_0	spare_13_ao22/Y
