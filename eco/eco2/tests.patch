@@ -310,7 +310,37 @@
  def run_backpressure():
      case = Case("backpressure", 404, "random pix_out_ready and a 200-cycle stall during a drain")
      case.resets()
-@@ -879,7 +955,7 @@
+@@ -828,6 +904,29 @@
+             case.send_frame(image(case.rng, width, height, 19))
+             case.drained()
+         cut_frame_bank_held(case, width, height, 8)
++
++    # LATE_SYNC: a sync on the edge that accepts a cutting start of frame sets it, and syncs on the
++    # edges that accept discarded pixels after a frame do not
++    case.drained()
++    case.clear_status()
++    case.check_status()
++    case.core_waits_host()
++    case.send_frame([image(case.rng, width, height, 20)[0][:40]])
++    case.sync(85, 0)
++    case.send_frame(image(case.rng, width, height, 21), first_waits=False, strict_sof=True)
++    case.drained()
++    case.check_status()
++    case.clear_status()
++    case.check_status()
++    case.core_waits_host()
++    case.send_frame(image(case.rng, width, height, 22))
++    for index, data in enumerate(image(case.rng, width, height, 23)[0][:8]):
++        case.sync_presented(90 + index, 0, 2)
++        case.pixel(data, False, index == 0)
++    case.drained()
++    case.check_status()
++    case.clear_status()
++    case.check_status()
+     return case
+ 
+ 
+@@ -879,7 +978,7 @@
  
      # reset values, word reads back to back
      case.read(ID, ID_VALUE)
@@ -319,7 +349,7 @@
      case.read(FRAME_WIDTH, 1024)
      case.read(FRAME_HEIGHT, 2400)
      case.read(KERNEL_BANK, 0)
-@@ -918,7 +994,7 @@
+@@ -918,7 +1017,7 @@
      case.transfer(ID, True, 0x11111111, response=ERROR)
      case.transfer(STATUS, True, 0xFFFFFFFF, response=ERROR)
      case.read(ID, ID_VALUE)
@@ -328,7 +358,7 @@
      case.read(FRAME_WIDTH, 1024)
  
      # field widths
-@@ -1028,8 +1104,8 @@
+@@ -1028,8 +1127,8 @@
      case.send_frame(during, hooks={20: during_frame})
      case.send_frame(image(case.rng, width, height, 3))
      case.drained()
@@ -339,7 +369,7 @@
      case.table_read(KERNEL_STORE, 16 + 7)
      case.check_status()
  
-@@ -1075,7 +1151,7 @@
+@@ -1075,7 +1174,7 @@
      case.table_write(ZONE_MAP, 1, replacement, response=ERROR)
      case.table_write(KERNEL_STORE, 16 * bank + 2, case.rng.getrandbits(256), response=ERROR)
      case.table_write(LUMINANCE_MAP, 80 * 2 + 1, case.rng.getrandbits(256), response=ERROR)
@@ -348,7 +378,7 @@
      case.core_waits_host()
      case.sink(0)
      case.drained()
-@@ -1162,7 +1238,7 @@
+@@ -1162,7 +1261,7 @@
          case.host_op(H_WAIT_CORE_RESET, extra=release)
          case.command(CLEAR_STATUS, EITHER)
          case.wait_core_ready()
@@ -357,7 +387,7 @@
          default_frame_then_commit(case, width, height, 2)
          case.check_status()
          case.clear_status()
-@@ -1195,6 +1271,14 @@
+@@ -1195,6 +1294,14 @@
      case.send_frame(image(case.rng, width, height, 5))
      case.drained()
      case.check_status()
@@ -372,7 +402,7 @@
      return case
  
  
-@@ -1248,6 +1332,17 @@
+@@ -1248,6 +1355,17 @@
      case.send_frame(image(case.rng, width, height, 9))
      case.drained()
      case.check_status()
@@ -390,7 +420,7 @@
      return case
  
  
-@@ -1514,7 +1609,7 @@
+@@ -1514,7 +1632,7 @@
      case.core_reset(16)
      case.host_op(H_WAIT_CORE_RESET, extra=release)
      case.wait_core_ready()
@@ -399,7 +429,7 @@
      case.commit(width, height, 0, anchors)
      case.core_waits_host()
  
-@@ -1528,7 +1623,7 @@
+@@ -1528,7 +1646,7 @@
      case.core_reset(16)
      case.host_op(H_WAIT_CORE_RESET, extra=release)
      case.wait_core_ready()
@@ -408,7 +438,7 @@
      case.host_idle(20)
      case.check_status()
      case.commit(width, height, 0, anchors)
-@@ -1540,7 +1635,7 @@
+@@ -1540,7 +1658,7 @@
      case.host_idle(2)
      case.host_op(H_FABRIC_RESET, extra=(RESET_NOW << 8) | 2)
      case.after_fabric_reset()
@@ -417,7 +447,7 @@
      case.read(ID, ID_VALUE)
      case.clear_status()
      case.check_status()
-@@ -1617,6 +1712,194 @@
+@@ -1617,6 +1735,194 @@
      return case
  
  
@@ -612,7 +642,7 @@
  # Core reset against an outside frame's first edges
  
  def reset_from_start(case, offset, length=16):
-@@ -1630,8 +1913,9 @@
+@@ -1630,8 +1936,9 @@
      """STATUS reads back to back whose CORE_READY and ANGLE_RANGE the bench judges against the
      timed reset and its frame's setting edge; the other sticky bits must read 0."""
      flags = 2 | (NONSEQ << 3) | (1 << 6) | (1 << 10) | (1 << 11) | (1 << 23)
@@ -623,7 +653,7 @@
  
  
  def reset_sweep(case, width, height, anchors, offsets, outside=3500):
-@@ -1651,7 +1935,7 @@
+@@ -1651,7 +1958,7 @@
          status_through_reset(case, 26)
          case.host_op(H_WAIT_CORE_RESET, extra=release)
          case.wait_core_ready()
@@ -632,7 +662,7 @@
          case.commit(width, height, 0, anchors)
          case.core_waits_host()
          case.send_frame(image(case.rng, width, height, offset + 2))
-@@ -1696,6 +1980,9 @@
+@@ -1696,6 +2003,9 @@
      case.commit(width, height, 0, [1200, 3400, 2000])
      case.core_waits_host()
      angle_range_round(case, width, height, outside=(1100, 0), inside=(2500, 1))
@@ -642,7 +672,7 @@
      return case
  
  
-@@ -1714,9 +2001,49 @@
+@@ -1714,9 +2024,49 @@
          case.idle(lead)
          case.send_frame(image(case.rng, width, height, lead))
          case.drained()
@@ -692,7 +722,7 @@
  def run_fourstate():
      case = Case("fourstate", 1414, "short four-state run: resets, tables, one frame, a command")
      case.resets()
-@@ -1725,6 +2052,13 @@
+@@ -1725,6 +2075,13 @@
      case.send_frame(image(case.rng, width, height, 1))
      case.drained()
      case.check_status()
@@ -706,7 +736,7 @@
      return case
  
  
-@@ -1742,6 +2076,7 @@
+@@ -1742,6 +2099,7 @@
      "long_row": run_long_row,
      "gain_clamp": run_gain_clamp,
      "angle_range": run_angle_range,
