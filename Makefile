@@ -387,7 +387,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci test model-test bench early chain fourstate registers unit scan-sim
 
 # the README's test command, run by CI on a clean clone
-ci: model-test bench chain fourstate registers ci-place early
+ci: model-test bench chain fourstate registers ci-place early bench-eco2 tests-eco2 early-eco2
 
 test: ci
 
@@ -399,6 +399,11 @@ bench:
 
 early: $(OUT)/3_3_stitch.odb
 	signoff run signoff/czc.toml --early $(OUT)/3_3_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# ECO 2's configuration on the same placed database: its constraints are release 1.3's
+.PHONY: early-eco2
+early-eco2: eco2-src $(OUT)/3_3_stitch.odb
+	signoff run signoff/czc_eco2.toml --early $(OUT)/3_3_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_eco2
 
 chain:
 	tests/chain/run.sh
@@ -461,13 +466,16 @@ PICTURE_ODB ?= $(OUT)/3_4_detail.odb
 PICTURE ?= runs/czc_placed.png
 # instance names to mark, one a line, or nothing
 PICTURE_MARKED ?=
+# wire boxes to mark (flow/gds_xor.py --shapes), or nothing
+PICTURE_WIRES ?=
 
 .PHONY: picture
 picture:
 	@mkdir -p $(OUT)/logs
 	CZC_PICTURE_ODB=$(PICTURE_ODB) CZC_PICTURE_BOXES=$(OUT)/picture_boxes.txt \
 	  openroad -no_init -exit flow/picture_dump.tcl > $(OUT)/logs/picture.log 2>&1
-	klayout -zz -r flow/picture.py -rd boxes=$(OUT)/picture_boxes.txt -rd image=$(PICTURE) -rd marked=$(PICTURE_MARKED)
+	klayout -zz -r flow/picture.py -rd boxes=$(OUT)/picture_boxes.txt -rd image=$(PICTURE) -rd marked=$(PICTURE_MARKED) \
+	  -rd wires=$(PICTURE_WIRES)
 
 # Cell growth between two databases, every added cell classed by the step
 # that made it and checked on its connections. The run fails when a cell
@@ -625,10 +633,42 @@ signoff-eco2: eco2-src $(ECO2)/1_synth.v $(ECO2)/6_final.odb
 	$(MAKE) model-check OUT=$(ECO2) || status=1; \
 	$(MAKE) targets OUT=$(ECO2) || status=1; \
 	$(MAKE) power-breakdown OUT=$(ECO2) POWER_SIGNOFF=build/signoff/czc_eco2 || status=1; \
+	$(MAKE) eco2-masks || status=1; \
+	$(MAKE) eco2-masks-fault || status=1; \
+	$(MAKE) eco2-fault || status=1; \
 	$(ECO2_SRC)/tests/fourstate/run.sh || status=1; \
 	$(ECO2_SRC)/tests/chain/run.sh || status=1; \
 	$(ECO2_SRC)/tests/registers/run.sh || status=1; \
 	exit $$status
+
+# Masks that ECO 2 costs: release 1.3's and the ECO's GDS compared layer by
+# layer. Only the layers that the frozen table leaves open may differ, and the
+# LEF abstract must be release 1.3's byte for byte.
+ECO2_OPEN_LAYERS := M1,M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
+PYTHON_EXE ?= python3
+.PHONY: eco2-masks eco2-masks-fault
+eco2-masks: $(ECO2)/6_final.gds
+	@mkdir -p $(ECO2)/reports $(ECO2)/logs
+	$(PYTHON_EXE) flow/gds_xor.py --base $(ECO2_BASE)/6_final.gds --change $(ECO2)/6_final.gds \
+	  --layers $(platform)/KLayout/asap7.lyp --allowed $(ECO2_OPEN_LAYERS) \
+	  --report $(ECO2)/reports/gds_xor.txt --shapes $(ECO2)/reports/gds_xor_shapes.txt > $(ECO2)/logs/gds_xor.log 2>&1 \
+	  || { tail -20 $(ECO2)/logs/gds_xor.log; exit 1; }
+	@grep -E "^(instances|layers that differ|PASS)" $(ECO2)/logs/gds_xor.log
+	cmp $(ECO2_BASE)/views/czc.lef $(ECO2)/views/czc.lef
+	@echo "LEF equal to release 1.3's"
+
+# The comparison must fail when a layer that differs is not open
+eco2-masks-fault: $(ECO2)/6_final.gds
+	@mkdir -p $(ECO2)/logs
+	! $(PYTHON_EXE) flow/gds_xor.py --base $(ECO2_BASE)/6_final.gds --change $(ECO2)/6_final.gds \
+	  --layers $(platform)/KLayout/asap7.lyp --allowed M1,V1 --report $(ECO2)/reports/gds_xor_fault.txt \
+	  > $(ECO2)/logs/gds_xor_fault.log 2>&1
+	grep -q "^FAIL layers outside .* differ: .*M2" $(ECO2)/logs/gds_xor_fault.log
+	! $(PYTHON_EXE) flow/gds_xor.py --base $(ECO2)/6_final.gds --change $(ECO2)/6_final.gds \
+	  --layers $(platform)/KLayout/asap7.lyp --allowed $(ECO2_OPEN_LAYERS) --report $(ECO2)/reports/gds_xor_same.txt \
+	  > $(ECO2)/logs/gds_xor_same.log 2>&1
+	grep -q "^FAIL no layer differs" $(ECO2)/logs/gds_xor_same.log
+	@grep -h "^FAIL" $(ECO2)/logs/gds_xor_fault.log $(ECO2)/logs/gds_xor_same.log
 
 # The patched copy's model tests, then sign-off's lock, design, bench, coverage
 # and mutant checks on the ECO 2 configuration, whose extra benches hold the

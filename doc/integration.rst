@@ -12,7 +12,10 @@ The notes were written for the layout of release 1.1, and their figures come
 from run signoff 8 (``make signoff`` at commit dbc1171) unless another run is
 named. Release 1.3 is a new layout of the RTL with the angle range flag (``ID``
 0x435A4302, ``STATUS`` bit 5), with the same pins, outline and LEF abstract and 48
-modules of spare cells. The section Release 1.3 against release 1.1 gives the
+modules of spare cells. Release 1.4 is release 1.3 with the late-sync flag
+(``ID`` 0x435A4303, ``STATUS`` bit 6) made in metal from twelve of those spare
+cells (ECO 2): every cell, the fill, the pins, the LEF and the clock tree are
+release 1.3's, and only wires on M1 to M6 changed. The section Release 1.3 against release 1.1 gives the
 figures that moved, and Spare cells where the spares are. Release 1.1 keeps
 release 1.0's RTL, pins and outline and changes the implementation, so release
 1.0's hand-off set (commit 241a1c7, run signoff 6) differs from release 1.1's in
@@ -397,11 +400,17 @@ To bring a copy up:
 7. Start the first frame. The first pixel may be presented in the first cycle
    after the core reset ends, and a start of frame is taken on its fourth edge.
 
-``ID`` reads 0x435A4302 (0x435A4301 in release 1.1 and earlier). A frame whose fold
-angle lies outside the two anchors that its select names takes its gains from one
-anchor alone and sets ``ANGLE_RANGE`` (bit 5 of ``STATUS``), so the host can check
-that the engine's angles and selects fit the anchors that it committed. The
-clear-status command (``COMMAND`` = 3) clears the bit.
+``ID`` reads 0x435A4303 (0x435A4302 in releases 1.2 and 1.3, 0x435A4301 in
+release 1.1 and earlier). A frame whose fold angle lies outside the two anchors
+that its select names takes its gains from one anchor alone and sets
+``ANGLE_RANGE`` (bit 5 of ``STATUS``), so the host can check that the engine's
+angles and selects fit the anchors that it committed. A copy that captures a
+chain sync after a frame's start of frame and up to its last input pixel sets
+``LATE_SYNC`` (bit 6 of ``STATUS``): it takes the new angle only from the next
+frame, while the copies before it in the row may already use it, so the panel
+can show a gain step at a crease for one frame. Send the sync in vertical
+blanking, as Frame chain says, and read bit 6 of every copy to find a sync that
+came too late. The clear-status command (``COMMAND`` = 3) clears both bits.
 
 The register map, the commands and their ERROR cases are in the interface
 description. The specification, sections Resets and Configuration and tables,
@@ -680,8 +689,10 @@ and a ``TIELOx1`` and ``TIEHIx1`` (``spare_NN_low``, ``spare_NN_high``), all LVT
 Every gate input and both flops' ``D`` are on the module's tie net
 ``spare_NN_tie``, and the gate outputs are open. Gates, ties and tie nets are
 ``dont_touch``. The flops are clocked and in the scan chains like any other
-register, ``flop0`` just ahead of ``flop1``. Their ``QN`` feeds only the next scan
-input, so a flop that is put to use keeps its chain. The tie cells, the open
+register, in the order that placement gave the chains, so a module's two flops
+are neighbours in a chain only in some modules (the specification's Spare cells
+lists them). Their ``QN`` feeds only the next scan input, so a flop that is put
+to use keeps its chain. The tie cells, the open
 outputs and the tied inputs are what the netlist and LVS show of them, and none
 of them reaches a port.
 
@@ -940,6 +951,35 @@ The spare stage writes the same list with the modules' first places to
      - ``clk``
      - 55.9
      - 107.3
+
+ECO 2 (release 1.4) uses twelve cells of three modules: ``spare_12_flop0``,
+``spare_12_inv0``, ``spare_12_inv1``, ``spare_12_ao22`` and ``spare_12_nor0`` hold
+the sticky bit on ``clk``; ``spare_13_flop0``, ``spare_13_flop1``, ``spare_13_inv0``
+and ``spare_13_inv1`` its synchronizer on ``hclk``, and ``spare_13_ao21`` and
+``spare_13_ao22`` the read-data bits; ``spare_41_buf`` drives the pixel input's
+frame flag to ``spare_12``. The specification's ECO 2 section gives every
+connection. Every other module is whole, so 45 modules are left, and the three
+that ECO 2 took from keep these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Unit and clock
+     - Cells left
+   * - ``spare_12``
+     - ``u_command``, ``clk``
+     - ``flop1``, ``nand0``, ``nand1``, ``nor1``, ``ao21``, ``xor``, ``buf``, both ties
+   * - ``spare_13``
+     - ``u_fabric``, ``hclk``
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``xor``, ``buf``, both ties
+   * - ``spare_41``
+     - ``u_pixel_input``, ``clk``
+     - every cell but ``buf``
+
+The command unit keeps a whole module (``spare_11``) and the fabric on ``hclk``
+keeps ``spare_14`` and the top level's ``spare_09`` and ``spare_10``, so a change of
+the flag's size can still be made there.
 
 
 Earlier releases

@@ -161,7 +161,7 @@ writes.
    * - 0x04
      - ``STATUS``
      - RO
-     - 5:0
+     - 6:0
      - 0
      - see Status
    * - 0x08

@@ -352,8 +352,9 @@ accesses are answered at once. Table accesses and configuration go through the
 command register, whose write crosses to ``clk`` and is answered only when the
 core has finished it (the interface description has the register map).
 
-``ID`` reads 0x435A4302. Release 1.1 and earlier, which have no angle range flag,
-read 0x435A4301, so software can tell the two apart.
+``ID`` reads 0x435A4303. Releases 1.2 and 1.3, which have no late-sync flag, read
+0x435A4302, and release 1.1 and earlier, which have no angle range flag either,
+read 0x435A4301, so software can tell them apart.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -1389,9 +1390,9 @@ Implementation units
    * - ``czc_chain``
      - chain register and captured angle, select and anchors
    * - ``czc_fabric``
-     - AHB-Lite slave, registers, 6-bit status synchronizer, staging register, fabric side of the handshake
+     - AHB-Lite slave, registers, status synchronizer (six bits; seven with ECO 2), staging register, fabric side of the handshake
    * - ``czc_command``
-     - core side of the handshake, commit, status with the four sticky bits, table command routing
+     - core side of the handshake, commit, status with the four sticky bits (five with ECO 2), table command routing
    * - ``czc_reset_sync``, ``czc_sync``, ``czc_clock_gate``
      - synchronizer and clock-gate wrappers
    * - ``czc_ram_256x128``, ``czc_ram_256x256``, ``czc_ram_64x256``

@@ -35,6 +35,7 @@ parser.add_argument("--change", required=True)
 parser.add_argument("--layers", required=True, help="layer properties file (.lyp) for the names")
 parser.add_argument("--allowed", required=True, help="comma-separated layer names that may differ, as M2 or V1")
 parser.add_argument("--report", required=True)
+parser.add_argument("--shapes", help="write the XOR's polygons as boxes in nm, for the layout picture")
 args = parser.parse_args()
 
 names = layer_names(args.layers)
@@ -89,6 +90,7 @@ def region(layout, top, extra, key):
 
 rows = []
 failed = []
+boxes = []
 for key in sorted(keys):
     regions = [region(base, base_top, only[0], key), region(change, change_top, only[1], key)]
     difference = regions[0] ^ regions[1]
@@ -99,15 +101,25 @@ for key in sorted(keys):
     rows.append((key, name, regions[0].count(), regions[1].count(), count, area))
     if count and mask not in allowed:
         failed.append(name)
+    for polygon in difference.each():
+        box = polygon.bbox()
+        scale = base.dbu * 1000
+        boxes.append((mask, round(box.left * scale), round(box.bottom * scale), round(box.right * scale), round(box.top * scale)))
 
 with open(args.report, "w") as report:
     report.write(f"# {args.base} against {args.change}, XOR by layer (flow/gds_xor.py)\n")
     report.write(f"instances in one file only: {len(only[0])} in the base, {len(only[1])} in the change\n")
-    report.write("layer      name                 base shapes  change shapes  XOR polygons  XOR area um2\n")
+    report.write("shapes compared: the top cell's own and those of the instances above; instances placed alike hold equal shapes\n")
+    report.write("layer      name                    base shapes  change shapes  XOR polygons  XOR area um2\n")
     for key, name, base_count, change_count, count, area in rows:
-        report.write(f"{key[0]:>3}/{key[1]:<6} {name:<20} {base_count:>11} {change_count:>14} {count:>13} {area:>13.4f}\n")
+        report.write(f"{key[0]:>3}/{key[1]:<6} {name:<23} {base_count:>11} {change_count:>14} {count:>13} {area:>13.4f}\n")
     differing = sorted({name for _, name, _, _, count, _ in rows if count})
     report.write(f"layers that differ: {', '.join(differing) if differing else 'none'}\n")
+
+if args.shapes:
+    with open(args.shapes, "w") as file:
+        for mask, *box in boxes:
+            file.write(f"wire {box[0]} {box[1]} {box[2]} {box[3]} {mask}\n")
 
 print(open(args.report).read(), end="")
 if failed:

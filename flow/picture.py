@@ -1,6 +1,8 @@
 # Layout picture from instance boxes: klayout -zz -r flow/picture.py -rd boxes=FILE -rd image=OUT.png
-# With -rd marked=FILE (instance names, one a line) those cells are drawn on
-# top in black, grown by 1 um so that a single cell shows.
+# Spare cells are drawn on top in black, grown by 1 um so that a single cell
+# shows. With -rd marked=FILE (instance names, one a line) those cells are
+# drawn in red and grown by 2 um, and with -rd wires=FILE (boxes in nm, one
+# "wire x1 y1 x2 y2" a line) those shapes are drawn in red too.
 import os
 import pya
 
@@ -26,7 +28,9 @@ die_layer = layout.layer(1, 0)
 sram_layer = layout.layer(2, 0)
 logic_layer = layout.layer(3, 0)
 unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
-marked_layer = layout.layer(4, 0)
+spare_layer = layout.layer(4, 0)
+marked_layer = layout.layer(5, 0)
+wire_layer = layout.layer(6, 0)
 marked_names = set()
 if "marked" in globals() and marked:
     with open(marked) as file:
@@ -51,8 +55,17 @@ with open(boxes) as file:
                     layer = unit_layers[index]
                     break
         top.shapes(layer).insert(box)
-        if name in marked_names or name.startswith("spare_"):
-            top.shapes(marked_layer).insert(box.enlarged(1000, 1000))
+        if name in marked_names:
+            top.shapes(marked_layer).insert(box.enlarged(2000, 2000))
+        elif name.startswith("spare_"):
+            top.shapes(spare_layer).insert(box.enlarged(1000, 1000))
+
+if "wires" in globals() and wires:
+    with open(wires) as file:
+        for line in file:
+            fields = line.split()
+            if fields and fields[0] == "wire":
+                top.shapes(wire_layer).insert(pya.Box(*map(int, fields[1:5])).enlarged(150, 150))
 
 layout_file = image + ".gds"
 layout.write(layout_file)
@@ -62,9 +75,10 @@ view.set_config("grid-visible", "false")
 view.load_layout(layout_file, True)
 view.max_hier()
 
-# colors by layer number: 1 die, 2 SRAMs, 3 other logic, 4 marked cells,
-# 10 and up the units
-colors = {1: ("#000000", 1), 2: ("#4a4a8a", 0), 3: ("#c8c8c8", 0), 4: ("#000000", 0)}
+# colors by layer number: 1 die, 2 SRAMs, 3 other logic, 4 spare cells,
+# 5 marked cells, 6 marked wires, 10 and up the units
+colors = {1: ("#000000", 1), 2: ("#4a4a8a", 0), 3: ("#c8c8c8", 0), 4: ("#000000", 0), 5: ("#e41a1c", 0),
+          6: ("#e41a1c", 0)}
 for number, (_, color) in enumerate(units):
     colors[10 + number] = (color, 0)
 view.add_missing_layers()
