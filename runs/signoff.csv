@@ -29,3 +29,18 @@ czc_eco1,setup_slack_ns,0.018268
 czc_eco1,synth_cells,51630
 czc_eco1,timed_endpoints,45033
 czc_eco1,wire_length_um,351299
+czc_eco2,bench_pixels_per_cycle,0.9994
+czc_eco2,cell_area_um2,8236.24
+czc_eco2,core_area_um2,32108.7
+czc_eco2,die_area_um2,32950.8
+czc_eco2,die_aspect,2.21239
+czc_eco2,excepted_endpoints,5608
+czc_eco2,exceptions,14
+czc_eco2,hold_slack_ns,0.001245
+czc_eco2,max_delays_ns,1
+czc_eco2,period_ns,1
+czc_eco2,power_mw,42.7577
+czc_eco2,setup_slack_ns,0.045778
+czc_eco2,synth_cells,51630
+czc_eco2,timed_endpoints,45231
+czc_eco2,wire_length_um,353628
