@@ -1,6 +1,152 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the late-sync flag, made in metal alone. A copy
+that captures a chain sync after a frame's start of frame sets ``STATUS`` bit 6,
+``LATE_SYNC``, and ``ID`` reads 0x435A4303 (interface, Late sync). The change,
+ECO 2, starts from release 1.3's routed database and connects twelve of its spare
+cells. Every cell, the fill, the pins, the LEF abstract and the clock tree are
+release 1.3's, and only wires on M1 to M6 and vias V1 to V5 changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+   * - Release commit
+     - 59b0987
+   * - Release run
+     - run signoff 15 (``runs/signoff_15.rst``)
+   * - Earlier runs
+     - runs eco2 1 and eco2 2 (``runs/eco2_1.rst``)
+   * - Base
+     - release 1.3 (commit 9d43606, run signoff 14), rebuilt by the same
+       ``make signoff`` from the same files
+   * - RTL
+     - release 1.3's ``rtl/`` with ``eco/eco2/rtl.patch``, applied to a copy in
+       ``build/eco2/src`` (``make eco2-src``)
+   * - Cells
+     - 54,391, as release 1.3; 12 of the 672 spare cells are used
+
+What changed
+~~~~~~~~~~~~
+
+- The sticky bit sits in ``spare_12`` beside the command unit's status registers,
+  set by ``chain_in_sync`` while the pixel input's ``in_frame`` flag is high and
+  cleared by the clear-status command and the core reset. Its two-stage
+  synchronizer and the two read-data bits sit in ``spare_13`` beside the fabric's
+  read-data registers, and ``spare_41``'s buffer carries ``in_frame`` across
+  (specification, ECO 2). The RTL patch describes the bit as the spares build it.
+- The ECO stage (``flow/eco2.tcl``) takes its connections from
+  ``eco/eco2/connections.tsv``, moves the used spares' inputs off their tie nets,
+  re-points one input of each of two read-data ``OAI21`` cells, and routes only the
+  touched nets. It stops if any cell was added, removed, moved or resized (``make
+  eco2-fault`` plants a moved spare to show that).
+- ``signoff/czc_eco2.toml`` signs the ECO off with the same limits and a
+  ``[frozen]`` table on release 1.3's database: ports, pins, pin order, outline,
+  placement, base layers, clock tree, and the wires of M7 to M9 and V6 to V8.
+  Its goals hold cells added, removed, moved and resized to 0 and every slack to
+  at most 5 ps below run signoff 14's.
+- The testbench, model and cases take the flag through patches in ``eco/eco2``.
+  The second bench's ``late_sync`` run sweeps syncs across a frame's window, cut
+  and long frames, clears and both resets; runs ``anchors``, ``random``,
+  ``core_reset``, ``fabric_reset`` and ``frame_errors`` cover the bit, so the
+  netlist simulations see it; the three-copy chain test runs the row case and a
+  sync in blanking, and the register-level test checks the bit on every edge
+  (runs/mutants_3.rst).
+- A review of the mapping found six faults before the stage landed (design review,
+  R1 to R6), and the documents carry their fixes.
+- ``make signoff`` builds release 1.3, signs it off, then builds and signs off the
+  ECO (``make signoff-eco2``), which adds the mask comparison with release 1.3
+  (``make eco2-masks``). ``make handoff`` gathers the ECO block's set in
+  ``build/eco2/handoff``, and ``make handoff HANDOFF_BLOCK=base`` release 1.3's in
+  ``build/czc/handoff``.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification, Release 1.4 targets)
+     - Release 1.3 (run signoff 14)
+     - Release 1.4 (run signoff 15)
+   * - Every limit, SIGNOFF PASS and every own check
+     - met
+     - see runs/signoff_15.rst
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - Setup slack at SS / TT / FF, functional
+     - +45.8 / +188.7 / +256.4 ps
+     - +45.8 / +188.3 / +256.2 ps
+   * - Setup slack at SS / TT / FF, shift
+     - +370.2 / +539.7 / +627.2 ps
+     - +371.3 / +539.6 / +627.1 ps
+   * - Hold slack at FF / TT / SS, both modes
+     - +1.2 / +13.6 / +22.2 ps
+     - +1.2 / +13.5 / +22.1 ps
+   * - Sign-off power at TT
+     - 42.746 mW
+     - 42.758 mW
+   * - Static IR drop, worst rail
+     - 0.679%
+     - 0.679%
+   * - ``clk`` insertion and skew at SS (own report)
+     - 295.7 and 77.2 ps
+     - 295.8 and 77.2 ps
+   * - Register clock-pin slew at TT (sign-off)
+     - 51.4 ps
+     - 51.4 ps
+   * - Nets rerouted (sign-off's count)
+     -
+     - 32
+   * - Spares used
+     -
+     - 12 cells of modules 12, 13 and 41; 45 modules whole
+   * - GDS layers that differ (XOR by layer)
+     -
+     - M1 to M6 and V1 to V5; no base layer, nothing above M6
+   * - LEF abstract
+     -
+     - equal to release 1.3's byte for byte
+   * - Abutment, models
+     - within 3.1 and 8.4 ps
+     - within 3.5 and 8.4 ps
+
+No clock net changed. The tree's figures moved by 0.1 ps at most, with the
+extracted coupling of wires that were routed again beside it, and no slack moved
+by more than 1.1 ps.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off set has release 1.3's files. The LEF abstract is release 1.3's. The
+GDS, netlist and SPEF carry the new wires and connections, and the Liberty models
+are written from the ECO's layout; they differ from release 1.3's only by the
+new paths' small changes of the port arcs.
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Two rows of the Late sync table, a clear on a setting edge and no set during a
+  core reset, are held only by the register-level test on the RTL. The port reads
+  cannot see the edge, so sign-off's mutant draws and the netlist simulations do
+  not hold them.
+- The first frame with a sync on ``S+1`` is judged at the ports with the read
+  latency's tolerance; the exact edge is checked only at the register level.
+- Release 1.3's three-copy chain test has a fault switch (``+chain_extra_stage``)
+  that never failed on release 1.3's bench, since a sync that reaches copy 2 one
+  edge late there is still in time. The patched test adds a frame in which it is
+  not, and fails on the fault.
+- Sign-off's count of rerouted nets (32) is larger than the stage's (23), and
+  the difference was not traced.
+- Release 1.3's open items stand (hold +1.2 ps at FF, skew 77.2 ps against 80,
+  twelve argued mutant survivors), since a metal change cannot touch them.
+
 Release 1.3
 -----------
 

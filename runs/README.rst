@@ -343,6 +343,31 @@ empty until global and detailed routing have run.
      - 0
      - 8,236
      - ``signoff_14.rst``
+   * - eco2 1
+     - 477bdea
+     - ECO 2 on run signoff 14's final database, mapping with a tie cell, and
+       ``make signoff-eco2`` without the patched testbench (frozen and
+       ``cells_added`` findings)
+     - 54,391
+     - +45.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 8,236
+     - ``eco2_1.rst``
+   * - eco2 2
+     - 1b30c9d
+     - ECO 2 with the mapping that stands and ``make signoff-eco2`` on the merged
+       tree (SIGNOFF FAIL on the record alone; every own check passed)
+     - 54,391
+     - +45.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 8,236
+     - ``eco2_1.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2
@@ -364,3 +389,7 @@ input pink, output FIFO dark grey, other logic light grey, SRAMs dark blue.
 ``eco1_routed.png`` is the routed layout of run eco1 1 in the same colors, with
 the ECO's 191 new cells drawn in black and grown by 1 um so that each shows.
 Release 1.3's ``czc_routed.png`` draws its 672 spare cells the same way.
+``eco2_routed.png`` is the routed layout of release 1.4 (run signoff 15) in the
+same colors, the spare cells in black, and in red the twelve spare cells that
+ECO 2 uses (grown by 2 um) and every shape of release 1.3's GDS that the ECO's
+differs from on any layer (``make eco2-masks``).

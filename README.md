@@ -9,53 +9,41 @@ follows the fold angle, at one pixel per cycle and a fixed latency of 12 cycles.
 holds five SRAM macros: two line buffers, the zone map, the kernel store and the
 luminance map, and 48 modules of spare cells for later changes in metal.
 
-![Routed layout of release 1.3, cells colored by unit, the spare cells in black](runs/czc_routed.png)
+![Routed layout of release 1.4, cells colored by unit, the spare cells in black, the spares and wires of ECO 2 in red](runs/eco2_routed.png)
 
-The picture is the routed design of run signoff 14, release 1.3, with the 672
-spare cells drawn in black (runs/README.rst has the colors).
+The picture is the routed design of run signoff 15, release 1.4, with the 672
+spare cells drawn in black, and in red the twelve that ECO 2 uses and every wire
+that differs from release 1.3's (runs/README.rst has the colors).
 
-Release 1.3 is the current block, commit 9d43606 (doc/release.rst). It is a new
-implementation on every layer at 1.0 GHz of the RTL with the angle range flag:
-`STATUS` bit 5 `ANGLE_RANGE` is set by a frame whose fold angle lies outside the two
-anchors that its select names, and `ID` reads 0x435A4302, as in release 1.2
-(interface, Status). What changed against release 1.2:
+Release 1.4 is the current block, commit 59b0987 (doc/release.rst). It is release
+1.3 with the late-sync flag, made in metal alone: a copy that captures a chain
+sync after a frame's start of frame, and so switches to the new angle a frame
+later than the copies before it, sets `STATUS` bit 6 `LATE_SYNC`, and `ID` reads
+0x435A4303 (interface, Late sync). What changed against release 1.3:
 
-- The flag is in `rtl/`, `tb/`, the model and the cases. Release 1.2 held it as
-  patches applied to a copy, with an ECO stage on release 1.1's database.
-- 48 spare modules, each of two live scan flops, ten gates and two ties, are
-  placed by unit and clock after global placement (specification, Spare cells;
-  integration notes, Spare cells), so that a change of the flag's size can be
-  made in metal from spares within 35 um of every register.
-- The testbench sweeps a core reset across an outside frame's first edges, checks
-  a status clear against a set at the register level on the RTL
-  (`make registers`), and covers the flag in the twelve runs that the netlist
-  simulations count. Of the 19 mutant survivors of four draws, five are caught
-  by new tests, two are proved equivalent and twelve stay argued
-  (runs/mutants_2.rst).
-- The clock tree stage puts a repeater on each tree wire longer than 100 um,
-  counted round the SRAMs, and moves a register more than 45 um from its leaf to
-  the nearest leaf of the same tree within 40 um.
+- ECO 2 connects twelve spare cells of release 1.3's routed database (modules 12,
+  13 and 41) and routes only the nets whose pins changed (`flow/eco2.tcl`, from
+  `eco/eco2/connections.tsv`). No cell is added, removed, moved or resized, the
+  fill and the clock tree stay, the LEF abstract is release 1.3's byte for byte,
+  and only M1 to M6 and V1 to V5 differ in the GDS (specification, ECO 2).
+- The RTL, testbench, model and cases of the flag are patches in `eco/eco2`, which
+  `make eco2-src` applies to a copy in `build/eco2/src`. `rtl/`, `tb/`, the model
+  and `tests/` stay release 1.3's, and the testbench in `tb/` is locked.
+- `signoff/czc_eco2.toml` signs the ECO off with the same limits and a `[frozen]`
+  table on release 1.3's database, with goals of no cell change and every slack
+  within 5 ps of release 1.3's (run signoff 14).
 
-Its release run, run signoff 14 (runs/signoff_14.rst), ran `make signoff
-SIGNOFF_ARGS=--record`, `make handoff` and `signoff run --release` from a fresh
-clone with an empty build folder. **Release 1.3 is signed off.** `make signoff`
-gave SIGNOFF PASS (27 checks passed) and every own check passed, the clock report
-among them (77.2 ps of skew at SS, against 80); `signoff run --release` gave
-SIGNOFF PASS (28 passed, the record check among them, 17 of 17 figures), and
-`signoff/pending` is empty. Its lock check was not applicable in the fresh clone,
-which has no lock folder beside it; in the project's checkout `signoff run --only
-lock` passed (2 of 2).
-
-The first release run, run signoff 12, failed sign-off's clock-pin slew at TT
-(61.3 ps at a spare flop, against 60 ps): its leaf reached the spare module round
-the zone map. The far-leaf rule of the tree stage took it to 51.4 ps (run signoff
-13, runs/signoff_13.rst).
+Its release run is run signoff 15 (runs/signoff_15.rst): `make signoff
+SIGNOFF_ARGS=--record` (release 1.3, then the ECO), `make handoff` for both
+blocks, and `signoff run --release` on both configurations, from a fresh clone
+with an empty build folder. Its verdicts are in its record.
 
 Earlier releases are built from their own commits, in a fresh clone with an empty
 build folder:
 
 | Release | Commit | Build | Release run |
 | --- | --- | --- | --- |
+| 1.3 | 9d43606, or 59b0987 | `git checkout 9d43606`, then `make signoff` and `make handoff`. In release 1.4's checkout `make gds views` builds release 1.3 alone in `build/czc`, `signoff run signoff/czc.toml` signs it off, and `make handoff HANDOFF_BLOCK=base` gathers its set in `build/czc/handoff` | run signoff 14 |
 | 1.2, the ECO 1 block | a4a1b38 | `git checkout a4a1b38`, then `make signoff` (release 1.1, then the ECO) and `make handoff` (set in `build/eco1/handoff`) | run signoff 11 |
 | 1.1 | a4a1b38 or 03af090 | as 1.2; `make handoff HANDOFF_BLOCK=base` gathers its set in `build/czc/handoff` | run signoff 10 |
 | 1.0 | 241a1c7 | `git checkout 241a1c7`, then `make signoff` and `make handoff` | run signoff 6 |
@@ -64,43 +52,51 @@ Their records and notes are in doc/release.rst.
 
 ## Targets and results
 
-Release 1.3's figures are from its release run, run signoff 14, release 1.2's
-from run eco1 1, and release 1.1's from run signoff 9 or 10 unless a row names
-another run. Paths through the SRAMs rest on their typical-only timing views, so
-those timing figures are estimates at SS and FF.
+Release 1.4's figures are from run signoff 15, its release run, release 1.3's
+from run signoff 14, and release 1.1's from run signoff 9 or 10 unless a row
+names another run (release 1.2's are in doc/release.rst). Paths through the
+SRAMs rest on their typical-only timing views, so those timing figures are
+estimates at SS and FF.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Where |
+| Target | Specification | Release 1.1 | Release 1.3 | Release 1.4 | Where |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +18.1 ps, TNS 0 (routed, extracted) | WNS +18.3 ps, TNS 0 | WNS +45.8 ps, TNS 0 | sign-off, both modes |
-| Hold, SS and FF | no violation | +5.9 ps at FF, +18.6 ps at SS | +5.9 ps at FF, +17.7 ps at SS | +1.2 ps at FF, +22.2 ps at SS | sign-off, both modes |
+| Core clock, SS 0.63 V 100 C | 1.0 ns | WNS +18.1 ps, TNS 0 (routed, extracted) | WNS +45.8 ps, TNS 0 | WNS +45.8 ps, TNS 0 | sign-off, both modes |
+| Hold, SS and FF | no violation | +5.9 ps at FF, +18.6 ps at SS | +1.2 ps at FF, +22.2 ps at SS | +1.2 ps at FF, +22.1 ps at SS | sign-off, both modes |
 | Fabric clock | 2.5 ns, asynchronous | met | met | met | sign-off |
-| Scan shift | 100 MHz on both clocks | +370.1 ps at SS; all eight chains flush on the final netlist | +369.7 ps at SS | +370.2 ps at SS; all eight chains flush on the final netlist | sign-off, `tests/scan/run.sh` |
+| Scan shift | 100 MHz on both clocks | +370.1 ps at SS; all eight chains flush on the final netlist | +370.2 ps at SS; all eight chains flush on the final netlist | +371.3 ps at SS; all eight chains flush on the ECO's netlist | sign-off, `tests/scan/run.sh` |
 | Latency | at most 14 cycles | 12 cycles, checked on every pixel | 12 cycles | 12 cycles | bench, every run |
 | Throughput | one pixel per cycle (0.99) | 0.9994 over a frame boundary | 0.9994 | 0.9994 | bench `workload` |
-| Cells | about 52,000 as placed | 51,193 as placed at TAPS = 9, 53,489 final | 53,630 final | 54,391 final, 672 of them spares (53,719 without) | sign-off, `make growth` |
-| Spare modules (release 1.3) | count and reach as derived | none | none | 48 modules; every register within 32.8 um of a module of its clock, and within 46.0 um of a second | floorplan check |
-| Hold buffers | at most 2,698 (release 1.1) | 1,426 | 1,426 (the ECO added none) | 1,564 (154 on SRAM inputs) | `make growth` |
-| Cell area | | 8,137 um2 | 8,151 um2 | 8,236 um2 (8,150 um2 without the spares) | sign-off |
-| Power at TT | | 42.32 mW | 42.32 mW | 42.75 mW | sign-off, `make power-breakdown` |
+| Cells | about 52,000 as placed | 51,193 as placed at TAPS = 9, 53,489 final | 54,391 final, 672 of them spares (53,719 without) | 54,391 final (equal), 12 spares used | sign-off, `make growth` |
+| Spare modules (release 1.3) | count and reach as derived | none | 48 modules; every register within 32.8 um of a module of its clock, and within 46.0 um of a second | 45 modules whole, 12 cells of modules 12, 13 and 41 used | floorplan check |
+| Hold buffers | at most 2,698 (release 1.1) | 1,426 | 1,564 (154 on SRAM inputs) | 1,564 (the ECO added none) | `make growth` |
+| Cell area |  | 8,137 um2 | 8,236 um2 (8,150 um2 without the spares) | 8,236 um2 (equal) | sign-off |
+| Power at TT |  | 42.32 mW | 42.75 mW | 42.76 mW | sign-off, `make power-breakdown` |
 | SLVT share | at most 28% | 1.7% | 1.7% | 1.7% | own check |
-| Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um, core 267.84 x 119.88 um | same (frozen) | same, LEF equal to release 1.1's byte for byte | floorplan check |
-| Clock insertion | 350 ps | 279.7 ps at SS | 279.7 ps at SS | 295.7 ps at SS | own clock report |
-| Clock skew | 80 ps | 62.2 ps at SS over registers and SRAMs | 62.2 ps at SS | 77.2 ps at SS | own clock report |
-| Clock-path transition | 100 ps | 60.4 ps at SS; register clock pins within sign-off's 60 ps at TT | 60.4 ps at SS | 75.9 ps at SS; register clock pins within sign-off's 60 ps at TT (51.4 ps) | own clock report, sign-off |
-| Static IR drop | 2% per rail | 0.70% (VDD), 0.63% (VSS) | 0.70% worst rail | 0.68% worst rail | sign-off |
+| Outline | about 2.2:1 at 53% | die 270.000 x 122.040 um, core 267.84 x 119.88 um | same, LEF equal to release 1.1's byte for byte | same, LEF equal to release 1.3's byte for byte | floorplan check |
+| Clock insertion | 350 ps | 279.7 ps at SS | 295.7 ps at SS | 295.8 ps at SS | own clock report |
+| Clock skew | 80 ps | 62.2 ps at SS over registers and SRAMs | 77.2 ps at SS | 77.2 ps at SS | own clock report |
+| Clock-path transition | 100 ps | 60.4 ps at SS; register clock pins within sign-off's 60 ps at TT | 75.9 ps at SS; register clock pins within sign-off's 60 ps at TT (51.4 ps) | 75.9 ps at SS; register clock pins 51.4 ps at TT | own clock report, sign-off |
+| Static IR drop | 2% per rail | 0.70% (VDD), 0.63% (VSS) | 0.68% worst rail | 0.68% worst rail | sign-off |
 | DRC, LVS | clean | clean, LVS matched | clean, LVS matched | clean, LVS matched | sign-off |
-| Layers | signals M1 to M7, power M8 and M9 | met | met | met | sign-off, floorplan check |
-| Abutment with a twin | pins connect, chain timing within 10 ps | every pin meets its twin; within 1.9 ps (run signoff 8) | within 2.0 ps | every pin meets its twin; within 3.1 ps | `make abutment` |
-| Timing models | hand-off views at SS, TT and FF | every port within 9.7 ps of flat timing (run signoff 8) | within 9.7 ps | every port within 8.4 ps | `make model-check` |
+| Layers | signals M1 to M7, power M8 and M9 | met | met | met; the ECO changed M1 to M6 and V1 to V5 only | sign-off, floorplan check |
+| Abutment with a twin | pins connect, chain timing within 10 ps | every pin meets its twin; within 1.9 ps (run signoff 8) | every pin meets its twin; within 3.1 ps | every pin meets its twin; within 3.5 ps | `make abutment` |
+| Timing models | hand-off views at SS, TT and FF | every port within 9.7 ps of flat timing (run signoff 8) | every port within 8.4 ps | every port within 8.4 ps | `make model-check` |
 
 ## RTL
 
-The RTL of release 1.3 is release 1.1's frozen RTL (commit 1dad0a3) with the
-angle range flag of release 1.2 folded in (commit bbbfc90): the divider's
-`out_of_range` pulse, the sticky bit in the command unit, a sixth bit of the
-status synchronizer and the new `ID`. Synthesis gives 10,667 flops and 51,630
-cells (10,663 and 51,503 before the flag). The spare cells are no part of the
-RTL: the flow places them after global placement.
+The RTL in `rtl/` is release 1.3's: release 1.1's frozen RTL (commit 1dad0a3)
+with the angle range flag of release 1.2 folded in (commit bbbfc90), the
+divider's `out_of_range` pulse, the sticky bit in the command unit, a sixth bit
+of the status synchronizer and the new `ID`. Synthesis gives 10,667 flops and
+51,630 cells (10,663 and 51,503 before the flag). The spare cells are no part of
+the RTL: the flow places them after global placement.
+
+Release 1.4's RTL is that RTL with `eco/eco2/rtl.patch`: the pixel input's
+`in_frame` flag as a port, the sticky `LATE_SYNC` register in the command unit
+with the synchronous reset and hold term of a spare flop, a seventh bit of the
+status synchronizer and `ID` 0x435A4303. Its synthesis (`build/eco2/1_synth.v`)
+serves only sign-off's equivalence check, since the change is made from the
+spares.
 
 Commit 1dad0a3 had removed, at the source, registers that synthesis had found
 constant or unread, with the synthesis log as the reason and no change of
@@ -131,9 +127,13 @@ under `$FLOW_HOME`. It runs:
   gate that fails on an unconstrained endpoint, a constraint that matches nothing,
   an illegal SRAM or a loose supply pin, and the floorplan, spare and scan check
   (`make ci-place`);
-- `signoff run --early` on the placed database (`make early`).
+- `signoff run --early` on the placed database (`make early`);
+- ECO 2's patched copy: its model tests and `signoff run signoff/czc_eco2.toml
+  --only lock,design,bench,coverage,mutants` (`make bench-eco2`), its chain,
+  four-state and register-level tests (`make tests-eco2`), and its configuration's
+  `--early` on the same placed database (`make early-eco2`).
 
-It takes about 10 minutes. `make place` continues to detailed placement, `make
+It takes about 15 minutes. `make place` continues to detailed placement, `make
 unit` runs the units' own benches, and `python3 tests/mutants/prove.py` the
 equivalence proofs of two surviving mutants.
 
@@ -142,13 +142,14 @@ equivalence proofs of two surviving mutants.
 | Folder | Contents |
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review, release notes |
+| `eco/eco2/` | ECO 2: the RTL, testbench, model and case patches, and the spare connections that `flow/eco2.tcl` makes |
 | `rtl/` | SystemVerilog, one module per file, top `czc` |
 | `model/` | bit-exact reference model and its tests |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases (`tests/gen_cases.py`), SRAM and clock-gate models, unit benches, chain, four-state and register-level tests, mutant proofs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage (the spare stage is `spares.tcl`), and the own checks |
-| `signoff/` | sign-off configuration (`czc.toml`); `czc.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configurations (`czc.toml` for release 1.3's layout, `czc_eco2.toml` for the ECO's); `czc.limits.toml` holds the specification's limits |
 | `runs/` | run records and pictures |
 
 ## Hand-off
@@ -162,10 +163,19 @@ modules, the abutment check of two copies (`make abutment`), the comparison of t
 timing models with flat timing at every port (`make model-check`), the SLVT share,
 utilization and outline (`make targets`), the power breakdown, the cell growth
 record, the four-state simulation, the three-copy chain test and the
-register-level checks. From a clean checkout it takes about two hours on 8
-threads. `make handoff` then gathers the GDS, abstract LEF, final netlist, SPEF,
-late and early Liberty at SS, TT and FF and both modes' constraints in
-`build/czc/handoff`, with a manifest. The integration notes say which file serves
+register-level checks. It then runs `make signoff-eco2`: the ECO stage on
+release 1.3's final database, the ECO's GDS and views, `signoff run
+signoff/czc_eco2.toml`, and the own checks that apply to a metal change (the scan
+shift simulation through every chain of the ECO's netlist, the clock report, the
+floorplan check with the used spares listed, abutment, model check, targets,
+power breakdown, the mask comparison with release 1.3 and the LEF's equality
+(`make eco2-masks`, with its fault target), the stage's moved-spare fault, and the
+patched copy's four-state, chain and register-level tests). From a clean checkout
+it all takes about two and a half hours on 8 threads. `make handoff` then gathers
+the ECO block's GDS, abstract LEF, final netlist, SPEF, late and early Liberty at
+SS, TT and FF and both modes' constraints in `build/eco2/handoff`, with a
+manifest; `make handoff HANDOFF_BLOCK=base` gathers release 1.3's in
+`build/czc/handoff`. The integration notes say which file serves
 which step of the top's flow and where the spare cells are. `make growth` classes
 the cells added after placement.
 
@@ -188,6 +198,20 @@ These limitations stand, with their figures:
 - Twelve mutant survivors of the four draws stay argued, not proved: five
   proofs were undecided and the others need memory contents held equal or a
   check of exact stall latency that the bench does not make (runs/mutants_2.rst).
+- Two rows of the interface's Late sync table, a clear on a setting edge and no
+  set while the core reset is high, are held only by the register-level test on
+  the patched RTL (`make tests-eco2`): the ports cannot see the edge, so
+  sign-off's mutant draws and the netlist simulations do not hold them. A sync on
+  `S+1` is judged at the ports with the read latency's tolerance, and exactly only
+  at the register level (runs/mutants_3.rst).
+- Release 1.3's three-copy chain test has a fault switch (`+chain_extra_stage`)
+  that never failed on release 1.3's bench, because a sync one edge late at copy 2
+  is still in time there. The patched test adds a frame in which it is not, and
+  fails on the fault.
+- Sign-off counts 32 nets rerouted by ECO 2, the stage 23; the difference was not
+  traced.
+- The hand mutations of ECO 2's lines (16 single changes, runs/mutants_3.rst) are
+  recorded by their outcome, not kept as a script.
 - The register-level check of a status clear against a set runs on the RTL only
   (`make registers`). The netlist simulations judge those reads at the ports,
   which accept either value where the setting edge is the third `clk` edge after
@@ -195,11 +219,6 @@ These limitations stand, with their figures:
 - The interface gives the reset synchronizer's extra edge "if the fall lands
   close to an edge" without a figure, so the reset sweep accepts either of two
   lengths of the bit at each offset.
-- The spare check's list of used spares (`CZC_SPARES_USED`) has run only on the
-  floorplan fault copy (`make check-floorplan-fault`: one spare gate's input moved
-  to a live net and listed; its tie rule then passes and the copy's other spare
-  faults still fail), not on a routed metal change, and no metal-only change has
-  been made from the spares.
 - Timing through the SRAMs rests on their typical-only views with a 10% derate, an
   estimate at SS and FF. The SRAMs have no layout in the GDS.
 - 154 hold cells remain on SRAM inputs, on the line buffers' write data.
