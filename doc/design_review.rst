@@ -368,13 +368,12 @@ the rules' outcomes as well. Six faults were found.
        gives the ECO's sign-off configuration no entry, so the check fails on
        an unlisted crossing.
      - medium
-     - The ECO's configuration adds a synchroniser entry from the sticky
-       register to ``spare_13_flop0``, with its reason. The script names the new
-       nets after the RTL (``spare_12_inv0/Y`` as ``u_command.sticky_late_sync``,
-       ``spare_13_inv0/Y`` as ``u_fabric.u_status_sync.first_stage[6]``), as
-       release 1.3's netlist does for the other status bits, so the entry, the
-       netlist comparison and the RTL use the same names.
-     - the crossings check of the ECO's sign-off
+     - The ECO's configuration adds ``spare_12_flop0`` and ``spare_13_flop0`` to
+       the status synchroniser entry, with its reason. The new nets keep names
+       of the ECO's own (``eco2_late_sync`` and so on), not the RTL's, and the
+       equivalence check matched the registers by function.
+     - the crossings and equivalence checks of the ECO's sign-off (run signoff
+       15: both passed)
    * - R2
      - The plan says that the frozen table lists M1 to M7 and V1 to V6 as the
        layers the change may use. In the sign-off's own description the key
@@ -385,10 +384,11 @@ the rules' outcomes as well. Six faults were found.
        misstates its own table.
      - medium
      - The specification's Layers paragraph now puts the held layers in
-       ``layers`` (M8, M9, V7 and V8). M1 to M7 and V1 to V6 stay open to the
-       change, and ``base_layers`` holds cells, taps and fill.
-     - the frozen check of the ECO's sign-off, with the layer XOR in the ECO's
-       record
+       ``layers``: M7 to M9 and V6 to V8, since the routed change used M1 to M6
+       and V1 to V5 alone (runs eco2 1). ``base_layers`` holds cells, taps and
+       fill.
+     - the frozen check of the ECO's sign-off and ``make eco2-masks`` (run
+       signoff 15: M1 to M6 and V1 to V5 differ, every other layer is equal)
    * - R3
      - The mapping table uses thirteen spare cells: three flops, nine gates
        (``spare_41_buf``, ``spare_12_inv0``, ``spare_12_ao22``, ``spare_12_inv1``,
@@ -397,9 +397,12 @@ the rules' outcomes as well. Six faults were found.
        used-spares list built to that count leaves one used cell off, and the
        floorplan check then fails that cell on its tie rule.
      - low
-     - The specification says thirteen cells with nine gates, and the
-       used-spares list is written from the mapping table.
-     - the floorplan check on the ECO's layout with the thirteen names
+     - The used-spares list is written by the stage from the mapping table.
+       The mapping was later changed to need no tie (the frozen check counted a
+       newly connected tie as an added cell, runs eco2 1), and the specification
+       now says twelve cells with nine gates.
+     - the floorplan check on the ECO's layout with the twelve names (run
+       signoff 15)
    * - R4
      - Spare cells says that the stitching puts a module's ``flop0`` just ahead
        of its ``flop1``. In release 1.3's netlist that holds for 16 of the 48
@@ -440,9 +443,9 @@ the rules' outcomes as well. Six faults were found.
        frame, and states that a sync after a cut frame's last pixel sets
        ``LATE_SYNC`` in every copy and that ``EARLY_SOF`` is set by the same
        frame.
-     - a case in the ECO's test patch: a short frame with a sync in the gap
-       before the cutting start of frame, next to a whole frame with a sync
-       after its last pixel
+     - the patched bench's ``late_sync`` run: a frame cut after 60 pixels with a
+       sync in the idle gap before the cutting start of frame, and a whole frame
+       with a sync on the edge after its last pixel
 
 The figures below come from a scratch OpenROAD session on run signoff 14's final
 database. It used the flow's SS and FF Liberty and the functional constraints

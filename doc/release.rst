@@ -19,7 +19,12 @@ release 1.3's, and only wires on M1 to M6 and vias V1 to V5 changed.
    * - Release commit
      - 59b0987
    * - Release run
-     - run signoff 15 (``runs/signoff_15.rst``)
+     - run signoff 15 (``runs/signoff_15.rst``): ``make signoff
+       SIGNOFF_ARGS=--record``, ``make handoff`` for both blocks and ``signoff
+       run --release`` on both configurations from a fresh clone with an empty
+       build folder. SIGNOFF PASS on release 1.3 (27 passed) and on the ECO (28
+       passed) in step one, and with ``--release`` (28 and 29 passed, the record
+       check 17 of 17 on each); every own check passed
    * - Earlier runs
      - runs eco2 1 and eco2 2 (``runs/eco2_1.rst``)
    * - Base
@@ -76,7 +81,7 @@ Targets of release 1.4
      - Release 1.4 (run signoff 15)
    * - Every limit, SIGNOFF PASS and every own check
      - met
-     - see runs/signoff_15.rst
+     - met: SIGNOFF PASS, also with ``--release``, and every own check
    * - Cells added, removed, moved, resized
      -
      - 0, 0, 0, 0

@@ -1283,9 +1283,9 @@ wires of that length. The detailed router may move neighbouring signal wires to
 make room, on the same layers, and could take a touched net up to M7 where
 M4 and M5 are full. No base layer changes (the cells' own shapes, fill and taps),
 and nothing above M7. The frozen table's ``layers`` key names the layers whose
-wires, vias and fill are held: M8, M9, V7 and V8, which carry the power grid.
-M1 to M7 and V1 to V6 stay open to the change, and ``base_layers`` holds the
-cells, taps and fill. The masks that actually differ are measured by an XOR of
+wires, vias and fill are held. The routed change used M1 to M6 and V1 to V5
+alone (runs eco2 1 and 2), so the table holds M7 to M9 and V6 to V8, and
+``base_layers`` holds the cells, taps and fill. The masks that actually differ are measured by an XOR of
 release 1.3's and the ECO's GDS, layer by layer, in the ECO's record.
 
 Release 1.4 targets

@@ -36,7 +36,14 @@ later than the copies before it, sets `STATUS` bit 6 `LATE_SYNC`, and `ID` reads
 Its release run is run signoff 15 (runs/signoff_15.rst): `make signoff
 SIGNOFF_ARGS=--record` (release 1.3, then the ECO), `make handoff` for both
 blocks, and `signoff run --release` on both configurations, from a fresh clone
-with an empty build folder. Its verdicts are in its record.
+with an empty build folder. **Release 1.4 is signed off.** `make signoff` gave
+SIGNOFF PASS on release 1.3 (27 checks passed) and on the ECO (28 passed), and
+every own check of both passed; `signoff run --release` gave SIGNOFF PASS on both
+(28 and 29 passed, the record check 17 of 17 on each), and `signoff/pending` is
+empty. The lock check was not applicable in the fresh clone, which has no lock
+folder beside it; in the project's checkout `signoff run --only lock` passed on
+both configurations. Release 1.3's databases came out equal byte for byte to its
+own release run's (run signoff 14).
 
 Earlier releases are built from their own commits, in a fresh clone with an empty
 build folder:
@@ -181,7 +188,7 @@ the cells added after placement.
 
 ## Open items
 
-Release 1.3 is signed off (run signoff 14), and `signoff/pending` is empty.
+Release 1.4 is signed off (run signoff 15), and `signoff/pending` is empty.
 
 These limitations stand, with their figures:
 
