@@ -385,7 +385,7 @@ foreach inst $clock_gates {
         lappend groups [list $inst]
     }
 }
-# A group more than 60 um out gets buffers along its wire, at most 70 um
+# A group more than 60 um out gets buffers along its wire, at most 120 um
 # apart, the last one in the group's middle. One buffer at the middle alone
 # left wires of up to 190 um, whose far end saw 165 ps of clock slew on the
 # tree's estimate.
@@ -502,7 +502,7 @@ for {set round 0} {$round < 2} {incr round} {
 
 # SRAM clocks
 # Each SRAM gets a branch of its own from the trunk's end: a driver there,
-# buffers at most 70 um apart along its wire as for the gate drivers, and a
+# buffers at most 120 um apart along its wire as for the gate drivers, and a
 # buffer below the SRAM for its 25 fF clock pin. Small pads ahead of the
 # driver then bring the SRAM to its target, 40 ps ahead of the registers'
 # mean at SS, which the specification derives from the SRAMs' 50 ps input
