@@ -46,35 +46,47 @@ counters:
   the block waits for a start of frame. A pixel without ``pix_in_sof`` in that
   state is accepted and discarded, and sets ``LONG_FRAME``. Discarded pixels are
   not written anywhere and are not checked for ``FRAMING``.
-- A start-of-frame pixel without ``pix_in_sor`` starts its frame and sets
-  ``FRAMING``.
+- A start-of-frame pixel is checked at ``(0, 0)``, even when it cuts a frame at
+  ``x != 0``, so it sets ``FRAMING`` only without ``pix_in_sor``.
 
 A start-of-frame pixel that arrives while the block waits for one is accepted on
 the fourth rising edge at which it is presented (valid and ``pix_in_sof`` high),
-or later if the drain holds it. ``pix_in_ready`` stays low for the first three. This is what lets the fold-angle
-sync reach every copy of a row of three before the frame starts (see Frame chain).
-An early start of frame is accepted as soon as ``pix_in_ready`` is high, so it
-gets no such guarantee.
+or later if the drain holds it. ``pix_in_ready`` stays low for the first three.
+This is what lets the fold-angle sync reach every copy of a row of three before
+the frame starts (see Frame chain). An early start of frame is accepted as soon as
+``pix_in_ready`` is high, so it gets no such guarantee. It needs no output credit,
+but the registered ready cannot tell that the next pixel is a start of frame, so
+one presented while ``pix_in_ready`` is low for a credit is accepted on its second
+edge.
 
 ``pix_in_ready`` is registered. Apart from the start-of-frame rule it is low only
 in these cases:
 
 - while the core is in reset;
-- while no output credit is free for a pixel that needs one (see Throughput);
+- while no output credit is free for a pixel that needs one (see Throughput and
+  back-pressure);
 - while a row-0 pixel would overtake the drain (see The last row);
 - for one cycle when a pixel is first presented while the block waits for a start
   of frame, because it could be one (a discarded pixel is accepted on its second
   edge);
-- while the record of the next frame id is still active (at most four frame ids
-  rotate, and at most three frames are ever active), for any pixel not yet
-  presented, because a registered ready cannot know in advance whether the next
-  pixel is a start of frame (only a quick run of early starts of frame meets this,
-  and is then taken at half rate);
-- while the gain row of the next output row is not ready, which never happens with
-  ``W >= 128``.
+- while three frames are active or the record of the next frame id is still
+  active (four frame ids rotate), for any pixel not yet presented, because a
+  registered ready cannot know in advance whether the next pixel is a start of
+  frame (only starts of frame in quick succession meet this, and the pixels are
+  then taken at half rate);
+- while the gain row of the next output row is not ready.
 
-With ``pix_out_ready`` held high, every row of a frame is accepted at one pixel per
-cycle.
+With ``W >= 128`` the gain row is late only in row 1 of a frame that cuts a frame
+started in the previous frame's drain, and then it is ready at most about 85
+cycles after that drain's last slot. The cut frame's row-0 request has taken one
+of the two gain buffers and is abandoned, so the new frame's row-0 request goes to
+the other buffer, which the drain holds, and is built only after the drain's last
+slot. For example, frame A of 128 x 2 runs at full rate, frame B's start of frame
+is presented right after A's last pixel, so B starts in A's drain, and frame C's
+start of frame cuts B on B's third edge and runs at full rate. C's pixel ``(2, 1)``
+then waits 59 cycles with ``pix_in_ready`` low.
+Apart from that wait, with ``pix_out_ready`` held high, every row of a frame is
+accepted at one pixel per cycle.
 
 Output frames have the same format. Output row ``r`` has ``W-2`` pixels, which
 are output columns ``k = 0 .. W-3``. Output pixel ``(k, r)`` is centred on input
@@ -127,12 +139,13 @@ presented from edge ``n_last + 16 + k`` and transferred on edge ``n_last + 17 + 
 
 The drain overlaps the next frame's row 0, which makes no output and only writes
 the line buffers. A row-0 pixel at column ``x`` is accepted no earlier than the
-edge on which drain slot ``min(x, W'-3)`` of the previous frame enters the
-datapath, where ``W'`` is that frame's width, and the row's last pixel no earlier
-than the drain's last slot. So the row never overwrites a line-buffer word that the
-drain still has to read, and row 1 never starts while the drain runs. When both streams
-run freely the drain stays ahead by itself, and frame boundaries cost no
-throughput.
+edge on which drain slot ``min(x, W'-3)`` of the drain that is running enters the
+datapath, where ``W'`` is its frame's width, and the row's last pixel no earlier
+than the drain's last slot. A cut frame has no drain, so the frame that cuts it
+may still meet the drain of the frame before. The row therefore never overwrites a
+line-buffer word that the drain still has to read, and row 1 never starts while
+the drain runs. When both streams run freely the drain stays ahead by itself, and
+frame boundaries cost no throughput.
 
 Number formats and arithmetic
 -----------------------------
@@ -365,8 +378,9 @@ commit with ``W`` outside 128 to 1024 or ``H`` outside 2 to 4095 is refused with
 ERROR response and changes nothing. The committed width, height and bank take
 effect at the next accepted start of frame (a commit on the same edge as the start
 of frame takes effect one frame later). The committed anchor angles take effect
-at the next chain sync. The core's committed values after reset are ``W = 1024``,
-``H = 2400``, bank 0 and anchors 0, the same as the fabric registers' reset values.
+at the next chain sync (a sync on the commit's own edge captures the old anchors).
+The core's committed values after reset are ``W = 1024``, ``H = 2400``, bank 0 and
+anchors 0, the same as the fabric registers' reset values.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -407,26 +421,31 @@ table:
      - while a frame whose slot pair contains ``s`` is active
 
 A frame is active from the edge on which its start-of-frame pixel is accepted to
-the edge on which the last pixel of its last output row is transferred at
-``pix_out``. A frame cut by an early start of frame stays active until 32 cycles
-after the new frame's start-of-frame pixel is accepted. Between frames, after the
-last pixel of the drained row has left, every table is free. The frame's bank and
-slot pair are the ones it took at its start of frame. Reads are never refused, but
-a luminance-map read waits while a gain row is being built (up to about 75
-cycles), since the builder owns the map's read register for the whole row.
+the edge after the one on which the last pixel of its last output row is
+transferred at ``pix_out``. A frame cut by an early start of frame stays active
+until 32 cycles after the new frame's start-of-frame pixel is accepted. Between
+frames, after the last pixel of the drained row has left, every table is free. The
+frame's bank and slot pair are the ones it took at its start of frame. A write to a
+part that a frame uses is refused if the core takes it on or after the edge that
+accepts the frame's start-of-frame pixel, and also if the core took it earlier but
+it still waits for the memory past that edge. Reads are never refused, but a
+luminance-map read waits while a gain row is being built (up to about 75 cycles),
+since the builder owns the map's read register for the whole row.
 
 Throughput and back-pressure
 ----------------------------
 
 The datapath never stalls, so its latency is fixed. Every token that will make an
 output pixel (a pixel that completes a window, or a drain slot) takes one credit of
-the 16-entry output FIFO when it enters the datapath, and the credit returns when
-its pixel is transferred at ``pix_out``. ``pix_in_ready`` for such a pixel, and the
+the 16-entry output FIFO when it enters the datapath. The credit returns on the
+edge after its pixel is transferred at ``pix_out``, so a token can take it from
+the second edge after the transfer. ``pix_in_ready`` for such a pixel, and the
 next drain slot, wait for a free credit, so back-pressure never reaches the
 datapath. Pixels that complete no window take no credit.
 
-With ``pix_out_ready`` held high, the 12-cycle latency keeps at most 14 credits
-taken, and the block sustains one pixel per cycle, rows and frames back to back.
+With ``pix_out_ready`` held high, a credit is held for 15 edges (the 12-cycle
+latency, the transfer and the return), so at most 15 of the 16 are taken, and the
+block sustains one pixel per cycle, rows and frames back to back.
 At 1.0 GHz that is about three times what a 120 Hz section needs, so the engine
 can burst rows.
 
