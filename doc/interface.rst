@@ -277,13 +277,15 @@ Status
      - ``LATE_SYNC``
      - sticky: a chain sync came during a frame, so this copy took it from the next frame (Late sync)
 
-The bits are kept in the core and reach ``STATUS`` through synchronizers. A read
-shows a change of any bit, set by the core or cleared by a clear or a core reset,
-if its address phase ends on the fourth ``hclk`` edge after the ``clk`` edge of
-the change or later. It may show it if the address phase ends on the third, and
-does not show it if it ends earlier, so a bit that is set for less than about two
-``hclk`` cycles may never be seen. A core reset clears them all. ``STATUS``
-is meaningful once both resets have been applied and released; before that it
+The bits are kept in the core and reach ``STATUS`` through synchronizers. The core
+sets ``EARLY_SOF``, ``LONG_FRAME`` and ``FRAMING`` on the ``clk`` edge after the
+one that accepts the pixel that raises them (``ANGLE_RANGE`` and ``LATE_SYNC`` give
+their own setting edges below). A read shows a change of any bit, set by the core
+or cleared by a clear or a core reset, if its address phase ends on the fourth
+``hclk`` edge after the ``clk`` edge of the change or later. It may show it if the
+address phase ends on the third, and does not show it if it ends earlier, so a bit
+that is set for less than about two ``hclk`` cycles may never be seen. A core reset
+clears them all. ``STATUS`` is meaningful once both resets have been applied and released; before that it
 shows the power-up state of the synchronizers.
 
 Angle range
