@@ -316,9 +316,12 @@ on the outputs and 2 fF on ``chain_out_*`` (a twin's input).
        ``pix_out_ready``
      - ``clk``
      - 450 ps
-   * - ``hresetn``, ``ahb_*``
+   * - ``ahb_*``, and the rising edge (release) of ``hresetn``
      - ``hclk``
      - 1.25 ns
+   * - the falling edge (assertion) of ``hresetn``
+     - asynchronous
+     - a bound on its wire, no hold check
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 400 ps
@@ -365,18 +368,28 @@ The two clock domains reset separately.
      - Rule
    * - ``rst_n``
      - asynchronous, synchronized to ``clk`` inside the block, asserted and released
-       at any time, low for at least 16 cycles of ``clk``
+       at any time, low for at least 16 cycles of ``clk`` and 5 cycles of ``hclk``
    * - ``hresetn``
-     - synchronous to ``hclk``, asserted at any time, released on an ``hclk`` edge,
-       low for at least 2 ``hclk`` edges
+     - asserted at any time, asynchronously to ``hclk``, released on an ``hclk``
+       edge with the timing of the AHB-Lite inputs, low for at least 2 ``hclk``
+       edges
    * - ``rst_n`` with ``scan_mode`` = 1
      - bypasses the synchronizer and resets the core directly (test mode)
 
-The 16 cycles of ``rst_n`` cover the two-stage synchronizer and give the fabric
-side at least two ``hclk`` edges to see the core's reset. While the core is in
-reset, ``pix_in_ready`` and ``pix_out_valid`` are low, ``chain_out_*`` are low, and
-the fabric side answers every command with ERROR. The fabric reset's rules hold
-for any ``clk`` above 0.4 times the ``hclk`` frequency.
+``rst_n`` needs both lengths because a command that is pending when the core
+enters reset keeps its request raised until the core's reset has crossed to the
+fabric side, and a reset that ends sooner lets the core take that request again
+and perform a command that was answered with ERROR. The 16 ``clk`` cycles are the
+longer at the rated clocks, and the 5 ``hclk`` cycles once ``clk`` runs more than
+3.2 times as fast as ``hclk``. A fabric reset may come at any time, from a
+watchdog or a reset of the host subsystem alone. The block uses ``hresetn``
+without a synchronizer, so that its slave leaves reset with the bus master, and
+keeps it out of the registers that hold a command for the core. The
+specification, section Resets, gives both rules in full and the range of clock
+frequencies for which they hold.
+
+While the core is in reset, ``pix_in_ready`` and ``pix_out_valid`` are low,
+``chain_out_*`` are low, and the fabric side answers every command with ERROR.
 
 To bring a copy up:
 

@@ -28,7 +28,9 @@ Ports
      - 1
      - async
      - south
-     - core reset, active low, at least 16 ``clk`` cycles
+     - core reset, active low, low for at least 16 ``clk`` cycles and 5 ``hclk``
+       cycles, so that a pending command's request has fallen before the core
+       leaves reset (Core reset in the specification)
    * - ``chain_in_angle``, ``chain_in_slot``, ``chain_in_sync``
      - in
      - 12, 2, 1
@@ -74,9 +76,11 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - ``hclk``
+     - async, released on ``hclk``
      - north
-     - fabric reset, active low, released on an ``hclk`` edge, at least 2 edges
+     - fabric reset, active low, asserted at any time, released on an ``hclk``
+       edge with the AHB-Lite inputs' timing, low for at least 2 ``hclk`` edges
+       (Fabric reset in the specification)
    * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``, ``ahb_hwdata``
      - in
      - 1, 16, 2, 1, 3, 1, 32
@@ -451,9 +455,12 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - any command while the core is in reset
      - ERROR, not started
    * - core reset while a command is pending
-     - ERROR; a table write or commit may or may not have been performed
-   * - fabric reset while a command is pending
-     - the core completes it; the answer is lost; a new command waits for it
+     - ERROR; a table write or commit may have been performed before the reset,
+       and is not performed after it
+   * - fabric reset while a command is pending, or falling on the edge that raises
+       its request
+     - the core completes it if it took the request, with the command's own
+       values; the answer is lost; a new command waits for it
    * - ``pix_out_ready`` low during the drain
      - the drain waits for credits; row-0 pixels of the next frame wait for the drain
    * - frame with fewer rows than ``H`` (early start of frame)

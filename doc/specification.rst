@@ -463,9 +463,22 @@ registered output resets the core, so every register sees the reset on the same
 edge and no register sees a fall of ``rst_n`` in the middle of a cycle. The
 synchronizer's output rises on the second rising edge after ``rst_n`` falls (one
 edge later if the fall lands close to an edge) and falls on the second rising edge
-after ``rst_n`` rises. ``rst_n`` must be held low for at least 16 cycles of
-``clk``. That covers the synchronizer and gives the fabric side at least two
-``hclk`` edges to see the core's reset.
+after ``rst_n`` rises.
+
+``rst_n`` must be held low for at least 16 cycles of ``clk`` and at least 5 cycles
+of ``hclk``. A command that is pending when the core enters reset keeps its
+request raised until the fall of ``CORE_READY`` has crossed to the fabric side.
+That takes up to about 4 ``clk`` cycles (the reset synchronizer and the status
+register) and then up to 4 ``hclk`` cycles (the status synchronizer and the
+request register). The core's request synchronizer samples again 2 ``clk`` cycles
+after ``rst_n`` rises, so the reset must last about 2 ``clk`` plus 4 ``hclk``
+cycles, or the core takes the still-raised request after its reset and performs a
+command that the fabric answers with ERROR. 16 cycles of ``clk`` cover that while
+``clk`` runs at most 3.5 times as fast as ``hclk``, as at the rated 1.0 GHz and
+400 MHz, and 5 cycles of ``hclk`` cover it while ``clk`` runs at least twice as
+fast (with ``hclk`` at 125 MHz, for example, the 40 ns of 5 ``hclk`` cycles are
+the longer). With these two lengths the rules of both resets hold for any ``clk``
+above 0.4 times the ``hclk`` frequency, with no upper bound.
 
 From the edge on which the synchronizer's output rises, ``pix_in_ready`` and
 ``pix_out_valid`` are low, and on the next edge every core register with a reset
@@ -479,23 +492,33 @@ the first pixel can be presented in the first cycle after the reset ends.
 While the core is in reset, the fabric side answers every command with ERROR
 without starting it. A command that is pending when the core enters reset is
 answered with ERROR. A table write or commit answered so may or may not have been
-performed. A commit lost in this way leaves the reset values in force.
+performed before the reset, and is never performed after it. A commit lost in
+this way leaves the reset values in force.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``hresetn`` (active low) is asserted at any time and released on an ``hclk`` edge,
-as AHB-Lite specifies, so it is used directly as the fabric's synchronous reset and
-the slave leaves reset on the same edge as the bus master. It must be low for at
-least 2 ``hclk`` edges. It clears the bus state, the fabric's configuration
-registers and its side of the command handshake. It does not touch the staging
-register, the command holding registers or anything in the core. A command that
-the core has already taken is completed there and its answer is lost. The core
-never sees a command that it had not taken. After the release, a new command waits
-(with wait states) until the core has finished the old one, and in any case for 7
-``hclk`` cycles, so that a request that fell with the reset but was still taken by
-the core shows its acknowledge first. This holds for any ``clk`` above 0.4 times
-the ``hclk`` frequency.
+``hresetn`` (active low) may be asserted at any time, asynchronously to ``hclk``.
+It must be released on an ``hclk`` edge with the timing of the AHB-Lite inputs, as
+the AHB-Lite protocol specification's Reset section gives it (asserted
+asynchronously, deasserted synchronously after the rising edge of ``HCLK``), and
+be low for at least 2 ``hclk`` edges. The fabric uses it directly as a
+synchronous reset, without a synchronizer, so the slave leaves reset on the same
+edge as the bus master. An assertion close to an ``hclk`` edge may be taken by
+some fabric registers on that edge and by the others on the next.
+
+The reset clears the bus state, the fabric's configuration registers and its side
+of the command handshake. The staging register and the command holding registers
+have no reset, and nothing in the core sees ``hresetn``. The holding registers load
+when a command starts, and ``hresetn`` is left out of their load (their clock
+gate's enable), so a request that rises on the edge at which ``hresetn`` falls
+always has its own values loaded. The core performs at most the command whose
+request it took, with that command's own values. A command that the core has
+taken, before the reset or from a request that falls with it, is completed there
+and its answer is lost. After the release, a new command waits (with wait states)
+until the core has finished the old one, and in any case for 7 ``hclk`` cycles, so
+that a request that fell with the reset but was still taken by the core shows its
+acknowledge first.
 
 After a core reset ends, commands are still answered with ERROR until
 ``CORE_READY`` has crossed to the fabric side, about one ``clk`` cycle and three
@@ -597,8 +620,10 @@ the chains, so the RTL drives ``scan_out`` low.
 About 20 coarse clock gates, one level deep, each sit ahead of a whole register
 group (a pipeline stage by its valid bit, or a wide bank by its load enable). Port
 registers are not gated. A gate's enable includes the reset wherever the group has
-registers with a reset, so they see it. The command holding registers and staging
-register have no reset and are loaded only by a command.
+registers with a reset, so they see it. The staging register and the command
+holding registers have no reset, and their gates' enables leave the reset out. The
+staging register loads on a bus write of ``STAGINGi`` and on a table read's
+answer, the holding registers when a command starts (Fabric reset).
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
