@@ -64,16 +64,25 @@ self-checking testbench; own tests are listed in the README.
        transfer pass, and a table command during a core reset gets OKAY.
      - high
      - ``pix_in_ready`` and ``pix_out_valid`` are gated by the core's registered
-       reset, ``hresetn`` is used directly as AHB-Lite intends, and commands during a
-       core reset get ERROR.
-     - bench runs ``core_reset``, ``fabric_reset``, ``both_resets``
+       reset, and commands during a core reset get ERROR. ``hresetn`` is used
+       directly, without a synchronizer, so the slave leaves reset on the bus
+       master's edge. Its assertion may come at any time, asynchronously to
+       ``hclk``, since ``hresetn`` is in neither the data nor the clock gate's
+       enable of the command holding registers. Only its release is timed with the
+       AHB-Lite inputs.
+     - bench runs ``core_reset``, ``fabric_reset``, ``both_resets``; ECO 3's
+       structural check that ``hresetn`` reaches no holding register nor their
+       gate's enable (``make tests-eco3``)
    * - L2
      - A register bank behind a clock gate that closes during reset never sees its
        reset, so the frame height keeps its power-up value.
      - medium
      - Every gate's enable includes the reset where its group has registers with a
-       reset.
-     - four-state simulation, gate-level simulation from random starts
+       reset. The command holding registers have no reset, and their gate's enable
+       is the command's load alone, without ``hresetn``.
+     - four-state simulation, gate-level simulation from random starts; ECO 3's
+       structural check that ``hresetn`` reaches no holding register nor their
+       gate's enable (``make tests-eco3``)
    * - L3
      - Credits counted on input: during a drain with ``pix_out_ready`` low for 200
        cycles about 184 pixels are lost, and a frame of the wrong height corrupts the
@@ -162,9 +171,13 @@ self-checking testbench; own tests are listed in the README.
        bank whose enable includes the reset loads HWDATA during reset.
      - medium
      - Every value the core reads through the handshake is copied into holding
-       registers without reset when the command starts. They load only on a command,
-       never during ``hresetn``, and their gate's enable does not include the reset.
-     - bench run ``fabric_reset``
+       registers without reset when the command starts. They load on the
+       command's start alone, and ``hresetn`` is in neither their data nor their
+       gate's enable, so a fabric reset asserted at any time, even on the edge
+       that raises the request, leaves that request with its own values loaded.
+       The core performs at most the command whose request it took.
+     - bench run ``fabric_reset``; ECO 3's structural check that ``hresetn``
+       reaches no holding register nor their gate's enable (``make tests-eco3``)
 
 ECO 1: angle range flag
 -----------------------
