@@ -182,8 +182,8 @@ self-checking testbench; own tests are listed in the README.
 ECO 1: angle range flag
 -----------------------
 
-The change of ECO 1 (the specification's ECO 1 section and the interface's ECO 1
-block) was reviewed against the requirements, the specification and the base RTL
+The change of ECO 1 (the specification's Angle range flag and the interface's
+Angle range) was reviewed against the requirements, the specification and the base RTL
 before its RTL patch was written, by working concrete cases through it edge by
 edge. The cases that passed were a core reset and a fabric reset each alone, a
 clear one edge before, on and after a setting edge, a sync on the accepting edge

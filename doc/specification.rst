@@ -816,9 +816,7 @@ one is routed round its south end, and the length counts that detour, which the
 estimate does not see. In run spares 1, without the repeaters, a zone-unit leaf
 east of the zone map was fed over about 155 um round the zone map and saw
 115.9 ps of clock slew at SS, and a leaf of six spare flops 120 um from its driver
-saw 120.6 ps. In run spares 1, without it, a
-zone-unit leaf east of the zone map was fed over about 155 um and saw 115.9 ps of
-clock slew at SS.
+saw 120.6 ps.
 
 The gate drivers sit at the trunk's end, and a group of gates more than 60 um away
 gets a buffer in its middle and buffers along the wire at most 120 um apart. On
@@ -1136,6 +1134,7 @@ The 48 modules cost 86.1 um2 of cell area, about 1% of the block's, and 0.43 uW 
 leakage at TT. The stage that places them runs after global placement and before
 scan stitching (``flow/spares.tcl``), writes the modules, their groups, clocks and
 places to ``reports/spares.txt``, and leaves legalization to detailed placement.
+
 ECO 2: late-sync flag in metal
 ------------------------------
 
