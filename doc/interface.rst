@@ -289,8 +289,8 @@ or cleared by a clear or a core reset, if its address phase ends on the fourth
 ``hclk`` edge after the ``clk`` edge of the change or later. It may show it if the
 address phase ends on the third, and does not show it if it ends earlier, so a bit
 that is set for less than about two ``hclk`` cycles may never be seen. A core reset
-clears them all. ``STATUS`` is meaningful once both resets have been applied and released; before that it
-shows the power-up state of the synchronizers.
+clears them all. ``STATUS`` is meaningful once both resets have been applied and
+released; before that it shows the power-up state of the synchronizers.
 
 Angle range
 ~~~~~~~~~~~
