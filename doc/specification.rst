@@ -84,9 +84,9 @@ the other buffer, which the drain holds, and is built only after the drain's las
 slot. For example, frame A of 128 x 2 runs at full rate, frame B's start of frame
 is presented right after A's last pixel, so B starts in A's drain, and frame C's
 start of frame cuts B on B's third edge and runs at full rate. C's pixel ``(2, 1)``
-then waits 59 cycles with ``pix_in_ready`` low.
-Apart from that wait, with ``pix_out_ready`` held high, every row of a frame is
-accepted at one pixel per cycle.
+then waits 59 cycles with ``pix_in_ready`` low. Apart from that wait, with
+``pix_out_ready`` held high, every row of a frame is accepted at one pixel per
+cycle.
 
 Output frames have the same format. Output row ``r`` has ``W-2`` pixels, which
 are output columns ``k = 0 .. W-3``. Output pixel ``(k, r)`` is centred on input
@@ -476,8 +476,8 @@ cycles, or the core takes the still-raised request after its reset and performs 
 command that the fabric answers with ERROR. 16 cycles of ``clk`` cover that while
 ``clk`` runs at most 3.5 times as fast as ``hclk``, as at the rated 1.0 GHz and
 400 MHz, and 5 cycles of ``hclk`` cover it while ``clk`` runs at least twice as
-fast (with ``hclk`` at 125 MHz, for example, the 40 ns of 5 ``hclk`` cycles are
-the longer). With these two lengths the rules of both resets hold for any ``clk``
+fast (with ``clk`` at 1.0 GHz and ``hclk`` at 125 MHz, for example, 5 ``hclk``
+cycles are 40 ns and 16 ``clk`` cycles only 16 ns). With these two lengths the rules of both resets hold for any ``clk``
 above 0.4 times the ``hclk`` frequency, with no upper bound.
 
 From the edge on which the synchronizer's output rises, ``pix_in_ready`` and
@@ -499,10 +499,10 @@ Fabric reset
 ~~~~~~~~~~~~
 
 ``hresetn`` (active low) may be asserted at any time, asynchronously to ``hclk``.
-It must be released on an ``hclk`` edge with the timing of the AHB-Lite inputs, as
-the AHB-Lite protocol specification's Reset section gives it (asserted
-asynchronously, deasserted synchronously after the rising edge of ``HCLK``), and
-be low for at least 2 ``hclk`` edges. The fabric uses it directly as a
+It must be released on an ``hclk`` edge with the timing of the AHB-Lite inputs, and
+be low for at least 2 ``hclk`` edges. That is the rule of the AMBA 3 AHB-Lite
+Protocol Specification, section Reset: asserted asynchronously, deasserted
+synchronously after the rising edge of ``HCLK``. The fabric uses it directly as a
 synchronous reset, without a synchronizer, so the slave leaves reset on the same
 edge as the bus master. An assertion close to an ``hclk`` edge may be taken by
 some fabric registers on that edge and by the others on the next.
