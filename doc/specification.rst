@@ -477,8 +477,9 @@ command that the fabric answers with ERROR. 16 cycles of ``clk`` cover that whil
 ``clk`` runs at most 3.5 times as fast as ``hclk``, as at the rated 1.0 GHz and
 400 MHz, and 5 cycles of ``hclk`` cover it while ``clk`` runs at least twice as
 fast (with ``clk`` at 1.0 GHz and ``hclk`` at 125 MHz, for example, 5 ``hclk``
-cycles are 40 ns and 16 ``clk`` cycles only 16 ns). With these two lengths the rules of both resets hold for any ``clk``
-above 0.4 times the ``hclk`` frequency, with no upper bound.
+cycles are 40 ns and 16 ``clk`` cycles only 16 ns). With these two lengths the
+rules of both resets hold for any ``clk`` above 0.4 times the ``hclk`` frequency,
+with no upper bound.
 
 From the edge on which the synchronizer's output rises, ``pix_in_ready`` and
 ``pix_out_valid`` are low, and on the next edge every core register with a reset
