@@ -387,7 +387,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci test model-test bench early chain fourstate registers unit scan-sim
 
 # the README's test command, run by CI on a clean clone
-ci: model-test bench chain fourstate registers ci-place early bench-eco2 tests-eco2 early-eco2
+ci: model-test bench chain fourstate registers ci-place early bench-eco3 tests-eco3 early-eco2
 
 test: ci
 
@@ -684,4 +684,72 @@ tests-eco2: eco2-src
 	$(ECO2_SRC)/tests/chain/run.sh || status=1; \
 	$(ECO2_SRC)/tests/fourstate/run.sh || status=1; \
 	$(ECO2_SRC)/tests/registers/run.sh || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# ECO 3: a free luminance slot on a start-of-frame edge, and the command
+# holding registers' load under a fabric reset
+#
+# The copy in $(ECO3_SRC) takes release 1.3's sources, ECO 2's patches and then
+# ECO 3's. Its folder is fixed, like ECO 2's, because the patched testbench
+# reads its cases from there.
+# ---------------------------------------------------------------------------
+
+ECO3_SRC := build/eco3/src
+eco3_patches := $(sort $(wildcard eco/eco3/*.patch))
+eco3_inputs := $(eco2_inputs) $(eco3_patches)
+
+.PHONY: eco3-src
+eco3-src: $(ECO3_SRC)/design.json
+
+$(ECO3_SRC)/stamp.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(eco3_inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_SRC)/design.json: $(ECO3_SRC)/stamp.hash
+	rm -rf $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/model $(ECO3_SRC)/tests
+	mkdir -p $(ECO3_SRC)/tests
+	cp -r rtl tb model $(ECO3_SRC)/
+	cp -r tests/gen_cases.py tests/models tests/fourstate tests/chain tests/registers tests/mutants $(ECO3_SRC)/tests/
+	cp design.json $(ECO3_SRC)/design.json.new
+	for patch in $(eco2_patches) $(eco3_patches); do patch -s -d $(ECO3_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	cd $(ECO3_SRC) && python3 tests/gen_cases.py > /dev/null
+	python3 eco/eco2/copy_design.py $(ECO3_SRC)
+	mv $(ECO3_SRC)/design.json.new $@
+
+# A fabric reset must not reach the holding registers' clock gate enable or
+# their inputs through logic (flow/check_hold_load.py), on the copy's RTL, or
+# on a netlist with HOLD_NETLIST=FILE. The fault run is release 1.4's RTL,
+# whose gate enable is hold_load & ~hresetn, and it must fail there.
+HOLD_NETLIST ?=
+.PHONY: hold-load hold-load-fault
+hold-load: eco3-src
+	@mkdir -p build/eco3/logs
+	python3 flow/check_hold_load.py $(if $(HOLD_NETLIST),--netlist $(HOLD_NETLIST),--design $(ECO3_SRC)/design.json) \
+	  | tee build/eco3/logs/hold_load.log
+
+hold-load-fault: eco2-src
+	@mkdir -p build/eco3/logs
+	! python3 flow/check_hold_load.py --design $(ECO2_SRC)/design.json > build/eco3/logs/hold_load_fault.log 2>&1
+	grep -q "^FAIL hresetn reaches u_fabric.u_hold_gate.u_icg port ENA through logic" build/eco3/logs/hold_load_fault.log
+	@cat build/eco3/logs/hold_load_fault.log
+
+# The copy's model tests, then sign-off's lock, design, bench, coverage and
+# mutant checks on the ECO 3 configuration, whose extra benches hold the
+# start_edge run
+.PHONY: bench-eco3 tests-eco3
+bench-eco3: eco3-src
+	cd $(ECO3_SRC) && python3 -m pytest -q -p no:cacheprovider model/
+	signoff run signoff/czc_eco3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco3
+
+# The copy's chain, four-state and register-level benches, and the hold load
+# check with its fault run
+tests-eco3: eco3-src
+	status=0; \
+	$(ECO3_SRC)/tests/chain/run.sh || status=1; \
+	$(ECO3_SRC)/tests/fourstate/run.sh || status=1; \
+	$(ECO3_SRC)/tests/registers/run.sh || status=1; \
+	$(MAKE) hold-load || status=1; \
+	$(MAKE) hold-load-fault || status=1; \
 	exit $$status
