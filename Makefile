@@ -743,8 +743,21 @@ bench-eco3: eco3-src
 	cd $(ECO3_SRC) && python3 -m pytest -q -p no:cacheprovider model/
 	signoff run signoff/czc_eco3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco3
 
-# The copy's chain, four-state and register-level benches, and the hold load
-# check with its fault run
+# The start_edge run on release 1.4's RTL must fail, since a write to a free
+# luminance slot taken on the start edge is refused there
+.PHONY: start-edge-fault
+start-edge-fault: eco2-src eco3-src
+	@mkdir -p build/eco3/fault
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module czc_tb -Mdir build/eco3/fault/obj -o czc_tb \
+	  $(ECO2_SRC)/rtl/*.sv $(ECO3_SRC)/tests/models/*.sv $(ECO3_SRC)/tests/models/*.v $(ECO3_SRC)/tb/czc_tb_driver.sv \
+	  $(ECO3_SRC)/tb/czc_tb.sv > build/eco3/fault/build.log 2>&1 || { tail -20 build/eco3/fault/build.log; exit 1; }
+	build/eco3/fault/obj/czc_tb +test=start_edge +seed=16 > build/eco3/fault/start_edge.log 2>&1 || true
+	! grep -q "^BENCH PASS" build/eco3/fault/start_edge.log
+	grep -q "^BENCH FAIL command write .*: got ERROR, expected OKAY" build/eco3/fault/start_edge.log
+	@grep -E "^timed write .*E\+0\)|^BENCH FAIL" build/eco3/fault/start_edge.log
+
+# The copy's chain, four-state and register-level benches, the hold load check
+# and the fault runs of both checks
 tests-eco3: eco3-src
 	status=0; \
 	$(ECO3_SRC)/tests/chain/run.sh || status=1; \
@@ -752,4 +765,5 @@ tests-eco3: eco3-src
 	$(ECO3_SRC)/tests/registers/run.sh || status=1; \
 	$(MAKE) hold-load || status=1; \
 	$(MAKE) hold-load-fault || status=1; \
+	$(MAKE) start-edge-fault || status=1; \
 	exit $$status

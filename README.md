@@ -135,10 +135,14 @@ under `$FLOW_HOME`. It runs:
   an illegal SRAM or a loose supply pin, and the floorplan, spare and scan check
   (`make ci-place`);
 - `signoff run --early` on the placed database (`make early`);
-- ECO 2's patched copy: its model tests and `signoff run signoff/czc_eco2.toml
-  --only lock,design,bench,coverage,mutants` (`make bench-eco2`), its chain,
-  four-state and register-level tests (`make tests-eco2`), and its configuration's
-  `--early` on the same placed database (`make early-eco2`).
+- ECO 3's patched copy in `build/eco3/src` (release 1.3's sources with ECO 2's
+  and then ECO 3's patches, `make eco3-src`): its model tests and `signoff run
+  signoff/czc_eco3.toml --only lock,design,bench,coverage,mutants` (`make
+  bench-eco3`), and its chain, four-state and register-level tests, the check that
+  a fabric reset cannot reach the command holding registers' load
+  (`flow/check_hold_load.py`), and the fault runs of that check and of the
+  `start_edge` run on release 1.4's RTL (`make tests-eco3`);
+- ECO 2's configuration's `--early` on the same placed database (`make early-eco2`).
 
 It takes about 15 minutes. `make place` continues to detailed placement, `make
 unit` runs the units' own benches, and `python3 tests/mutants/prove.py` the
@@ -150,13 +154,14 @@ equivalence proofs of two surviving mutants.
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `eco/eco2/` | ECO 2: the RTL, testbench, model and case patches, and the spare connections that `flow/eco2.tcl` makes |
+| `eco/eco3/` | ECO 3: the RTL, testbench and case patches, applied after ECO 2's |
 | `rtl/` | SystemVerilog, one module per file, top `czc` |
 | `model/` | bit-exact reference model and its tests |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases (`tests/gen_cases.py`), SRAM and clock-gate models, unit benches, chain, four-state and register-level tests, mutant proofs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage (the spare stage is `spares.tcl`), and the own checks |
-| `signoff/` | sign-off configurations (`czc.toml` for release 1.3's layout, `czc_eco2.toml` for the ECO's); `czc.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configurations (`czc.toml` for release 1.3's layout, `czc_eco2.toml` and `czc_eco3.toml` for the ECOs'); `czc.limits.toml` holds the specification's limits |
 | `runs/` | run records and pictures |
 
 ## Hand-off
