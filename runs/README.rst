@@ -374,8 +374,8 @@ and all three corners (or the flow's own report of it at FF), and the run route 
 clock figures in ``route_2.rst`` are superseded: the clock report then timed the
 routed tree without its wires, as ``route_3.rst`` explains.
 
-Mutation runs of the testbench are recorded in ``mutants_1.rst`` and ``mutants_2.rst``, and
-those of ECO 2's patched copy in ``mutants_3.rst``.
+Mutation runs of the testbench are recorded in ``mutants_1.rst`` and ``mutants_2.rst``,
+those of ECO 2's patched copy in ``mutants_3.rst``, and those of ECO 3's in ``mutants_4.rst``.
 
 Cell growth after placement, by class, is recorded in ``cell_growth.rst`` (runs
 signoff 4 and 5, and release 1.1's runs signoff 7 and 8).
