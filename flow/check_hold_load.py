@@ -9,6 +9,7 @@ or any input but the clock of a register clocked by that gate.
 """
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -28,14 +29,15 @@ CLOCK_PORTS = {"CLK", "clk"}
 
 def libraries(netlist):
     lib = os.path.join(PLATFORM, "lib", "NLDM")
-    files = [os.path.join(lib, f"asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib") for vt in ("LVT", "SLVT")]
-    if netlist:
-        files += [os.path.join(lib, f"asap7sc7p5t_{group}_{vt}_TT_nldm_211120.lib.gz")
-                  for group in ("AO", "INVBUF", "OA", "SIMPLE") for vt in ("LVT", "SLVT")]
-    files += [os.path.join(lib, f"{ram}.lib") for ram in ("fakeram_256x128", "fakeram7_256x256", "fakeram7_64x256")]
-    for path in files:
-        if not os.path.isfile(path):
-            sys.exit(f"FAIL no library {path}")
+    groups = ("SEQ", "AO", "INVBUF", "OA", "SIMPLE") if netlist else ("SEQ",)
+    patterns = [f"asap7sc7p5t_{group}_{vt}_TT_nldm_*.lib*" for group in groups for vt in ("LVT", "SLVT")]
+    patterns += [f"{ram}.lib" for ram in ("fakeram_256x128", "fakeram7_256x256", "fakeram7_64x256")]
+    files = []
+    for pattern in patterns:
+        found = sorted(glob.glob(os.path.join(lib, pattern)))
+        if len(found) != 1:
+            sys.exit(f"FAIL {len(found)} libraries match {pattern} in {lib}")
+        files += found
     return files
 
 
