@@ -321,7 +321,7 @@ on the outputs and 2 fF on ``chain_out_*`` (a twin's input).
      - 1.25 ns
    * - the falling edge (assertion) of ``hresetn``
      - asynchronous
-     - a bound on its wire, no hold check
+     - 1.25 ns as a bound on its wire, no hold check
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 400 ps
