@@ -16,6 +16,7 @@ SHELL := /bin/bash
 DESIGN ?= design.json
 OUT ?= build/czc
 ECO2 ?= build/eco2
+ECO3 ?= build/eco3
 PARAMS ?= TAPS 9
 CLOCK_PS ?= 1000
 THREADS ?= 8
@@ -159,7 +160,7 @@ $(OUT)/stamps/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(inputs_$*); echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-ifneq ($(OUT),$(ECO2))
+ifeq ($(filter $(OUT),$(ECO2) $(ECO3)),)
 $(foreach stage,1_synth $(stages),$(eval $(OUT)/stamps/$(stage).hash: $(filter $(OUT)/%,$(inputs_$(stage)))))
 endif
 
@@ -176,8 +177,8 @@ kit_mark := sed -E 's/^( *cell \(\w*x(1)?p[0-9]+\w*\) *\{)/\1\n    dont_use : tr
 	cp $(platform)/lib/NLDM/{fakeram_256x128,fakeram7_256x256,fakeram7_64x256}.lib $(@D)
 	touch $@
 
-# The ECO's folder has its own synthesis and final stage, at the end
-ifneq ($(OUT),$(ECO2))
+# The ECOs' folders have their own synthesis and final stage, at the end
+ifeq ($(filter $(OUT),$(ECO2) $(ECO3)),)
 $(OUT)/1_synth.v $(OUT)/1_synth.roles &: $(OUT)/stamps/1_synth.hash $(OUT)/kit/.done
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	yosys -c flow/synth.tcl > $(OUT)/logs/1_synth.log 2>&1 || { tail -20 $(OUT)/logs/1_synth.log; exit 1; }
@@ -351,9 +352,10 @@ model-check-fault:
 # them into one folder with a manifest. It runs after make signoff's stages
 # and views, and fails on a file that is missing, empty or older than the
 # final database.
-# HANDOFF_BLOCK picks the block: eco2, release 1.4 (the default), or base,
-# release 1.3 in $(OUT).
-HANDOFF_BLOCK ?= eco2
+# HANDOFF_BLOCK picks the block: eco3, release 1.5 (the default), eco2,
+# release 1.4, or base, release 1.3 in $(OUT). The ECO 3 block's constraints
+# are its patched copy's.
+HANDOFF_BLOCK ?= eco3
 HANDOFF := $(OUT)/handoff
 export CZC_HANDOFF := $(HANDOFF)
 .PHONY: handoff handoff-set
@@ -362,9 +364,12 @@ handoff: handoff-set
 else ifeq ($(HANDOFF_BLOCK),eco2)
 handoff:
 	$(MAKE) handoff-set OUT=$(ECO2) CZC_FINAL_WRITER="ECO 2 stage (flow/eco2.tcl)"
+else ifeq ($(HANDOFF_BLOCK),eco3)
+handoff:
+	$(MAKE) handoff-set OUT=$(ECO3) CZC_SDC=$(ECO3_SDC) CZC_FINAL_WRITER="ECO 3 stage (flow/eco3.tcl)"
 else
 handoff:
-	@echo "HANDOFF_BLOCK is eco2 or base, not '$(HANDOFF_BLOCK)'"; exit 1
+	@echo "HANDOFF_BLOCK is eco3, eco2 or base, not '$(HANDOFF_BLOCK)'"; exit 1
 endif
 
 handoff-set: $(OUT)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
@@ -387,7 +392,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci test model-test bench early chain fourstate registers unit scan-sim
 
 # the README's test command, run by CI on a clean clone
-ci: model-test bench chain fourstate registers ci-place early bench-eco2 tests-eco2 early-eco2
+ci: model-test bench chain fourstate registers ci-place early bench-eco2 tests-eco2 early-eco3
 
 test: ci
 
@@ -401,9 +406,13 @@ early: $(OUT)/3_3_stitch.odb
 	signoff run signoff/czc.toml --early $(OUT)/3_3_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # ECO 2's configuration on the same placed database: its constraints are release 1.3's
-.PHONY: early-eco2
+.PHONY: early-eco2 early-eco3
 early-eco2: eco2-src $(OUT)/3_3_stitch.odb
 	signoff run signoff/czc_eco2.toml --early $(OUT)/3_3_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_eco2
+
+# ECO 3's configuration on the same placed database, with the patched copy's constraints
+early-eco3: $(ECO3_SRC)/design.json $(ECO3_SDC)/czc_func.sdc $(ECO3_SDC)/czc_shift.sdc $(OUT)/3_3_stitch.odb
+	signoff run signoff/czc_eco3.toml --early $(OUT)/3_3_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_eco3
 
 chain:
 	tests/chain/run.sh
@@ -419,15 +428,21 @@ unit:
 	tests/unit/run_coef.sh
 	tests/unit/run_fabric_gain.sh
 
-# Whole sign-off from the committed files: the flow to GDS and the views, the
-# signoff command, and the own checks of what it does not measure, for
-# release 1.3 and then for ECO 2 on its database. Every part runs, and the
-# target fails if any part failed. make handoff then gathers the hand-off set.
-# SIGNOFF_ARGS=--record has the run write runs/signoff.csv, the figures that
-# the record check compares later runs with.
+# Whole sign-off from the committed files: release 1.3's flow to GDS and
+# the views, ECO 2's stage, GDS and views on its database, and then ECO 3's
+# sign-off on that (signoff-eco3 below): the signoff command and the own
+# checks of what it does not measure. make handoff then gathers the ECO 3
+# block's hand-off set. signoff-base and signoff-eco2 sign off release 1.3
+# and ECO 2 on their own. Every part runs, and a target fails if any part
+# failed. SIGNOFF_ARGS=--record has the run write runs/signoff.csv, the
+# figures that the record check compares later runs with.
 SIGNOFF_ARGS ?=
-.PHONY: signoff targets
+.PHONY: signoff signoff-base targets
 signoff: $(OUT)/6_final.gds views
+	$(MAKE) gds views OUT=$(ECO2)
+	$(MAKE) signoff-eco3
+
+signoff-base: $(OUT)/6_final.gds views
 	status=0; \
 	signoff run signoff/czc.toml -j $(SIGNOFF_JOBS) --out build/signoff/czc $(SIGNOFF_ARGS) || status=1; \
 	tests/scan/run.sh $(OUT)/6_final.odb || status=1; \
@@ -442,7 +457,6 @@ signoff: $(OUT)/6_final.gds views
 	tests/fourstate/run.sh || status=1; \
 	tests/chain/run.sh || status=1; \
 	tests/registers/run.sh || status=1; \
-	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 # SLVT share, starting utilization and outline
@@ -685,3 +699,127 @@ tests-eco2: eco2-src
 	$(ECO2_SRC)/tests/fourstate/run.sh || status=1; \
 	$(ECO2_SRC)/tests/registers/run.sh || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# ECO 3: the slots in use and the holding registers' load, in metal on
+# release 1.4's final database
+#
+# make eco3-src applies the patches in eco/eco3 to a copy of the sources
+# under $(ECO3_SRC), on top of ECO 2's, and its constraints patch to a copy
+# of constraints/ in $(ECO3_SDC). The ECO's stage, sign-off, views and
+# hand-off read that copy's constraints. constraints/ stays release 1.3's,
+# which release 1.3's stages read.
+# ---------------------------------------------------------------------------
+
+ECO3_SRC := build/eco3/src
+ECO3_SDC := $(ECO3_SRC)/constraints
+
+$(ECO3_SDC)/czc_func.sdc $(ECO3_SDC)/czc_shift.sdc: $(ECO3_SRC)/design.json
+
+# Synthesis of the patched copy with the base's script and settings, for
+# sign-off's equivalence check only
+eco3_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+$(ECO3)/stamps/1_synth.hash: FORCE $(ECO3_SRC)/design.json
+	@mkdir -p $(@D)
+	@{ sha256sum $(eco3_rtl) flow/synth.tcl flow/abc.script; echo "$(PARAMS) $(CLOCK_PS) $(top)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3)/1_synth.v $(ECO3)/1_synth.roles &: $(ECO3)/stamps/1_synth.hash $(ECO3)/kit/.done
+	@mkdir -p $(ECO3)/logs $(ECO3)/reports
+	CZC_OUT=$(ECO3) CZC_KIT=$(ECO3)/kit CZC_FILES="$(eco3_rtl)" yosys -c flow/synth.tcl > $(ECO3)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO3)/logs/1_synth.log; exit 1; }
+	@grep -E "^ +[0-9]+ +\S+ +cells$$|Chip area" $(ECO3)/reports/synth_stat.txt
+
+.PHONY: eco3-synth
+eco3-synth: $(ECO3)/1_synth.v
+
+# The ECO stage on release 1.4's final database (flow/eco3.tcl): the spare
+# connections of eco/eco3/connections.tsv, routed, to the final database,
+# DEF, netlist and SPEF, timed with the patched copy's constraints. Release
+# 1.4's stamp stands for its database.
+ECO3_BASE ?= $(ECO2)
+eco3_stage_inputs := $(ECO3_BASE)/stamps/6_final.hash eco/eco3/connections.tsv flow/eco3.tcl flow/common.tcl \
+  flow/clocks.tcl flow/extract.tcl flow/report_cells.tcl $(ECO3_SDC)/czc_func.sdc
+eco3_run = CZC_STAGE=eco3 CZC_KIT=$(ECO3)/kit CZC_ECO_BASE=$(ECO3_BASE) CZC_ECO_TABLE=eco/eco3/connections.tsv \
+  CZC_SDC=$(ECO3_SDC) openroad -no_init -exit -threads $(THREADS) flow/eco3.tcl
+
+$(ECO3)/stamps/6_final.hash: FORCE $(ECO3_SDC)/czc_func.sdc
+	@mkdir -p $(@D)
+	@{ sha256sum $(eco3_stage_inputs); echo "$(THREADS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3)/6_final.odb: $(ECO3)/stamps/6_final.hash $(ECO3_BASE)/6_final.odb $(ECO3)/kit/.done
+	@mkdir -p $(ECO3)/logs $(ECO3)/reports
+	cp $(ECO3_BASE)/reports/floorplan.txt $(ECO3_BASE)/reports/scan_chains.txt $(ECO3)/reports/
+	CZC_OUT=$(ECO3) $(eco3_run) > $(ECO3)/logs/eco3.log 2>&1 || { tail -30 $(ECO3)/logs/eco3.log; exit 1; }
+	@grep -hE "^(eco3|cells|[0-9_a-z]+: WNS|hold )" $(ECO3)/logs/eco3.log || true
+
+.PHONY: eco3
+eco3: $(ECO3)/6_final.odb
+
+# The ECO stage must stop on a used spare moved by one site, before it routes
+.PHONY: eco3-fault
+eco3-fault: $(ECO3)/kit/.done $(ECO3_SDC)/czc_func.sdc
+	@mkdir -p $(ECO3)/fault/logs $(ECO3)/fault/reports
+	! CZC_OUT=$(ECO3)/fault CZC_ECO_FAULT=move $(eco3_run) > $(ECO3)/fault/logs/eco3.log 2>&1
+	grep -q "^eco3: cells added 0, removed 0, moved 1, resized 0" $(ECO3)/fault/logs/eco3.log
+	grep -q "a metal change must leave every cell as it is" $(ECO3)/fault/logs/eco3.log
+	! grep -q "DRT-" $(ECO3)/fault/logs/eco3.log
+	@grep -E "^eco3: cells|every cell as it is" $(ECO3)/fault/logs/eco3.log
+
+# ECO 3's sign-off: the signoff command on its own configuration, and the own
+# checks that apply to a metal change. The floorplan check takes the spares of
+# both ECOs as used. The clock tree's database, the cell growth from placement
+# and the floorplan fault targets are release 1.3's, checked by signoff-base.
+.PHONY: signoff-eco3
+signoff-eco3: $(ECO3_SRC)/design.json $(ECO3)/1_synth.v $(ECO3)/6_final.odb
+	$(MAKE) gds views OUT=$(ECO3) CZC_SDC=$(ECO3_SDC)
+	status=0; \
+	signoff run signoff/czc_eco3.toml -j $(SIGNOFF_JOBS) --out build/signoff/czc_eco3 $(SIGNOFF_ARGS) || status=1; \
+	tests/scan/run.sh $(ECO3)/6_final.odb || status=1; \
+	$(MAKE) clock-report OUT=$(ECO3) CLOCK_ODB=$(ECO3)/6_final.odb CZC_SDC=$(ECO3_SDC) || status=1; \
+	CZC_SPARES_USED=$(ECO3)/spares_used.txt $(MAKE) check-floorplan OUT=$(ECO3) CHECK_ODB=$(ECO3)/6_final.odb || status=1; \
+	$(MAKE) abutment OUT=$(ECO3) || status=1; \
+	$(MAKE) model-check OUT=$(ECO3) || status=1; \
+	$(MAKE) targets OUT=$(ECO3) || status=1; \
+	$(MAKE) power-breakdown OUT=$(ECO3) POWER_SIGNOFF=build/signoff/czc_eco3 || status=1; \
+	$(MAKE) eco3-masks || status=1; \
+	$(MAKE) eco3-masks-fault || status=1; \
+	$(MAKE) eco3-fault || status=1; \
+	$(ECO3_SRC)/tests/fourstate/run.sh || status=1; \
+	$(ECO3_SRC)/tests/chain/run.sh || status=1; \
+	$(ECO3_SRC)/tests/registers/run.sh || status=1; \
+	exit $$status
+
+# Masks that ECO 3 costs: release 1.4's and the ECO's GDS compared layer by
+# layer. Only the layers that the frozen table leaves open may differ, and the
+# LEF abstract must be release 1.4's byte for byte.
+ECO3_OPEN_LAYERS := M1,M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
+.PHONY: eco3-masks eco3-masks-fault eco3-base-views
+eco3-base-views:
+	$(MAKE) gds OUT=$(ECO3_BASE)
+	test -s $(ECO3_BASE)/views/czc.lef || $(MAKE) views OUT=$(ECO3_BASE)
+
+eco3-masks: $(ECO3)/6_final.gds eco3-base-views
+	@mkdir -p $(ECO3)/reports $(ECO3)/logs
+	$(PYTHON_EXE) flow/gds_xor.py --base $(ECO3_BASE)/6_final.gds --change $(ECO3)/6_final.gds \
+	  --layers $(platform)/KLayout/asap7.lyp --allowed $(ECO3_OPEN_LAYERS) \
+	  --report $(ECO3)/reports/gds_xor.txt --shapes $(ECO3)/reports/gds_xor_shapes.txt > $(ECO3)/logs/gds_xor.log 2>&1 \
+	  || { tail -20 $(ECO3)/logs/gds_xor.log; exit 1; }
+	@grep -E "^(instances|layers that differ|PASS)" $(ECO3)/logs/gds_xor.log
+	cmp $(ECO3_BASE)/views/czc.lef $(ECO3)/views/czc.lef
+	@echo "LEF equal to release 1.4's"
+
+# The comparison must fail when a layer that differs is not open
+eco3-masks-fault: $(ECO3)/6_final.gds eco3-base-views
+	@mkdir -p $(ECO3)/logs
+	! $(PYTHON_EXE) flow/gds_xor.py --base $(ECO3_BASE)/6_final.gds --change $(ECO3)/6_final.gds \
+	  --layers $(platform)/KLayout/asap7.lyp --allowed M1,V1 --report $(ECO3)/reports/gds_xor_fault.txt \
+	  > $(ECO3)/logs/gds_xor_fault.log 2>&1
+	grep -q "^FAIL layers outside .* differ: .*M2" $(ECO3)/logs/gds_xor_fault.log
+	! $(PYTHON_EXE) flow/gds_xor.py --base $(ECO3)/6_final.gds --change $(ECO3)/6_final.gds \
+	  --layers $(platform)/KLayout/asap7.lyp --allowed $(ECO3_OPEN_LAYERS) --report $(ECO3)/reports/gds_xor_same.txt \
+	  > $(ECO3)/logs/gds_xor_same.log 2>&1
+	grep -q "^FAIL no layer differs" $(ECO3)/logs/gds_xor_same.log
+	@grep -h "^FAIL" $(ECO3)/logs/gds_xor_fault.log $(ECO3)/logs/gds_xor_same.log

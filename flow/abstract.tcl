@@ -9,7 +9,7 @@ read_corner ss
 set_wire_parasitics
 read_spef $out/6_final.spef
 set ::clock_tree_built 1
-read_sdc constraints/czc_func.sdc
+read_sdc [expr {[info exists ::env(CZC_SDC)] ? $::env(CZC_SDC) : "constraints"}]/czc_func.sdc
 
 write_abstract_lef -bloat_occupied_layers $views/czc.lef
 write_sdc $views/czc.sdc

@@ -2,14 +2,16 @@
 # register and SRAM clock pin (functional mode), and the slew at every pin of
 # the clock network against the constraints' clock-path transition limit.
 # CZC_REPORT_ODB names the database, CZC_REPORT_CORNER the corner (ss, tt,
-# ff), CZC_REPORT_MODE the mode (func, shift); CZC_REPORT_SDC may replace the
+# ff), CZC_REPORT_MODE the mode (func, shift); CZC_SDC may name the folder of
+# the constraints (an ECO's patched copy), CZC_REPORT_SDC may replace the
 # mode's constraints, and CZC_INSERTION_LIMIT and CZC_SKEW_LIMIT (ps) the
 # limits. A routed database's wires are extracted and read back as a SPEF.
 source $::env(CZC_FLOW)/common.tcl
 source $::env(CZC_FLOW)/clocks.tcl
 set corner $::env(CZC_REPORT_CORNER)
 set mode $::env(CZC_REPORT_MODE)
-set sdc [expr {[info exists ::env(CZC_REPORT_SDC)] ? $::env(CZC_REPORT_SDC) : "constraints/czc_$mode.sdc"}]
+set sdc_folder [expr {[info exists ::env(CZC_SDC)] ? $::env(CZC_SDC) : "constraints"}]
+set sdc [expr {[info exists ::env(CZC_REPORT_SDC)] ? $::env(CZC_REPORT_SDC) : "$sdc_folder/czc_$mode.sdc"}]
 set name [file rootname [file tail $::env(CZC_REPORT_ODB)]]
 set insertion_limit [expr {[info exists ::env(CZC_INSERTION_LIMIT)] ? $::env(CZC_INSERTION_LIMIT) : 350.0}]
 set skew_limit [expr {[info exists ::env(CZC_SKEW_LIMIT)] ? $::env(CZC_SKEW_LIMIT) : 80.0}]

@@ -7,6 +7,7 @@ file mkdir $folder
 # {file source writer}. The SDCs are already in the folder.
 set final [expr {[info exists ::env(CZC_FINAL_WRITER)] ? $::env(CZC_FINAL_WRITER) : "final stage (flow/final.tcl)"}]
 set models "make views (flow/views.tcl)"
+set sdc_folder [expr {[info exists ::env(CZC_SDC)] ? $::env(CZC_SDC) : "constraints"}]
 set contents [list \
     [list czc.gds $out/6_final.gds "make gds (KLayout def2stream of 6_final.def)"] \
     [list czc.lef $views/czc.lef "make views (flow/abstract.tcl)"] \
@@ -19,7 +20,7 @@ foreach corner {ss tt ff} {
     }
 }
 foreach mode {func shift} {
-    lappend contents [list czc_$mode.sdc $folder/czc_$mode.sdc "make handoff (flow/handoff_sdc.tcl, constraints/czc_$mode.sdc at ss)"]
+    lappend contents [list czc_$mode.sdc $folder/czc_$mode.sdc "make handoff (flow/handoff_sdc.tcl, $sdc_folder/czc_$mode.sdc at ss)"]
 }
 
 # Every file must be there, not empty, and no older than the final database,

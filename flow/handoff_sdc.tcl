@@ -29,7 +29,8 @@ read_spef $out/6_final.spef
 # written file holds them as delays from a reference register's clock pin, so
 # it reads without the sign-off command's SDC procedures.
 set ::clock_tree_built 1
-read_sdc constraints/czc_$mode.sdc
+set sdc [expr {[info exists ::env(CZC_SDC)] ? $::env(CZC_SDC) : "constraints"}]/czc_$mode.sdc
+read_sdc $sdc
 file mkdir $folder
 write_sdc -no_timestamp $folder/czc_$mode.sdc
-puts "handoff: czc_$mode.sdc from constraints/czc_$mode.sdc at ss"
+puts "handoff: czc_$mode.sdc from $sdc at ss"

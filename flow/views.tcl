@@ -45,7 +45,8 @@ read_spef -max $parasitics(late)
 # its own. write_timing_model would count the clock port's driving cell into
 # every arc. It sets the loads aside, but its arcs still carried them: with the
 # constraints' 2 fF on chain_out_* they came out about 6 ps slow.
-set file [open constraints/czc_func.sdc]
+set sdc_folder [expr {[info exists ::env(CZC_SDC)] ? $::env(CZC_SDC) : "constraints"}]
+set file [open $sdc_folder/czc_func.sdc]
 set text [read $file]
 close $file
 set unloaded $::env(CZC_DERATED)/$corner/czc_func_unloaded.sdc
