@@ -769,8 +769,9 @@ eco3-fault: $(ECO3)/kit/.done $(ECO3_SDC)/czc_func.sdc
 	@grep -E "^eco3: cells|every cell as it is" $(ECO3)/fault/logs/eco3.log
 
 # ECO 3's sign-off: the signoff command on its own configuration, and the own
-# checks that apply to a metal change. The floorplan check takes the spares of
-# both ECOs as used. The clock tree's database, the cell growth from placement
+# checks that apply to a metal change, the hold load check on the final
+# netlist among them. The floorplan check takes the spares of both ECOs as
+# used. The clock tree's database, the cell growth from placement
 # and the floorplan fault targets are release 1.3's, checked by signoff-base.
 .PHONY: signoff-eco3
 signoff-eco3: $(ECO3_SRC)/design.json $(ECO3)/1_synth.v $(ECO3)/6_final.odb
@@ -790,6 +791,7 @@ signoff-eco3: $(ECO3_SRC)/design.json $(ECO3)/1_synth.v $(ECO3)/6_final.odb
 	$(ECO3_SRC)/tests/fourstate/run.sh || status=1; \
 	$(ECO3_SRC)/tests/chain/run.sh || status=1; \
 	$(ECO3_SRC)/tests/registers/run.sh || status=1; \
+	$(MAKE) hold-load HOLD_NETLIST=$(ECO3)/6_final.v || status=1; \
 	exit $$status
 
 # Masks that ECO 3 costs: release 1.4's and the ECO's GDS compared layer by

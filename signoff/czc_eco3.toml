@@ -35,16 +35,17 @@ model = ["tests/models/fakeram7_256x256.sv"]
 name = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.sv"]
 
-# tall frame, angle range and late-sync flags
+# tall frame, angle range and late-sync flags, table writes on a start edge
 # design.json already holds the twelve runs that a bench may have, so the
-# 2,562-row frame that reaches the gain-row clamp and the ANGLE_RANGE and
-# LATE_SYNC cases run as a second bench of the same top. They count for
-# coverage and mutants, but not at a release.
+# 2,562-row frame that reaches the gain-row clamp, the ANGLE_RANGE and
+# LATE_SYNC cases and the table writes swept across a frame's start edge run
+# as a second bench of the same top. They count for coverage and mutants, but
+# not at a release.
 [[extra_bench]]
 top = "czc_tb"
 files = ["build/eco3/src/tb/czc_tb_driver.sv", "build/eco3/src/tb/czc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=gain_clamp +seed=13", "+test=angle_range +seed=14", "+test=late_sync +seed=15"]
+plusargs = ["+test=gain_clamp +seed=13", "+test=angle_range +seed=14", "+test=late_sync +seed=15", "+test=start_edge +seed=16"]
 
 # scan is stitched by the flow after synthesis
 [[inserted]]

@@ -20,11 +20,11 @@
 +# budget: its setup check bounds the wire to every fabric register.
 +set_input_delay {*}$fabric -max 1250 [get_ports hresetn]
 +set_input_delay {*}$fabric -min 0 [get_ports hresetn]
-+# hresetn: no hold check on the assertion, which can come at any time.
-+# Registers that take the fall on different hclk edges cannot send the core a
-+# command with fields that were not loaded, since neither the command holding
-+# registers nor their clock gate's enable depend on hresetn (the fabric reset
-+# check of make tests-eco3).
++# hresetn: no hold check on the assertion, which can come at any time, so
++# each register that samples it may take it an edge apart from the others.
++# That is safe because hresetn reaches neither the command holding registers'
++# clock gate enable nor their inputs through logic (the hold load check,
++# make hold-load, on the RTL and on the final netlist).
 +set_false_path -hold -fall_from [get_ports hresetn]
 +
  # Scan ports, 40% of the period of the clock that shifts them; chain 7 shifts
