@@ -13,14 +13,14 @@ synth = "$build/1_synth.v"
 odb = "$build/$stage.odb"
 gds = "$build/6_final.gds"
 
-# modes
+# modes, from the patched copy's constraints
 [[mode]]
 name = "func"
-sdc = ["constraints/czc_func.sdc"]
+sdc = ["build/eco3/src/constraints/czc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/czc_shift.sdc"]
+sdc = ["build/eco3/src/constraints/czc_shift.sdc"]
 
 # SRAM macros and their whole-word simulation models
 [[macro]]
@@ -119,17 +119,16 @@ max = 122.045
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
 
-# ECO 2 in metal on release 1.3's final database
+# ECO 3 in metal on release 1.4's final database
 [frozen]
-start = "build/czc/6_final.odb"
+start = "build/eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# The check holds the layers listed here. The routed change touches M1 to M6
-# and V1 to V5 (the VIA12 enclosures count as M1), as this check's items
-# showed with every signal layer listed, so the rest of the stack is held.
+# The check holds the layers listed here, the ones that the routed change
+# does not touch.
 layers = ["M7", "V6", "M8", "V7", "M9", "V8"]
-reason = "ECO 2 adds the late-sync flag in metal: spare inputs leave their tie nets, two read-mux inputs are re-pointed to spare outputs, and only the nets whose pins changed are routed again, with every cell and the fill in place"
+reason = "ECO 3 mends the slots in use and the command holding registers' load in metal: four spare NOR2 gates take the starting frame id's record out of the slots in use, one gate input of the holding registers' clock-gate enable moves from hresetn onto a spare module's tie net, and only the nets whose pins changed are routed again, with every cell and the fill in place"
 
-# ECO 2 targets (specification, Release 1.4 targets)
+# ECO 3 targets
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -146,27 +145,28 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Slack may fall at most 5 ps below release 1.3's release run (run signoff
-# 14), and never below zero: hold at FF was +1.2 ps there
+# Slack may fall at most 5 ps below release 1.4's release run (run signoff
+# 15; the functional SS setup figure is exact, the others to 0.1 ps), and
+# never below zero: hold at FF was +1.2 ps there
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.040789
+min = 0.040778
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
-min = 0.017206
+min = 0.0171
 
 [[goal]]
 figure = "setup_slack_func_TT_ns"
-min = 0.183747
+min = 0.1833
 
 [[goal]]
 figure = "hold_slack_func_TT_ns"
-min = 0.008563
+min = 0.0085
 
 [[goal]]
 figure = "setup_slack_func_FF_ns"
-min = 0.25142
+min = 0.2512
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
@@ -174,23 +174,23 @@ min = 0.0
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 0.365248
+min = 0.3663
 
 [[goal]]
 figure = "hold_slack_shift_SS_ns"
-min = 0.017206
+min = 0.0171
 
 [[goal]]
 figure = "setup_slack_shift_TT_ns"
-min = 0.534721
+min = 0.5346
 
 [[goal]]
 figure = "hold_slack_shift_TT_ns"
-min = 0.008563
+min = 0.0085
 
 [[goal]]
 figure = "setup_slack_shift_FF_ns"
-min = 0.622166
+min = 0.6221
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
