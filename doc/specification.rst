@@ -1351,6 +1351,135 @@ Release 1.4 targets
    * - Nets rerouted, spares used and spares left in each unit's region
      - recorded
 
+ECO 3: slots in use and the holding registers' load
+---------------------------------------------------
+
+ECO 3 mends two faults of release 1.4's RTL, in metal alone. It starts from
+release 1.4's routed database and is made from its spare cells, with every placed
+cell, fill included, and every base layer as they are. No port, pin, register,
+port constraint or register value changes, and ``ID`` stays 0x435A4303.
+
+Function
+~~~~~~~~
+
+A luminance-map slot is in use while a frame whose slot pair contains it is active
+(Table commands). The gain builder keeps a record of the slot pair for each frame
+id, which takes the new pair on the edge after ``frame_start``, while the frame's
+bit of ``frame_active`` is already set in the ``frame_start`` cycle. In release
+1.4 the slots-in-use logic counted that record in the ``frame_start`` cycle with
+the pair of the last frame of the same id. A write to a slot of that old pair,
+taken on the edge that accepts the start-of-frame pixel, was then refused with
+ERROR and not performed although no active frame used the slot. For example,
+after a frame X on select 1 (slots 1 and 2) and three frames on select 3 (slots 0
+and 0), the fourth frame takes X's id, and a write to word 80 (slot 1) taken on
+its start edge was refused. After a core reset every record holds slots 0 and 0,
+so the first frame of each id on select 1 refused a write to slot 0 on its start
+edge in the same way. ECO 3 leaves the starting id's record out in that cycle:
+
+.. code-block:: text
+
+   in_use(s) = frame_start & (s in the new pair)
+             | OR over id of frame_active[id] & ~(frame_start & frame_id == id)
+                             & (s in the record of id)
+
+The kernel unit's bank-in-use logic already counts the starting id with its new
+bank alone, and the gain builder's other per-frame-id records (the angle weight
+and its valid bit) are read two or more edges after a start, when they hold the
+new frame's values.
+
+The command holding registers load through a clock gate. In release 1.4 its
+enable was ``hold_load & ~hresetn``, and ``command_request`` took ``hresetn`` as
+its synchronous reset on the same edge. An assertion of ``hresetn`` inside the
+setup and hold window of the edge that raises ``command_request`` could let the
+request rise while the gate blocked the load, or passed a runt clock that only
+some holding registers took. The core then performed the previous command again,
+or a mix of two. ECO 3 takes ``hresetn`` out of the enable, which becomes
+``hold_load``. ``hold_load`` needs an idle core and the start state, so the
+registers load on every edge on which the request can rise, whatever the reset
+does, and no command is using them then (Fabric reset).
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mends are made in the logic that synthesis already built, so they need no
+spare flop. In release 1.4's final netlist each of the three slots' terms reads
+``frame_active[id]`` through an inverter on the flag's ``QN``, and the decode
+``frame_start & frame_id == id`` exists for each id, since it loads the id's
+record. One ``NOR2`` a frame id, of the flag's ``QN`` and that decode, gives
+``frame_active[id] & ~(frame_start & frame_id == id)`` and takes the slots' three
+inputs that read the flag. The clock gate's enable ``u_fabric.hold_enable`` is a
+``NOR2`` of the buffered ``~hresetn`` and ``~hold_load``. Its reset input moves onto
+``spare_13_tie``, the tie net (logic 0 from ``spare_13_low``) of the ``hclk`` module
+beside the fabric, so the gate computes ``hold_load`` and no cell is needed. The
+nets were found by query in release 1.4's final netlist, and the gates whose
+inputs move reach only the slots-in-use terms (the ``refused`` flag and the
+luminance RAM's request and write pins) and the holding registers' clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Spare
+     - Function
+     - Connections
+   * - ``spare_20_nor0``
+     - frame id 0 counts for the slots in use
+     - ``A`` on ``_00478_`` (``frame_active[0]``'s ``QN``), ``B`` on ``_18565_``
+       (the id-0 decode, from ``_51761_``); output to ``_79205_/B2``,
+       ``_79216_/B2`` and ``_79226_/B2`` in place of ``_39185_``
+   * - ``spare_41_nor0``
+     - frame id 1
+     - ``A`` on ``_00475_``, ``B`` on ``_18559_`` (from ``_51754_``); output to
+       ``_79206_/B1``, ``_79214_/B2`` and ``_79227_/B1`` in place of ``_39182_``
+   * - ``spare_20_nor1``
+     - frame id 2
+     - ``A`` on ``_00472_``, ``B`` on ``_18553_`` (from ``_51747_``); output to
+       ``_79207_/A1``, ``_79217_/A1`` and ``_79228_/A1`` in place of ``_39178_``
+   * - ``spare_41_nor1``
+     - frame id 3
+     - ``A`` on ``_00469_``, ``B`` on ``_38356_`` (from ``_77880_``); output to
+       ``_79206_/A1``, ``_79214_/A2`` and ``_79227_/A1`` in place of ``_39180_``
+   * - ``spare_13_low`` (its tie net)
+     - logic 0 for the gate enable
+     - ``_85360_/A`` moves from ``_24203_`` (``~hresetn``) to ``spare_13_tie``
+
+``spare_20`` is a module of ``u_gain_builder`` on ``clk``, about 8 um south of the
+slots' gates, and ``spare_41`` one of ``u_pixel_input``, about 17 um east of them,
+which was nearer than the gain builder's other modules. Four gates and one tie
+net of modules 13, 20 and 41 are used, and no cell outside the spares changes.
+No flop is used, so the clock tree and the scan chains stay as they are.
+
+Wires and layers
+~~~~~~~~~~~~~~~~
+
+The ECO routes only the touched nets, incrementally, on release 1.4's signal
+layers. The four new nets are 12 to 21 um long and the tie net's new branch about
+18 um (cell centres on release 1.4's placement), so they need M2 to M4, and the
+router may take one up to M6 where M4 is full. The frozen table holds M7 to M9
+and V6 to V8, as ECO 2's does, and ``base_layers`` holds the cells, taps and fill.
+The masks that differ are measured by an XOR of release 1.4's and the ECO's GDS,
+layer by layer, in the ECO's record.
+
+Release 1.5 targets
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.5
+   * - Every limit of this specification
+     - met on the ECO's layout, with SIGNOFF PASS and every own check passing
+   * - Cells added, removed, moved and resized
+     - 0 each (frozen table)
+   * - Setup and hold slack in every mode and corner
+     - at most 5 ps below release 1.4's (run signoff 15), and never negative
+   * - Ports, pins, pin order, outline, placement, base layers, clock tree
+     - equal to release 1.4's (frozen table); the LEF equal byte for byte
+   * - The two faults
+     - the ``start_edge`` bench run and the hold-load check pass on the ECO, and
+       both fail on release 1.4's RTL
+
 Release 1.3 targets
 -------------------
 
