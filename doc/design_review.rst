@@ -572,3 +572,68 @@ false path for hold.
 
 The ``chain_in_sync`` port keeps its input load (``wire1294``), and its worst paths
 are still those to the captured registers, shown on the ``net1294`` row.
+
+ECO 3: slots in use and the holding registers' load
+---------------------------------------------------
+
+The change of ECO 3 (the specification's ECO 3 section, the RTL, constraints and
+test patches, the connection table and the stage) was worked through after its
+first stage run (run eco3 1) and before its release run, against release 1.4's
+final netlist, with no part in the change. Every pin of the connection table was
+traced. ``_00478_``, ``_00475_``, ``_00472_`` and ``_00469_`` are the ``QN``
+outputs of ``frame_active[0]`` to ``[3]``, each register storing the true value.
+``_18565_``, ``_18559_``, ``_18553_`` and ``_38356_`` decode ``frame_start &
+frame_id == 0``, 1, 2 and 3 exactly, so each ``NOR2`` gives ``frame_active[id] &
+~(frame_start & frame_id == id)`` for its own id. The twelve moved pins were on the
+inverters of the matching flags, whose other loads keep the plain flag. A miter of
+the fan-in cones of the four endpoints that the moved gates reach (115 to 127
+cells), release 1.4's netlist with each flag replaced by the mended term against
+the patched netlist, was proved equal by Yosys's ``sat -prove``, and it failed with
+the id 0 and id 1 decodes swapped. ``_85360_`` is ``NOR2(~hresetn, ~hold_load)`` and
+drives only the gate's enable, so with its reset input on ``spare_13_tie`` it gives
+``hold_load``. ``make hold-load`` on release 1.4's final netlist failed on the path
+from ``hresetn`` to that enable, and passed on a copy with only that pin moved.
+The ``start_edge`` run failed on release 1.4's RTL on the work order's cases
+(slot 1, slot 2 and the first frame after a core reset) and passed on ECO 3's,
+with the kernel-store write to the old frame's bank performed on both. The
+earliest gain request of a new frame comes one edge after ``frame_start``, and the
+row interpolator reads the weight, its valid bit and the slot pair a further edge
+later, so those records already hold the new frame's values. A fabric reset on
+the edge that raises the request leaves the holding registers loaded, since
+``hold_load`` comes from ``hclk`` registers alone and their inputs come from
+registers and ``ahb_hwdata``. Two faults were found, both in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The specification's ECO 3 section says that no port constraint changes,
+       while ECO 3's constraints take the hold check off the assertion of
+       ``hresetn`` and give the port its own group. The integration notes state
+       the change, so the two documents disagree.
+     - low
+     - The section now says that the port delays stay and that the assertion
+       loses its hold check, with the reason in Fabric reset.
+     - the text
+   * - E2
+     - The mapping text says that the moved gates reach only the ``refused`` flag
+       and the luminance RAM's request and write pins. Traced forward in the
+       netlist, they also reach the RAM's ``read_pending`` register.
+     - low
+     - The text names all four endpoints.
+     - the text; sign-off's equivalence check of the ECO
+   * - E3
+     - A bus master that drives ``HWDATA`` from registers reset on the same
+       ``hresetn`` could change ``HWDATA`` on the edge that raises the request,
+       so ``hold_command`` could take the changed value.
+     - low
+     - None: AHB-Lite leaves ``HWDATA`` undefined in reset, and a slave cannot
+       guard against it. A master whose reset clears ``HWDATA`` on that edge
+       ends its command as the reset ends any bus transfer.
+     - not covered

@@ -1356,8 +1356,10 @@ ECO 3: slots in use and the holding registers' load
 
 ECO 3 mends two faults of release 1.4's RTL, in metal alone. It starts from
 release 1.4's routed database and is made from its spare cells, with every placed
-cell, fill included, and every base layer as they are. No port, pin, register,
-port constraint or register value changes, and ``ID`` stays 0x435A4303.
+cell, fill included, and every base layer as they are. No port, pin, register or
+register value changes, and ``ID`` stays 0x435A4303. The port delays stay as they
+are, and the assertion of ``hresetn`` loses its hold check, since it may come at
+any time (Fabric reset).
 
 Function
 ~~~~~~~~
@@ -1412,8 +1414,9 @@ inputs that read the flag. The clock gate's enable ``u_fabric.hold_enable`` is a
 ``spare_13_tie``, the tie net (logic 0 from ``spare_13_low``) of the ``hclk`` module
 beside the fabric, so the gate computes ``hold_load`` and no cell is needed. The
 nets were found by query in release 1.4's final netlist, and the gates whose
-inputs move reach only the slots-in-use terms (the ``refused`` flag and the
-luminance RAM's request and write pins) and the holding registers' clock gate.
+inputs move reach only the slots-in-use terms (the ``refused`` flag, the luminance
+RAM's request and write pins and its ``read_pending`` register) and the holding
+registers' clock gate.
 
 .. list-table::
    :header-rows: 1
