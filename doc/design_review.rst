@@ -633,7 +633,6 @@ registers and ``ahb_hwdata``. Two faults were found, both in the documents.
        ``hresetn`` could change ``HWDATA`` on the edge that raises the request,
        so ``hold_command`` could take the changed value.
      - low
-     - None: AHB-Lite leaves ``HWDATA`` undefined in reset, and a slave cannot
-       guard against it. A master whose reset clears ``HWDATA`` on that edge
-       ends its command as the reset ends any bus transfer.
+     - None: AHB-Lite leaves ``HWDATA`` undefined in reset, so a slave cannot
+       guard against it.
      - not covered
