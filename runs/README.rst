@@ -368,6 +368,19 @@ empty until global and detailed routing have run.
      - 0
      - 8,236
      - ``eco2_1.rst``
+   * - eco3 1
+     - 802a979
+     - ECO 3 on release 1.4's final database and ``make signoff-eco3`` (SIGNOFF
+       FAIL on the record alone; the copy's four-state test did not compile and
+       the hold load target was not yet in the tree)
+     - 54,391
+     - +45.8
+     - 0
+     - +1.2
+     - none reported
+     - 0
+     - 8,236
+     - ``eco3_1.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2
@@ -393,3 +406,6 @@ Release 1.3's ``czc_routed.png`` draws its 672 spare cells the same way.
 same colors, the spare cells in black, and in red the twelve spare cells that
 ECO 2 uses (grown by 2 um) and every shape of release 1.3's GDS that the ECO's
 differs from on any layer (``make eco2-masks``).
+``eco3_routed.png`` is the routed layout of run eco3 1 drawn the same way, with
+the five spare cells that ECO 3 uses and every shape that differs from release
+1.4's GDS in red (``make eco3-masks``).
