@@ -105,7 +105,7 @@
          command_event_count = command_event_count + 1;
          command_address_time = $realtime - hclk_drive_delay;
 +        command_take_edge = -1;
-+        if (host_addr(aph_op)[31] && (command_address_time - host_mark_time - hclk_period > 0.001 ||
++        if ((host_addr(aph_op) >> 31) != 0 && (command_address_time - host_mark_time - hclk_period > 0.001 ||
 +                                      command_address_time - host_mark_time - hclk_period < -0.001))
 +          fail($sformatf("timed command (host op %0d) at %0.3f ns, not one hclk edge after its mark at %0.3f ns",
 +                         aph_index, command_address_time, host_mark_time));
@@ -116,7 +116,7 @@
      end
      if (flags[18])
        remembered_response = response;
-+    if (flags[14] && host_addr(dph_op)[31])
++    if (flags[14] && (host_addr(dph_op) >> 31) != 0)
 +      timed_write_check(dph_op, response);
      if (flags[11] && !flags[5] && response == RESP_OKAY) begin
        alternative_ok = flags[12] || (flags[13] && remembered_response != RESP_OKAY);
