@@ -17,6 +17,8 @@ DESIGN ?= design.json
 OUT ?= build/czc
 ECO2 ?= build/eco2
 ECO3 ?= build/eco3
+ECO3_SRC := build/eco3/src
+ECO3_SDC := $(ECO3_SRC)/constraints
 PARAMS ?= TAPS 9
 CLOCK_PS ?= 1000
 THREADS ?= 8
@@ -710,9 +712,6 @@ tests-eco2: eco2-src
 # hand-off read that copy's constraints. constraints/ stays release 1.3's,
 # which release 1.3's stages read.
 # ---------------------------------------------------------------------------
-
-ECO3_SRC := build/eco3/src
-ECO3_SDC := $(ECO3_SRC)/constraints
 
 $(ECO3_SDC)/czc_func.sdc $(ECO3_SDC)/czc_shift.sdc: $(ECO3_SRC)/design.json
 
