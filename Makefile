@@ -17,6 +17,8 @@ DESIGN ?= design.json
 OUT ?= build/czc
 ECO2 ?= build/eco2
 ECO3 ?= build/eco3
+ECO3_SRC := build/eco3/src
+ECO3_SDC := $(ECO3_SRC)/constraints
 PARAMS ?= TAPS 9
 CLOCK_PS ?= 1000
 THREADS ?= 8
@@ -711,8 +713,6 @@ tests-eco2: eco2-src
 # which release 1.3's stages read.
 # ---------------------------------------------------------------------------
 
-ECO3_SRC := build/eco3/src
-ECO3_SDC := $(ECO3_SRC)/constraints
 eco3_patches := $(sort $(wildcard eco/eco3/*.patch))
 eco3_inputs := $(eco2_inputs) $(eco3_patches) $(wildcard constraints/*.sdc)
 
