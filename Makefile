@@ -622,7 +622,8 @@ $(ECO2)/6_final.odb: $(ECO2)/stamps/6_final.hash $(ECO2_BASE)/6_final.odb $(ECO2
 .PHONY: eco2
 eco2: $(ECO2)/6_final.odb
 
-# The ECO stage must stop on a used spare moved by one site, before it routes
+# The ECO stage must stop, before it routes, on a used spare moved by one
+# site and on a tie net that its module's TIELO cell does not drive
 .PHONY: eco2-fault
 eco2-fault: $(ECO2)/kit/.done
 	@mkdir -p $(ECO2)/fault/logs $(ECO2)/fault/reports
@@ -830,7 +831,8 @@ $(ECO3)/6_final.odb: $(ECO3)/stamps/6_final.hash $(ECO3_BASE)/6_final.odb $(ECO3
 .PHONY: eco3
 eco3: $(ECO3)/6_final.odb
 
-# The ECO stage must stop on a used spare moved by one site, before it routes
+# The ECO stage must stop, before it routes, on a used spare moved by one
+# site and on a tie net that its module's TIELO cell does not drive
 .PHONY: eco3-fault
 eco3-fault: $(ECO3)/kit/.done $(ECO3_SDC)/czc_func.sdc
 	@mkdir -p $(ECO3)/fault/logs $(ECO3)/fault/reports
@@ -839,6 +841,10 @@ eco3-fault: $(ECO3)/kit/.done $(ECO3_SDC)/czc_func.sdc
 	grep -q "a metal change must leave every cell as it is" $(ECO3)/fault/logs/eco3.log
 	! grep -q "DRT-" $(ECO3)/fault/logs/eco3.log
 	@grep -E "^eco3: cells|every cell as it is" $(ECO3)/fault/logs/eco3.log
+	! CZC_OUT=$(ECO3)/fault CZC_ECO_FAULT=tie $(eco3_run) > $(ECO3)/fault/logs/eco3_tie.log 2>&1
+	grep -q "spare_13_tie is not driven by a TIELO cell spare_13_low" $(ECO3)/fault/logs/eco3_tie.log
+	! grep -q "DRT-" $(ECO3)/fault/logs/eco3_tie.log
+	@grep -h "not driven by a TIELO" $(ECO3)/fault/logs/eco3_tie.log
 
 # ECO 3's sign-off: the signoff command on its own configuration, and the own
 # checks that apply to a metal change, the hold load check on the final

@@ -116,6 +116,13 @@ foreach row $rows {
     }
     if {[regexp {^(spare_[0-9]+)_tie$} $net_name -> module]} {
         set low [find_inst ${module}_low]
+
+        # CZC_ECO_FAULT=tie takes the tie cell off its net, and the stage must then stop
+        if {[info exists ::env(CZC_ECO_FAULT)] && $::env(CZC_ECO_FAULT) eq "tie"} {
+            $low setDoNotTouch 0
+            [[block] findNet $net_name] setDoNotTouch 0
+            [find_iterm $low L] disconnect
+        }
         if {$driver ne "-" || [string match spare_* $name]} {
             error "$name/$pin: only a pin outside the spares may be moved onto $net_name"
         }
