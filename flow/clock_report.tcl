@@ -54,14 +54,14 @@ if {$parasitics eq "extracted"} {
     } else {
         set clock_drivers 0
         foreach line [split $text \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string match Found* $name]} continue
-            set term [[block] findITerm $name]
+            set driver [string trim $line]
+            if {$driver eq "" || [string match Found* $driver]} continue
+            set term [[block] findITerm $driver]
             if {$term eq "NULL"} {
-                set term [[block] findBTerm $name]
+                set term [[block] findBTerm $driver]
             }
             if {$term eq "NULL"} {
-                fail "unannotated driver $name not found"
+                fail "unannotated driver $driver not found"
                 continue
             }
             set net [$term getNet]
