@@ -15,8 +15,11 @@ named. Release 1.3 is a new layout of the RTL with the angle range flag (``ID``
 modules of spare cells. Release 1.4 is release 1.3 with the late-sync flag
 (``ID`` 0x435A4303, ``STATUS`` bit 6) made in metal from twelve of those spare
 cells (ECO 2): every cell, the fill, the pins, the LEF and the clock tree are
-release 1.3's, and only wires on M1 to M6 changed. The section Release 1.3 against release 1.1 gives the
-figures that moved, and Spare cells where the spares are. Release 1.1 keeps
+release 1.3's, and only wires on M1 to M6 changed. Release 1.5 is release 1.4
+with two faults mended in metal (ECO 3) from four more spare gates and one tie
+net, again with only wires on M1 to M6 changed, and it allows ``hresetn`` to be
+asserted at any time (Resets and bring-up). The section Release 1.3 against
+release 1.1 gives the figures that moved, and Spare cells where the spares are. Release 1.1 keeps
 release 1.0's RTL, pins and outline and changes the implementation, so release
 1.0's hand-off set (commit 241a1c7, run signoff 6) differs from release 1.1's in
 the M9 straps, the Liberty figures and the power, as the section Release 1.0's
@@ -508,8 +511,10 @@ straps across a seam).
 Hand-off set
 ------------
 
-``make handoff``, run after ``make signoff``, gathers the hand-off set into
-``build/czc/handoff`` (``$(OUT)/handoff``). It fails on a file that is missing,
+``make handoff``, run after ``make signoff``, gathers the hand-off set of the
+current block (release 1.5, the ECO 3 block) into ``build/eco3/handoff``, and
+``HANDOFF_BLOCK=eco2`` or ``base`` gathers release 1.4's or release 1.3's in
+``build/eco2/handoff`` or ``build/czc/handoff``. It fails on a file that is missing,
 empty or older than the final database, and writes ``MANIFEST.txt`` with the commit
 of the checkout (marked ``dirty`` where it had local changes), the time the final
 database was written, and each file's sha256 and writer.
@@ -989,6 +994,13 @@ that ECO 2 took from keep these cells:
    * - ``spare_41``
      - ``u_pixel_input``, ``clk``
      - every cell but ``buf``
+
+ECO 3 (release 1.5) uses ``spare_20_nor0`` and ``spare_20_nor1`` (``u_gain_builder``,
+``clk``), ``spare_41_nor0`` and ``spare_41_nor1``, and moves one gate input onto
+``spare_13_tie``, so ``spare_13_low`` drives a functional pin. The specification's
+ECO 3 section gives every connection. After both ECOs 44 modules are whole, and
+``spare_20`` keeps every cell but ``nor0`` and ``nor1``, ``spare_41`` every cell but
+``buf``, ``nor0`` and ``nor1``.
 
 The command unit keeps a whole module (``spare_11``) and the fabric on ``hclk``
 keeps ``spare_14`` and the top level's ``spare_09`` and ``spare_10``, so a change of
