@@ -44,3 +44,18 @@ czc_eco2,setup_slack_ns,0.045778
 czc_eco2,synth_cells,51630
 czc_eco2,timed_endpoints,45231
 czc_eco2,wire_length_um,353628
+czc_eco3,bench_pixels_per_cycle,0.9994
+czc_eco3,cell_area_um2,8236.24
+czc_eco3,core_area_um2,32108.7
+czc_eco3,die_area_um2,32950.8
+czc_eco3,die_aspect,2.21239
+czc_eco3,excepted_endpoints,5725
+czc_eco3,exceptions,15
+czc_eco3,hold_slack_ns,0.001245
+czc_eco3,max_delays_ns,1
+czc_eco3,period_ns,1
+czc_eco3,power_mw,42.7578
+czc_eco3,setup_slack_ns,0.045778
+czc_eco3,synth_cells,51511
+czc_eco3,timed_endpoints,45231
+czc_eco3,wire_length_um,353760
