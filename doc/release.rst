@@ -1,6 +1,160 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with two faults of its RTL mended in metal alone. A
+luminance-map write taken on a frame's start edge is refused only for the slots
+that the starting frame takes, and a fabric reset may be asserted at any time
+without sending the core a command whose holding registers were not loaded
+(specification, ECO 3). The change, ECO 3, starts from release 1.4's routed
+database and connects four spare gates and one spare tie net. Every cell, the
+fill, the pins, the LEF abstract and the clock tree are release 1.4's, and only
+wires on M1 to M6 and vias V1 to V5 changed. ``ID`` stays 0x435A4303.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - Release commit
+     - 9b65988
+   * - Release run
+     - run signoff 16 (``runs/signoff_16.rst``): ``make signoff
+       SIGNOFF_ARGS=--record``, ``make handoff`` and ``signoff run --release``
+       in a fresh clone with an empty build folder. SIGNOFF PASS in step one
+       (28 passed) and with ``--release`` (29 passed, the record check 17 of
+       17); every own check passed
+   * - Earlier runs
+     - run eco3 1 (``runs/eco3_1.rst``)
+   * - Base
+     - release 1.4 (commit 59b0987, run signoff 15), rebuilt by the same ``make
+       signoff`` from the same files
+   * - RTL
+     - release 1.3's ``rtl/`` with ``eco/eco2/rtl.patch`` and then
+       ``eco/eco3/rtl.patch``, applied to a copy in ``build/eco3/src`` (``make
+       eco3-src``)
+   * - Cells
+     - 54,391, as release 1.4; 17 of the 672 spare cells are used
+
+What changed
+~~~~~~~~~~~~
+
+- The gain builder's slots in use leave out the record of the frame id that
+  starts in the cycle, so a write to a slot that only the previous frame of that
+  id used is performed on the start edge. Four spare ``NOR2`` gates, two of
+  module 20 (gain builder) and two of module 41 (pixel input), make
+  ``frame_active[id] & ~(frame_start & frame_id == id)`` from the flags' ``QN``
+  outputs and the existing start decodes, and take the twelve slots-in-use inputs
+  that read the flags.
+- The fabric's holding registers load on ``hold_load`` alone. The reset input of
+  the ``NOR2`` that makes their clock gate's enable moves onto module 13's tie
+  net, so no gate is added. ``hresetn`` may now be asserted at any time, and is
+  released on an ``hclk`` edge with the bus inputs' timing (specification, Fabric
+  reset; integration notes, Resets and bring-up). ECO 3's constraints, a patch of
+  release 1.3's, take the hold check off the assertion of ``hresetn``.
+- The ECO stage (``flow/eco3.tcl``) takes its connections from
+  ``eco/eco3/connections.tsv``, can move a pin onto a spare module's tie net, and
+  routes only the touched nets. It stops if any cell was added, removed, moved or
+  resized (``make eco3-fault``).
+- The patched testbench's ``start_edge`` run sweeps table writes from three
+  ``clk`` edges before to two after a frame's start edge, with the frame id's
+  record holding another pair or bank, and after core resets. It fails on release
+  1.4's RTL (``make start-edge-fault``) and passes on ECO 3's. The hold-load check
+  (``flow/check_hold_load.py``) fails where ``hresetn`` reaches the holding
+  registers or their gate's enable through logic. It fails on release 1.4's RTL
+  and final netlist and passes on ECO 3's RTL and final netlist
+  (runs/mutants_4.rst has the mutant draw of the copy).
+- A review of the change before its release run found two faults in the text
+  (design review, E1 and E2), and the specification carries their fixes.
+- ``make signoff`` builds release 1.3 and release 1.4 and signs off the ECO 3
+  block (``make signoff-eco3``), which adds the mask comparison with release 1.4
+  and the hold-load check on the final netlist. ``make signoff-base`` and ``make
+  signoff-eco2`` sign off the earlier blocks. ``make handoff`` gathers the ECO 3
+  block's set in ``build/eco3/handoff``.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification, Release 1.5 targets)
+     - Release 1.4 (run signoff 15)
+     - Release 1.5 (run signoff 16)
+   * - Every limit, SIGNOFF PASS and every own check
+     - met: SIGNOFF PASS, also with ``--release``, and every own check
+     - met: SIGNOFF PASS, also with ``--release``, and every own check
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0 (against release 1.3)
+     - 0, 0, 0, 0 (against release 1.4)
+   * - Setup slack at SS / TT / FF, functional
+     - +45.8 / +188.3 / +256.2 ps
+     - +45.8 / +188.3 / +256.2 ps
+   * - Setup slack at SS / TT / FF, shift
+     - +371.3 / +539.6 / +627.1 ps
+     - +371.3 / +539.6 / +627.1 ps
+   * - Hold slack at FF / TT / SS, both modes
+     - +1.2 / +13.5 / +22.1 ps
+     - +1.2 / +13.5 / +22.2 ps
+   * - Sign-off power at TT
+     - 42.758 mW
+     - 42.758 mW
+   * - Static IR drop, worst rail
+     - 0.679%
+     - 0.679%
+   * - ``clk`` insertion and skew at SS (own report)
+     - 295.8 and 77.2 ps
+     - 295.8 and 77.2 ps
+   * - Register clock-pin slew at TT (sign-off)
+     - 51.4 ps
+     - 51.4 ps
+   * - Nets rerouted (sign-off's count)
+     - 32
+     - 23
+   * - Spares used
+     - 12 cells of modules 12, 13 and 41; 45 modules whole
+     - 17 cells of modules 12, 13, 20 and 41 (ECO 3: four ``NOR2`` gates and
+       the tie cell ``spare_13_low``); 44 modules whole
+   * - GDS layers that differ from the base (XOR by layer)
+     - M1 to M6 and V1 to V5
+     - M1 to M6 and V1 to V5; no base layer, nothing above M6
+   * - LEF abstract
+     - equal to release 1.3's byte for byte
+     - equal to release 1.4's byte for byte
+   * - Abutment, models
+     - within 3.5 and 8.4 ps
+     - within 3.5 and 8.4 ps
+   * - The two faults
+     -
+     - ``start_edge`` and the hold-load check pass on the ECO and fail on
+       release 1.4
+
+No clock net changed, and every slack is release 1.4's to the tenth of a
+picosecond. The new paths through the four gates meet setup at SS by +136.0 ps
+or more and hold at FF by +103.7 ps or more (runs/eco3_1.rst).
+
+Open items of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The hold-load check is structural. It shows that ``hresetn`` reaches neither the
+  holding registers nor their gate's enable through logic, which is what makes an
+  assertion at any time safe, but no simulation or proof lets each register
+  resolve the reset on its own edge.
+- At the ports the ``start_edge`` run can only see that a take may have landed on
+  the start edge; the register-level bench requires the exact take edge.
+- A bus master that resets ``HWDATA`` on the same ``hresetn`` could change it on
+  the edge that raises the request (design review, E3). AHB-Lite leaves
+  ``HWDATA`` undefined in reset, so the block cannot guard against it.
+- Sign-off's count of rerouted nets (23) is larger than the stage's (20), as it
+  was for ECO 2, and the difference was not traced.
+- The mutant proofs of runs/mutants_2.rst were not run again on ECO 3's copy, and
+  only the configured draw was made (runs/mutants_4.rst).
+- Release 1.4's and release 1.3's open items stand (hold +1.2 ps at FF, skew
+  77.2 ps against 80, twelve argued mutant survivors, the Late sync rows held
+  only at the register level), since a metal change cannot touch them.
+
 Release 1.4
 -----------
 

@@ -368,6 +368,20 @@ empty until global and detailed routing have run.
      - 0
      - 8,236
      - ``eco2_1.rst``
+   * - signoff 15
+     - 59b0987
+     - release run of release 1.4 from a fresh clone: ``make signoff
+       SIGNOFF_ARGS=--record`` (release 1.3, then ECO 2), ``make handoff`` for
+       both blocks, ``signoff run --release`` on both (SIGNOFF PASS, also with
+       ``--release``; every own check passed)
+     - 54,391
+     - +45.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 8,236
+     - ``signoff_15.rst``
    * - eco3 1
      - 802a979
      - ECO 3 on release 1.4's final database and ``make signoff-eco3`` (SIGNOFF
@@ -381,6 +395,20 @@ empty until global and detailed routing have run.
      - 0
      - 8,236
      - ``eco3_1.rst``
+   * - signoff 16
+     - 9b65988
+     - release run of release 1.5 from a fresh clone: ``make signoff
+       SIGNOFF_ARGS=--record`` (release 1.3 and 1.4 built, the ECO 3 block signed
+       off), ``make handoff``, ``signoff run --release`` (SIGNOFF PASS, also with
+       ``--release``; every own check passed)
+     - 54,391
+     - +45.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 8,236
+     - ``signoff_16.rst``
 
 From run route 3 on, the hold column is sign-off's worst hold slack over both modes
 and all three corners (or the flow's own report of it at FF), and the run route 2
